@@ -1,0 +1,546 @@
+==========================================
+Naseberry-LIQ interface specification
+==========================================
+
+Naseberry-LIQ sits between the link layer's adapter of one coherent
+die-to-die link (west edge) and the mesh stop (east edge). It carries one
+256-bit flit per cycle in each direction, filters every request and snoop
+header against a table of address ranges, tracks the requests and snoops
+that the local side sends across the link, and fences any of the 16
+hardware partitions on command of the RAS controller. This document states
+what is seen at the ports and registers. It is the reference for the
+testbench and the reference model.
+
+1. Clocks and resets
+====================
+
+1.1 Clocks
+----------
+
+The unit has two clocks, asynchronous to each other.
+
+.. table:: Clocks
+
+   ===========  ==================  ===============  ==================================
+   Port         Functional period   Shift period     Domain
+   ===========  ==================  ===============  ==================================
+   ``clk``      0.941 ns            10 ns            every port except the register port
+   ``reg_clk``  4.0 ns              10 ns            ``reg_req`` to ``reg_rdata``
+   ===========  ==================  ===============  ==================================
+
+Every input is sampled and every output is driven at the rising edge of its
+clock. ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins.
+
+1.2 Resets
+----------
+
+Both resets are active low. Each passes a two-stage synchronizer in its own
+domain and is then applied synchronously. The minimum assertion lengths
+below cover the synchronizer, one clock to clear every register, and the
+register port's handshake.
+
+.. table:: Reset lengths
+
+   ==============  ==========================  =======================================
+   Reset           Minimum length              Clears
+   ==============  ==========================  =======================================
+   ``rst_n``       8 cycles of ``clk``         everything in the ``clk`` domain
+   ``reg_rst_n``   4 cycles of ``reg_clk``     the register port's front end
+   ==============  ==========================  =======================================
+
+While the core is in reset, and for two cycles after ``rst_n`` rises, the
+unit transfers nothing: ``link_rx_credit``, ``link_tx_valid``,
+``mesh_tx_valid`` and ``mesh_rx_ready`` are low, and the register port
+does not acknowledge. In the first cycle in which ``mesh_rx_ready`` can be
+high after reset a transfer is accepted normally. SRAM contents are not
+cleared; every entry is marked free.
+
+A core reset is a link restart. The adapter and the peer unit on the other
+die must be reset over the same interval. They discard the flits and
+responses in flight, their credit counts, the message framing and the peer
+unit's trackers. The adapter sends nothing between the fall of ``rst_n``
+and the first credit that the unit returns after reset. Responses to
+requests sent before the reset never arrive. A flit offered on
+``link_rx_valid`` while the core is in reset is lost.
+
+A reset of the register port alone (``reg_rst_n``) leaves the core
+running. An access in progress is abandoned at the port: ``reg_ack`` and
+``reg_rdata`` go low. A write whose request had already reached the core
+is performed once, otherwise not at all. The port accepts the next request
+once the core has closed the abandoned handshake, which takes at most
+eight cycles of ``reg_clk`` after ``reg_rst_n`` rises.
+
+A reset of the core alone leaves the register port's front end running.
+An access that is waiting for its acknowledge completes after the core
+leaves reset. A write that the core had performed before the reset, but
+not yet acknowledged, is performed again after the reset. Every register
+write is idempotent, so this is harmless. The core's registers are at
+their reset values when the repeated write is applied.
+
+2. Ports
+========
+
+All widths are in bits. Delays are the budget outside the unit, counted
+from the clock edge at the port registers.
+
+.. table:: Ports
+
+   ======================  ====  =====  ==========  ==========  ====================================
+   Port                    Dir   Width  Edge        Delay       Function
+   ======================  ====  =====  ==========  ==========  ====================================
+   ``link_rx_valid``       in    1      west        612 ps      flit on ``link_rx_flit``
+   ``link_rx_flit``        in    256    west        612 ps      flit from the adapter
+   ``link_rx_credit``      out   3      west        612 ps      one credit per class per cycle
+   ``link_tx_credit``      in    3      west        612 ps      one credit per class per cycle
+   ``link_tx_valid``       out   1      west        612 ps      flit on ``link_tx_flit``
+   ``link_tx_flit``        out   256    west        612 ps      flit to the adapter
+   ``mesh_rx_valid``       in    3      east        380 ps      one-hot class of ``mesh_rx_flit``
+   ``mesh_rx_flit``        in    256    east        380 ps      flit from the mesh stop
+   ``mesh_rx_ready``       out   3      east        380 ps      ready per class, from flops
+   ``mesh_tx_ready``       in    3      east        380 ps      ready per class
+   ``mesh_tx_valid``       out   3      east        380 ps      bits 0, 1 on ``mesh_tx_flit``, bit 2
+                                                                on ``mesh_tx_rsp_flit``
+   ``mesh_tx_flit``        out   256    east        380 ps      REQ and SNP flits
+   ``mesh_tx_rsp_flit``    out   256    east        380 ps      RSP flits
+   ``ras_fence``           in    16     south       470 ps      partition fenced while high
+   ``ras_done``            out   16     south       470 ps      partition's quarantine complete
+   ``reg_req``             in    1      south       2.0 ns      register request level
+   ``reg_we``              in    1      south       2.0 ns      write when high
+   ``reg_addr``            in    16     south       2.0 ns      byte address
+   ``reg_wdata``           in    32     south       2.0 ns      write data
+   ``reg_ack``             out   1      south       2.0 ns      register acknowledge level
+   ``reg_rdata``           out   32     south       2.0 ns      read data, valid while ``reg_ack``
+   ``clk``                 in    1      south                   core clock
+   ``rst_n``               in    1      south                   core reset
+   ``reg_clk``             in    1      south                   register port clock
+   ``reg_rst_n``           in    1      south                   register port reset
+   ``scan_en``             in    1      south                   scan shift enable, low in use
+   ``scan_in``             in    16     south                   scan chain inputs
+   ``scan_out``            out   16     south                   scan chain outputs
+   ======================  ====  =====  ==========  ==========  ====================================
+
+``scan_out`` is low in the RTL and is connected to the chains when scan is
+inserted. ``scan_en`` must be low in functional use.
+
+3. Flits and messages
+=====================
+
+3.1 Message classes
+-------------------
+
+A flit belongs to one of three message classes: REQ (0), SNP (1) and RSP
+(2). A message is one header flit followed by zero or two data flits of the
+same class. The data-length field of the header gives the number of data
+flits. Values 1 and 3 are reserved and are never sent. Flits of one class
+stay in order in each direction.
+
+3.2 Header format
+-----------------
+
+A header flit has the fields below. Bits 255 to 76 are carried unchanged
+and are zero in every header that the unit makes. A data flit is 256 bits
+of payload with no field.
+
+.. table:: Header fields
+
+   ==========  =====  ======================================================
+   Bits        Width  Field
+   ==========  =====  ======================================================
+   1:0         2      class: 0 REQ, 1 SNP, 2 RSP (3 is never sent)
+   2           1      header flag, 1 in every header
+   8:3         6      opcode
+   20:9        12     transaction ID
+   28:21       8      source node
+   36:29       8      destination node
+   70:37       34     line address
+   72:71       2      data length: 0 or 2 data flits
+   75:73       3      status: 0 OK, 1 ERROR, 2 INVALID
+   255:76      180    other, carried unchanged
+   ==========  =====  ======================================================
+
+The unit reads only the class, length and line address of REQ and SNP
+headers, and the class, length, opcode bit 5 (header bit 8) and
+transaction ID of RSP headers. Opcode bit 5 of an RSP tells a snoop
+response (1) from a completion of a request (0).
+
+3.3 Link framing
+----------------
+
+On the link a message's flits are contiguous: a header, then exactly as
+many data flits as its length field gives, with no flit of another message
+between them. ``link_rx_valid`` and ``link_tx_valid`` may be low between
+any two flits. The first flit after reset is a header. A receiver counts
+data flits from the header's length field.
+
+3.4 Mesh framing
+----------------
+
+On the mesh each direction has per-class valid and ready signals. A
+transfer of class ``c`` happens in a cycle in which ``valid[c]`` and
+``ready[c]`` are both high. At most one bit of ``mesh_rx_valid`` is high
+in a cycle, since the classes share ``mesh_rx_flit``. At most one of
+``mesh_tx_valid[1:0]`` is high, and ``mesh_tx_valid[2]`` is independent
+of them. A sender may withdraw a flit or change class while it is not
+accepted, so a blocked class never holds up another. Messages of
+different classes may interleave flit by flit, but the flits of one
+message of one class keep their order.
+
+4. Link interface
+=================
+
+4.1 Receive credits
+-------------------
+
+The receive buffer holds 128 flits in three class regions. The unit
+returns one credit on ``link_rx_credit[c]`` for every flit of class ``c``
+that leaves the buffer. After reset it returns the whole region, one
+credit per class per cycle, starting in the cycle after the two cycles of
+section 1.2.
+
+.. table:: Receive regions
+
+   =====  =====  ================
+   Class  Flits  Initial credits
+   =====  =====  ================
+   REQ    48     48
+   SNP    32     32
+   RSP    48     48
+   =====  =====  ================
+
+The adapter sends a flit of class ``c`` only while it holds a credit of
+that class, and starts a message only while it holds credits for all its
+flits. A flit sent without a credit is a protocol error and its effect is
+undefined.
+
+4.2 Transmit credits
+--------------------
+
+The unit counts the adapter's credits per class. Each cycle in which
+``link_tx_credit[c]`` is high adds one credit of class ``c``. The counts
+are zero after reset and never exceed 127. The unit starts a message on
+``link_tx`` only when it holds credits for all its flits, and spends one
+credit per flit.
+
+5. Traffic through the unit
+===========================
+
+5.1 Inbound (link to mesh)
+--------------------------
+
+Every flit received on the link leaves on the mesh in the order of its
+class, unless its message is blocked (section 6) or is a response that
+finds no entry (section 7.3). REQ and SNP flits leave on ``mesh_tx_flit``
+with ``mesh_tx_valid[0]`` or ``[1]``, RSP flits on ``mesh_tx_rsp_flit``
+with ``mesh_tx_valid[2]``.
+
+A flit that arrives in cycle ``t`` on an idle unit, with the mesh ready,
+is on the mesh port in cycle ``t + 7``. The range decision for a header is
+made two cycles after it is registered at the west edge.
+
+A REQ or SNP header is forwarded unchanged. An RSP header is matched with
+its tracker entry and leaves with its transaction ID and destination node
+restored (section 7.3). Data flits are forwarded unchanged.
+
+5.2 Outbound (mesh to link)
+---------------------------
+
+Every flit accepted on ``mesh_rx`` leaves on ``link_tx`` with its class in
+the order of its class, unless its message is blocked. A message starts on
+the link only when all of its flits have been accepted and the unit holds
+link credits for all of them, so its flits leave in consecutive cycles.
+Messages of different classes leave in an order chosen by round-robin
+arbitration. A flit accepted in cycle ``t`` by an idle unit with credits,
+for a message of one flit, is on ``link_tx_flit`` in cycle ``t + 7``.
+
+An outbound REQ header is given a request-tracker entry, and its
+transaction ID is replaced by the entry's tag (section 7.1). An outbound
+SNP header is given a snoop-tracker entry in the same way. RSP headers and
+data flits are forwarded unchanged.
+
+5.3 Throughput
+--------------
+
+With the mesh and the adapter always ready and enough credits, the unit
+carries one flit per cycle in each direction, which is 272 Gb/s each way at
+1.0625 GHz. Traffic of one class never waits for a full queue of another
+class.
+
+6. Range filter and fences
+==========================
+
+6.1 Range table
+---------------
+
+The range table has ``RANGES`` entries (32 in this build; the parameter
+allows 16 to 48). Each holds a 34-bit base, a 34-bit limit, a 4-bit
+partition and an enable. All entries are disabled after reset.
+
+The partition of a REQ or SNP header is that of the lowest-numbered enabled
+range with base <= line address <= limit. A header that hits no range, or
+whose partition is fenced, is blocked.
+
+A range is written through staging registers and committed by one write to
+``RANGE_COMMIT`` (section 9). A header whose compare stage comes after the
+commit's clock edge sees the whole new range, one whose compare stage
+comes earlier sees the whole old range. No header sees a mix of the two.
+
+6.2 Fences
+----------
+
+``ras_fence[p]`` high fences partition ``p``. A header whose fence check
+falls in the cycle after the edge at which ``ras_fence[p]`` is first
+sampled high, or later, is blocked if its partition is ``p``. The fence is
+lifted in the same way when ``ras_fence[p]`` falls.
+
+6.3 Blocked headers
+-------------------
+
+A blocked header is not forwarded, its data flits are dropped, and a
+response goes back to the sender:
+
+.. table:: Responses to blocked headers
+
+   ==========  ===========  ================================  ==========
+   Direction   Header       Response                          Where
+   ==========  ===========  ================================  ==========
+   inbound     REQ          error completion                  ``link_tx``
+   inbound     SNP          invalid snoop response            ``link_tx``
+   outbound    REQ          error completion                  ``mesh_tx_rsp_flit``
+   outbound    SNP          invalid snoop response            ``mesh_tx_rsp_flit``
+   ==========  ===========  ================================  ==========
+
+Both responses are RSP headers with no data. Their fields are these:
+
+.. table:: Error response fields
+
+   ==================  =================================  =================================
+   Field               Error completion                   Invalid snoop response
+   ==================  =================================  =================================
+   opcode              0x00                               0x20
+   transaction ID      the blocked header's               the blocked header's
+   source node         ``CONFIG.NODE_ID``                 ``CONFIG.NODE_ID``
+   destination node    the blocked header's source        the blocked header's source
+   line address        the blocked header's               the blocked header's
+   data length         0                                  0
+   status              1 (ERROR)                          2 (INVALID)
+   ==================  =================================  =================================
+
+An inbound blocked header's response joins the outbound link stream
+between messages. An outbound blocked header keeps its tracker entry,
+marked unsent, and is answered by the quarantine walk (section 8); its
+response is an error response in the sense of section 8.3. Each blocked
+header adds one to its direction's ``BLOCKED`` counter.
+
+7. Trackers
+===========
+
+7.1 Tags
+--------
+
+The request tracker has 1,024 entries and the snoop tracker 256. Each entry
+has a busy bit, a generation and a mask of owed generations. An outbound
+header's transaction ID is replaced by a tag made of the entry's index and
+generation.
+
+.. table:: Tag format
+
+   ===============  ======================  =======================
+   Tracker          Bits 11:10 or 11:8      Bits 9:0 or 7:0
+   ===============  ======================  =======================
+   request          generation (2 bits)     index (10 bits)
+   snoop            generation (4 bits)     index (8 bits)
+   ===============  ======================  =======================
+
+The entry keeps the original transaction ID, the source node (the
+requester), the opcode, the partition and the line address. Index bits
+[1:0] (request) or bit [0] (snoop) select the bank, so consecutive
+allocations usually fall in different banks. Which free entry an
+allocation takes is otherwise free; the testbench must not assume an
+order.
+
+7.2 Allocation and generations
+------------------------------
+
+An entry is free when it is not busy and at least one of its generations
+is not owed. An allocation uses the entry's current generation if it is
+not owed, else the next generation after it that is not owed. The
+generation advances by one each time an entry is freed. When every entry
+is busy or fully owed, outbound REQ headers wait on the mesh (REQ ready
+falls once the queue fills); SNP headers likewise on the snoop tracker.
+Traffic of other classes keeps flowing.
+
+7.3 Responses
+-------------
+
+An inbound RSP header with opcode bit 5 low is looked up in the request
+tracker, one with bit 5 high in the snoop tracker, using its transaction ID
+as the tag. One of three outcomes follows:
+
+.. table:: Response outcomes
+
+   ======================================  ===========================================  ==============
+   Entry state                             Action                                       Counter
+   ======================================  ===========================================  ==============
+   busy, same generation, sent             forwarded with transaction ID and            none
+                                           destination node restored; entry freed
+   tag's generation owed                   dropped with its data; owed mark cleared     ``LATE_RSP``
+   anything else                           dropped with its data                        ``STALE_RSP``
+   ======================================  ===========================================  ==============
+
+A response that matches a busy entry is forwarded even when the entry's
+partition is fenced and the walk has not reached it yet. Each entry
+completes exactly once, either by its response or by the walk, whichever
+comes first at the entry.
+
+Aliasing remains possible only for a response that arrives after its entry
+was freed by an earlier response carrying the same tag (a duplicate), and
+only once the entry has been reused four times (request tracker) or
+sixteen times (snoop tracker).
+
+7.4 Owed generations
+--------------------
+
+When the walk frees a sent entry, the entry's generation is marked owed.
+The mark is cleared by the late response that carries it, by a write of 1
+to ``OWED_CLEAR`` or by a core reset. An index stays usable through its
+other generations. Software writes ``OWED_CLEAR`` only after the faulted
+partition's responses can no longer arrive, for example after a link
+restart of the peer.
+
+8. Quarantine
+=============
+
+8.1 Walk
+--------
+
+The quarantine walk visits the 256 rows of the request tracker (four
+entries per row, one in each bank) and the 128 rows of the snoop tracker
+(two entries per row) in one circular sweep. A walk step reads one row of
+each tracker, and a request-tracker circle takes 256 steps. The walk runs
+while any partition is fenced and not yet done, or any unsent entry
+exists. It serves a mask of the fenced partitions. A partition whose fence
+rises during a walk joins the mask at the current row and is served for
+one whole circle from there.
+
+At each step every busy entry whose partition is in the mask, and every
+unsent entry, is freed and answered with an error response: an error
+completion for a request entry and an invalid snoop response for a snoop
+entry, with the fields of section 6.3 taken from the entry (transaction ID
+and requester restored). Walk steps happen at most once every four cycles.
+
+8.2 Done
+--------
+
+``ras_done[p]`` rises when partition ``p``'s circle is complete and every
+error response of ``p`` found by it has left on ``mesh_tx_rsp_flit``.
+``ras_done[p]`` falls in the cycle after ``ras_fence[p]`` is sampled low.
+Unsent entries of ``p`` created after the fence are answered by the walk
+but do not delay ``ras_done[p]``.
+
+When ``ras_fence[p]`` falls during a walk, ``p`` leaves the mask. Entries
+that the walk has freed are still answered; entries not yet visited stay
+busy and complete by their own responses. When ``ras_fence[p]`` rises
+again, ``p`` joins the mask at the current row for a new circle.
+
+8.3 Share of the response channel
+---------------------------------
+
+An RSP slot is a cycle in which ``mesh_tx_ready[2]`` is high. Error
+responses (walk responses for fenced partitions, drained snoops and the
+answers to unsent entries) take at most every other RSP slot: an error
+response is sent only in a slot whose previous slot carried no error
+response. While healthy responses wait, they take every slot that no
+error response takes, so errors and healthy responses alternate exactly.
+
+With ``mesh_tx_ready[2]`` high, 1,024 busy request entries of the fenced
+partitions are all answered, and ``ras_done`` rises, within 2,400 cycles
+of the first fence. Each drained snoop adds up to two cycles.
+
+9. Register port
+================
+
+9.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester
+sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
+holding all four until it sees ``reg_ack`` high. The unit performs the
+access and raises ``reg_ack``; for a read, ``reg_rdata`` is valid while
+``reg_ack`` is high. The requester then lowers ``reg_req``, and the unit
+lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+``reg_rdata`` is zero while ``reg_ack`` is low. An access takes about four
+``reg_clk`` cycles and a few ``clk`` cycles from ``reg_req`` to
+``reg_ack``.
+
+Accesses are performed in the order of their handshakes. A register write
+is visible to a read whose handshake starts after the write's
+acknowledge. Addresses are byte addresses of 32-bit registers; bits [1:0]
+are ignored. A read of an unmapped address returns zero, and a write to
+one is acknowledged and has no effect.
+
+9.2 Register map
+----------------
+
+.. table:: Registers
+
+   =========  ==================  ======  ==========================================================
+   Address    Name                Access  Contents
+   =========  ==================  ======  ==========================================================
+   0x0000     ``ID``              RO      0x4C49_5101
+   0x0004     ``CONFIG``          RW      [7:0] ``NODE_ID``, the source node of the unit's responses
+   0x0008     ``FENCE_STATUS``    RO      [15:0] fenced partitions, [31:16] ``ras_done``
+   0x000C     ``TX_CREDITS``      RO      [6:0] REQ, [14:8] SNP, [22:16] RSP transmit credit counts
+   0x0010     ``STALE_RSP``       RO      [15:0] request tracker, [31:16] snoop tracker
+   0x0014     ``LATE_RSP``        RO      [15:0] request tracker, [31:16] snoop tracker
+   0x0018     ``BLOCKED``         RO      [15:0] inbound headers, [31:16] outbound headers
+   0x001C     ``COUNTER_CLEAR``   WO      write 1 to bit 0 to clear the three counter registers
+   0x0020     ``OWED_CLEAR``      WO      write 1 to bit 0 to clear every owed mark
+   0x0040     ``RANGE_BASE_LO``   RW      staged base [31:0]
+   0x0044     ``RANGE_BASE_HI``   RW      staged base [33:32] in [1:0]
+   0x0048     ``RANGE_LIMIT_LO``  RW      staged limit [31:0]
+   0x004C     ``RANGE_LIMIT_HI``  RW      staged limit [33:32] in [1:0]
+   0x0050     ``RANGE_ATTR``      RW      staged partition in [3:0], enable in [8]
+   0x0054     ``RANGE_COMMIT``    WO      [5:0] index: copies the staging registers into that range
+   0x0100     ``RANGE_n``         RO      range ``n`` at 0x0100 + 0x20 n: base lo, base hi,
+                                          limit lo, limit hi, attributes at offsets 0x0 to 0x10
+   =========  ==================  ======  ==========================================================
+
+All fields not named read as zero. Every register resets to zero. The
+counters are 16 bits wide and stop at 0xFFFF. A counter that is cleared
+and incremented in the same cycle is cleared. A commit with an index of
+``RANGES`` or more is ignored. ``RANGE_n`` returns the committed range.
+``FENCE_STATUS`` shows ``ras_fence`` as sampled by the unit.
+
+10. Where requests meet
+=======================
+
+The outcomes below hold wherever two requests meet on one resource. Each
+is tested by the testbench.
+
+.. table:: Outcomes of meeting requests
+
+   ==============================================  ================================================
+   Case                                            Outcome
+   ==============================================  ================================================
+   response and walk on one entry                  the first to reach the entry's commit completes
+                                                   it; the other finds it free (the response is
+                                                   then late or stale, the walk skips it)
+   allocation and lookup on one bank               both proceed; the lookup has the bank, the
+                                                   allocation's write waits in the bank's buffer
+                                                   and a lookup or walk of that entry sees it
+   allocation and walk on one row                  an entry allocated in the walk step's cycle is
+                                                   not seen by that step
+   two fences in one cycle or one apart            both join the mask; each gets its own circle
+                                                   and its own ``ras_done``
+   fence falls and rises during a walk             a new circle from the current row
+   range commit and a header                       the header sees the whole old or the whole new
+                                                   range (section 6.1)
+   register write and read                         in handshake order (section 9.1)
+   fence and a header in flight                    the header's fence-check cycle decides
+                                                   (section 6.2)
+   reset and a register handshake                  section 1.2
+   reset and a link transfer                       section 1.2 (link restart)
+   late response and ``OWED_CLEAR`` in one cycle   the mark is cleared; the response counts as late
+   two responses with one tag                      the first completes the entry, the second is
+                                                   stale
+   ==============================================  ================================================

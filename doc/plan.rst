@@ -1,0 +1,472 @@
+==========================================
+Naseberry-LIQ design specification
+==========================================
+
+Naseberry-LIQ is the coherent-link isolation and quarantine unit of the
+partitioned server processor. One unit sits on each coherent die-to-die
+link, between the link layer's adapter (west) and the mesh stop (east). It
+passes one 256-bit flit per cycle each way at 1.0625 GHz, filters every
+request and snoop header against a range table, tracks what the local side
+sends across the link, and fences a faulted partition while the other 15
+keep flowing. The behaviour at the ports and registers is given in the
+Naseberry-LIQ interface specification. This document gives the
+micro-architecture, the floorplan, the clocking and the budgets.
+
+The design is one flat level, ``naseberry_liq``, on ASAP7 reduced to the
+metal stack M1 to M7. Module names start with ``liq_``.
+
+1. Pipelines
+============
+
+1.1 Inbound
+-----------
+
+The inbound pipeline runs from the link to the mesh. Stages are counted
+from the cycle in which a flit is on ``link_rx_flit``.
+
+.. table:: Inbound stages
+
+   =====  =====================================================================
+   Stage  Work
+   =====  =====================================================================
+   I0     input register at the west edge
+   I1     receive-buffer write; range compare of a REQ or SNP header
+   I2     range select; decision queued beside the header; receive-buffer read
+   I3     read data registered; fence check; tracker lookup address for RSP
+   I4     tracker read, bank mux, entry check and commit
+   I5     header restore; write into the class's output queue
+   I6     output register; the flit is on the mesh port in the next cycle
+   =====  =====================================================================
+
+The receive-buffer read at I2 is the inbound stall point. Nothing after it
+stalls. A class's head flit is read only when all of these hold:
+
+- the class's output queue has room for the flit and for every flit of
+  that class already between I3 and I5;
+- for a REQ or SNP header, a slot can be reserved in the error-completion
+  queue toward ``link_tx``;
+- for an RSP header, the cycle two later (its I4) is not a walk slot.
+
+Among the classes whose head may be read, a round-robin arbiter picks one.
+A blocked header's data flits are read and dropped at I3, and their credits
+are returned like those of any other flit.
+
+1.2 Outbound
+------------
+
+The outbound pipeline runs from the mesh to the link. A flit accepted in
+cycle ``t`` is written into its class queue at the end of ``t``.
+
+.. table:: Outbound stages
+
+   =====  =====================================================================
+   Stage  Work
+   =====  =====================================================================
+   O0     issue from the class queues or the error-completion queue
+   O1     range compare of a REQ or SNP header
+   O2     range select
+   O3     fence check; tracker allocation and tag rewrite
+   O4     link merge: a blocked message becomes bubbles
+   O5     output register; the flit is on the link port in the next cycle
+   =====  =====================================================================
+
+O0 is the outbound stall point. It starts a message only when all of its
+flits are in the class queue and link credits for all of them are taken,
+and a REQ or SNP header only with an entry and write-buffer room reserved
+in its tracker. Inbound error completions are a fourth source at O0 and
+join between messages. A round-robin arbiter picks among the four sources.
+Once a message starts, its flits issue in consecutive cycles.
+
+A header blocked at O3 gives back the link credits of all its flits, keeps
+its tracker entry marked unsent, and its data flits become bubbles at O4.
+The walk answers the unsent entry (section 3).
+
+1.3 Queues
+----------
+
+The queue depths below let each class run at one flit per cycle alone,
+counting the flits in flight between the stall point and the queue.
+
+.. table:: Queue depths
+
+   ================================  ===============  =========================
+   Queue                             Depth            Entry
+   ================================  ===============  =========================
+   receive buffer, REQ region        48 flits         256 bits in SRAM
+   receive buffer, SNP region        32 flits         256 bits in SRAM
+   receive buffer, RSP region        48 flits         256 bits in SRAM
+   mesh transmit, per class          5 flits          256 bits
+   mesh receive, per class           6 flits          256 bits
+   inbound error completions         4 headers        21 bits
+   walk error responses              16 responses     error fields and partition
+   tracker write buffer, per bank    4 entries        row and 64-bit entry
+   ================================  ===============  =========================
+
+``mesh_rx_ready[c]`` is a flop. It is high when the class queue can take
+two more flits, which covers the flit that may arrive while the flop
+updates.
+
+2. Trackers
+===========
+
+2.1 Organization
+----------------
+
+.. table:: Tracker organization
+
+   ===================  ==================  =================
+   Item                 Request tracker     Snoop tracker
+   ===================  ==================  =================
+   entries              1,024               256
+   banks                4 x 256x64          2 x 128x64
+   bank select          index [1:0]         index [0]
+   generation           2 bits              4 bits
+   owed mask            4 bits              16 bits
+   state flops          busy, unsent, generation, owed mask per entry
+   ===================  ==================  =================
+
+The 64-bit entry holds the original transaction ID [11:0], the requester
+(source node) [19:12], the opcode [25:20], the partition [29:26] and the
+line address [63:30].
+
+2.2 Bank schedule
+-----------------
+
+Each bank performs one access per cycle. Every state change of an entry
+happens in one commit per cycle, at the end of the cycle in which its bank
+is read, so each entry completes exactly once. The priority in each bank
+is:
+
+1. the walk, in a walk slot;
+2. a lookup at I4;
+3. the oldest posted write.
+
+A walk slot is a cycle whose phase counter (a free-running 2-bit count
+from reset) is 3 and for which the sequencer planned a walk step two
+cycles earlier. Planned walk slots are announced two cycles ahead, so the
+receive-buffer read at I2 never sends an RSP header into one, and a walk
+slot never meets a lookup. Lookups therefore take at most three cycles in
+four while a walk runs, and the walk takes one step every four cycles.
+
+A posted write waits while its bank is busy with lookups or the walk. This
+is bounded: a lookup needs an inbound RSP header, and at most one header a
+cycle arrives for all banks together. Allocation keeps to banks with
+write-buffer room.
+
+2.3 Allocation
+--------------
+
+O0 reserves a bank for each REQ header it issues, by round-robin among the
+banks that have a free entry and write-buffer room not yet reserved. At O3
+the header takes the lowest free index of its reserved bank. The tag comes
+from the state flops in that cycle, the state flops are set at the end of
+it, and the entry is posted to the bank's write buffer. Lookups and walk
+reads compare their row with the buffer and take the youngest match.
+
+2.4 Lookup
+----------
+
+At I3 the tag of an RSP header is registered as the bank address. At I4
+the bank's data, the write-buffer match and the entry's state flops are
+combined and the outcome of the interface specification, section 7.3, is
+committed. The restored transaction ID and requester are registered into
+I5.
+
+2.5 Walk access
+---------------
+
+A walk step reads one row of every bank of both trackers in the walk slot.
+In the same cycle each entry of the row that is busy and either unsent or
+of a partition in the walk mask is freed: busy and unsent clear, the
+generation advances, and a sent entry's old generation is marked owed. The
+entries' response fields go to the sequencer's error-response queue at the
+end of the cycle.
+
+3. Quarantine sequencer
+=======================
+
+The sequencer samples ``ras_fence`` every cycle into the fence register,
+which the fence checks at I3 and O3 read. It owns one walk pointer (a
+request-tracker row, 0 to 255; the snoop row is its low seven bits) and,
+for each partition, a count of the steps left in its circle.
+
+When a partition's fence is first seen high, the partition enters the mask
+with 256 steps left. Each walk step lowers every non-zero count. A
+partition whose count reaches zero leaves the mask. Its ``ras_done`` rises
+once no error response of that partition remains in the queue, and falls
+when its fence falls. A fence that falls clears the partition's count and
+mask bit.
+
+A step is planned only when the error-response queue has room for six
+responses (four request entries and two snoop entries). The walk runs
+while the mask is not empty or either tracker has an unsent entry.
+
+The error-response queue feeds the RSP class of ``mesh_tx``. The mesh
+transmit arbiter grants it only in an RSP slot whose previous slot carried
+no error response, and otherwise gives the slot to a waiting healthy
+response. With a full tracker of one fenced partition the walk needs 1,024
+cycles for its circle, and the responses need 2,048 RSP slots, so the
+responses set the time. About 2,060 cycles follow from that, against the
+2,400-cycle limit.
+
+4. Register port and crossing
+=============================
+
+The register port's front end runs on ``reg_clk``. It captures
+``reg_we``, ``reg_addr`` and ``reg_wdata`` when ``reg_req`` is first seen
+high and holds them while a request level crosses to ``clk`` through a
+two-stage synchronizer. The core performs the access in one ``clk`` cycle,
+holds the read data, and raises an acknowledge level that crosses back
+through another two-stage synchronizer. The front end then registers the
+read data and raises ``reg_ack``. The held address, data and read data are
+stable for at least two destination cycles before the level that
+qualifies them is seen, so they cross as held bundles.
+
+The front end raises its request level only while the returning
+acknowledge level is low. A reset of either side alone therefore closes
+the handshake cleanly (interface specification, section 1.2).
+
+5. Resets, clock gating and scan
+================================
+
+Each reset passes ``liq_reset_sync``, two flops clocked by its own domain,
+and is applied synchronously, because the kit's scan flops have no reset
+pin. SRAM contents are not reset.
+
+Every register of eight bits or more that loads under an enable is clocked
+through ``liq_clock_gate``, which holds the kit's integrated clock gate
+with its test enable on ``scan_en``. A gate is open while its domain is in
+reset, so that synchronous reset reaches the registers behind it.
+
+Every flop is replaced by its scan twin before placement and stitched into
+one of 16 chains; the ``reg_clk`` flops form a chain of their own. No chain
+ends on a synchronizer's first stage. Chains shift at 100 MHz on both
+clocks with ``scan_en`` high.
+
+6. Unit boundaries
+==================
+
+6.1 Units
+---------
+
+The RTL has one module per file.
+
+.. table:: Units
+
+   =========================  ==========================================================
+   Module                     Contents
+   =========================  ==========================================================
+   ``naseberry_liq``          top level: units, reset synchronizers, tie-offs of scan
+   ``liq_link_rx``            I0 register, header framing, buffer write, credit return
+   ``liq_rx_buffer``          four two-port slices, class regions, I2 read arbiter
+   ``liq_range_table``        ranges, staging commit, delayed partition and enable copy
+   ``liq_range_filter``       compare and select, one instance per pipeline
+   ``liq_req_tracker``        request tracker: state flops, banks, write buffers
+   ``liq_snoop_tracker``      snoop tracker: the same scheme
+   ``liq_quarantine_seq``     fence register, walk, error-response queue, ``ras_done``
+   ``liq_mesh_tx``            inbound output queues, RSP-slot arbiter, output registers
+   ``liq_mesh_rx``            class queues, ready, O0 issue arbiter with reservations
+   ``liq_link_tx``            error-completion queue, credit counters, O4 and O5
+   ``liq_reg_port``           handshake front end and the crossing to ``clk``
+   ``liq_regs``               control, status and counters, range staging
+   wrappers                   ``liq_sram_1p_256x64``, ``liq_sram_1p_128x64``,
+                              ``liq_sram_2p_128x64``, ``liq_clock_gate``, ``liq_sync``,
+                              ``liq_reset_sync``
+   =========================  ==========================================================
+
+6.2 Tracker ports
+-----------------
+
+Both trackers have the ports below, with ``T`` = 12 tag bits, ``B`` banks
+(4 or 2) and 64-bit entries in the layout of section 2.1. All signals are
+in the ``clk`` domain; ``rst`` is the synchronized, active-high core reset.
+
+.. table:: Tracker ports
+
+   =========================  ====  ========================================================
+   Port                       Dir   Meaning
+   =========================  ====  ========================================================
+   ``reserve_ready``          out   a reservation may be taken this cycle
+   ``reserve``                in    O0 takes one reservation (only with ``reserve_ready``)
+   ``alloc_valid``            in    O3 allocates for the oldest reservation
+   ``alloc_unsent``           in    the header is blocked; the entry is marked unsent
+   ``alloc_entry[63:0]``      in    entry to post
+   ``alloc_tag[11:0]``        out   the tag, valid in the cycle of ``alloc_valid``
+   ``lookup_valid``           in    I3: an RSP header for this tracker
+   ``lookup_tag[11:0]``       in    I3: its transaction ID
+   ``lookup_hit``             out   I4: forward the response
+   ``lookup_entry[63:0]``     out   I4: the entry, valid with ``lookup_hit``
+   ``count_stale``            out   I4: one stale response dropped
+   ``count_late``             out   I4: one late response dropped
+   ``walk_valid``             in    cycle before a walk slot: read ``walk_row`` in the slot
+   ``walk_row``               in    row, 8 bits (request) or 7 bits (snoop)
+   ``walk_mask[15:0]``        in    walk slot: partitions served
+   ``walk_found[B-1:0]``      out   walk slot: entries freed by the walk
+   ``walk_unsent[B-1:0]``     out   walk slot: which of them were unsent
+   ``walk_entry[64B-1:0]``    out   walk slot: their entries
+   ``unsent_any``             out   an unsent entry exists
+   ``owed_clear``             in    clear every owed mark
+   =========================  ====  ========================================================
+
+A lookup's result and a walk's result are combinational in their commit
+cycle and are registered by the receiver.
+
+6.3 Sequencer ports
+-------------------
+
+.. table:: Sequencer ports
+
+   ===========================  ====  ======================================================
+   Port                         Dir   Meaning
+   ===========================  ====  ======================================================
+   ``ras_fence[15:0]``          in    from the port
+   ``ras_done[15:0]``           out   to the port, from flops
+   ``fenced[15:0]``             out   fence register, read by the checks at I3 and O3
+   ``walk_slot_ahead``          out   the cycle after next is a walk slot
+   ``walk_valid``, ``walk_row``, ``walk_mask``    out   to both trackers (snoop row is the low 7 bits)
+   ``req_walk_*``, ``snp_walk_*``, ``*_unsent_any``  in    from the trackers
+   ``node_id[7:0]``             in    ``CONFIG.NODE_ID``
+   ``err_valid``                out   an error response is at the queue head
+   ``err_flit[255:0]``          out   the error response header
+   ``err_taken``                in    the mesh transmit arbiter took it
+   ===========================  ====  ======================================================
+
+6.4 Range filter ports
+----------------------
+
+``liq_range_filter`` compares in the cycle of ``in_valid`` and selects in
+the next cycle. Its outputs ``out_valid``, ``out_hit`` and
+``out_partition[3:0]`` are combinational in that second cycle. It reads
+base and limit from the range table in the compare cycle and partition and
+enable from the delayed copy in the select cycle.
+
+6.5 Register access
+-------------------
+
+``liq_reg_port`` gives ``liq_regs`` one access at a time as a one-cycle
+pulse ``access_valid`` with ``access_we``, ``access_addr[15:0]`` and
+``access_wdata[31:0]``. ``liq_regs`` returns ``access_rdata[31:0]``
+combinationally in the same cycle.
+
+7. Memories
+===========
+
+The ten macros are the kit's fake SRAMs. They have typical-only timing
+(0.218 ns from clock to output, 0.05 ns setup and hold), so every figure
+that depends on them is an estimate, and sign-off derates them by 10%.
+Their simulation models are the project's own, written from the pins of
+their LEF views.
+
+.. table:: Macros
+
+   =======================  ============================  =====  =============  ========
+   Use                      Macro                         Count  Size (um)      IR power
+   =======================  ============================  =====  =============  ========
+   request tracker banks    ``fakeram_256x64``            4      16.72 x 42.0   2.0 mW
+   snoop tracker banks      ``fakeram7_128x64``           2      16.72 x 21.6   1.2 mW
+   receive buffer slices    ``fakeregfile_128x64``        4      8.36 x 33.6    1.5 mW
+   =======================  ============================  =====  =============  ========
+
+A read returns data in the cycle after the access; the output is undefined
+in a cycle after no read. The receive buffer keeps bits 64k+63 to 64k of
+every flit in slice k, with the write mask tied high. It is written at the
+end of I1 and read at the end of I2, so a flit is never read at the edge
+that writes it.
+
+8. Floorplan
+============
+
+The outline is a rectangle of 1.6:1 with its long axis east-west, sized
+for 53% utilization (standard cells, taps and macros over the core). It is
+fixed at RTL freeze from the measured area.
+
+.. table:: Regions
+
+   =================================  ===================================================
+   Region                             Contents
+   =================================  ===================================================
+   west strip, 12 um                  link input and output registers, credit logic;
+                                      ``link_rx`` pins in the north half, ``link_tx`` in
+                                      the south half
+   north-west, at the north edge      receive buffer, two face-to-face pairs of slices
+   centre, north and south edges      request tracker, two banks at each edge, each pair
+                                      face to face; sequencer between them
+   centre band                        range table and both filters
+   north-east, at the north edge      snoop tracker pair
+   east strip, 12 um                  mesh queues and output registers; ``mesh_tx`` pins
+                                      in the north half, ``mesh_rx`` in the south half
+   south edge, outside the trackers   RAS, register port, clocks, resets and scan pins
+   =================================  ===================================================
+
+The inbound pipeline runs west to east in the northern half and the
+outbound pipeline east to west in the southern half, so the two 256-bit
+buses never cross. Macros sit flush with the core edge, with pin channels
+of at least 10 um between facing pairs and room for the hold cells that
+the macros' inputs need.
+
+Pins are on M4 and M6 on the west (520 pins) and east (780 pins) edges, and
+on M5 and M7 on the south edge (152 pins).
+
+9. Power, routing and clocks
+============================
+
+Signals route on M2 to M7. Standard-cell rails are on M1 and M2. Straps run
+on M5, M6 and M7; M6 straps use at most 15% of M6 tracks and M7 straps at
+most 25% of M7 tracks. The macros' M4 supply pins are joined by M5 straps.
+Each supply enters at feed points on M7 at a 30 um pitch, which sign-off
+receives as power sources. Static IR drop must stay within 3% on VDD and
+VSS. No shape lies on M8, M9, V7 or V8. The reduced technology is built by
+a script from the installed kit.
+
+``clk`` enters at the south edge and is balanced to the west and east
+strips, where the port registers must lie within 30 ps of the mean
+arrival. Macro clock pins are tapped early enough to meet the 50 ps macro
+hold with few delay cells. Flops and clock buffers are LVT. SLVT is held
+to 28% of cells.
+
+10. Budgets
+===========
+
+The budgets below are at SS, 0.63 V, 100 C, with 28 ps of setup
+uncertainty.
+
+.. table:: Timing budgets
+
+   ========================================  ==============================================
+   Path                                      Budget inside the unit
+   ========================================  ==============================================
+   link input to I0 register                 941 - 612 - 28 = 301 ps
+   O5 register to link output                301 ps
+   mesh ready input to output queue          941 - 380 - 28 = 533 ps
+   tracker read at I4                        218 ps x 1.10 = 240 ps access, 673 ps left
+   RAS input or output                       443 ps
+   ========================================  ==============================================
+
+11. Area estimate
+=================
+
+The flop list below follows from sections 1 to 3 for ``RANGES`` = 32.
+
+.. table:: Flop estimate
+
+   ==========================================  ========
+   Group                                       Flops
+   ==========================================  ========
+   request tracker state (1,024 x 8)           8,192
+   snoop tracker state (256 x 22)              5,632
+   tracker write buffers (6 x 4 x 72)          1,728
+   mesh transmit queues (3 x 5 x 256)          3,840
+   mesh receive queues (3 x 6 x 256)           4,608
+   inbound pipeline registers (I0 to I6)       2,100
+   outbound pipeline registers (O1 to O5)      1,400
+   range table with copy (32 x 78 + 32 x 5)    2,656
+   range filter hit vectors (2 x 32)           64
+   sequencer, queues, registers, counters      1,200
+   total                                       about 31,400
+   ==========================================  ========
+
+The owed masks (section 2.1) and the second mesh transmit bus add about
+9,000 flops to the first plan, which counted about 12,000. The cell count
+and area are measured at the first synthesis, ``RANGES`` is then set within
+16 to 48 to come nearest 50,000 cells, and the outline follows from the
+measured area at RTL freeze.
