@@ -63,6 +63,10 @@ and the first credit that the unit returns after reset. Responses to
 requests sent before the reset never arrive. A flit offered on
 ``link_rx_valid`` while the core is in reset is lost.
 
+At power-up both resets are asserted, and ``rst_n`` is released no
+earlier than ``reg_rst_n``, so the register port's front end is in a known
+state before the core can see a request.
+
 A reset of the register port alone (``reg_rst_n``) leaves the core
 running. An access in progress is abandoned at the port: ``reg_ack`` and
 ``reg_rdata`` go low. A write whose request had already reached the core
@@ -403,9 +407,10 @@ sixteen times (snoop tracker).
 When the walk frees a sent entry, the entry's generation is marked owed.
 The mark is cleared by the late response that carries it, by a write of 1
 to ``OWED_CLEAR`` or by a core reset. An index stays usable through its
-other generations. Software writes ``OWED_CLEAR`` only after the faulted
-partition's responses can no longer arrive, for example after a link
-restart of the peer.
+other generations. ``OWED_CLEAR`` clears the marks of every partition, so
+software writes it only when no response to a request that the walk
+answered can still arrive, for example after a link restart of the peer.
+A mark that the walk sets in the cycle of an ``OWED_CLEAR`` survives it.
 
 8. Quarantine
 =============
@@ -449,12 +454,17 @@ An RSP slot is a cycle in which ``mesh_tx_ready[2]`` is high. Error
 responses (walk responses for fenced partitions, drained snoops and the
 answers to unsent entries) take at most every other RSP slot: an error
 response is sent only in a slot whose previous slot carried no error
-response. While healthy responses wait, they take every slot that no
-error response takes, so errors and healthy responses alternate exactly.
+response. An error response never splits a healthy message, so it starts
+only between healthy messages. While healthy responses wait, they take
+every slot that no error response takes, so errors and header-only
+healthy responses alternate exactly.
 
-With ``mesh_tx_ready[2]`` high, 1,024 busy request entries of the fenced
-partitions are all answered, and ``ras_done`` rises, within 2,400 cycles
-of the first fence. Each drained snoop adds up to two cycles.
+With ``mesh_tx_ready[2]`` high and header-only healthy responses waiting,
+1,024 busy request entries of the fenced partitions are all answered, and
+``ras_done`` rises, within 2,400 cycles of the first fence. Each drained
+snoop adds up to two cycles. While healthy responses with two data flits
+wait back to back, an error response gets one slot in four, and the same
+walk takes about 4,100 cycles.
 
 9. Register port
 ================
@@ -468,7 +478,8 @@ holding all four until it sees ``reg_ack`` high. The unit performs the
 access and raises ``reg_ack``; for a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the unit
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
-``reg_rdata`` is zero while ``reg_ack`` is low. An access takes about four
+``reg_rdata`` is zero while ``reg_ack`` is low. A write returns the
+register's value from before the write. An access takes about four
 ``reg_clk`` cycles and a few ``clk`` cycles from ``reg_req`` to
 ``reg_ack``.
 

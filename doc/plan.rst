@@ -97,7 +97,7 @@ counting the flits in flight between the stall point and the queue.
    receive buffer, RSP region        48 flits         256 bits in SRAM
    mesh transmit, per class          5 flits          256 bits
    mesh receive, per class           6 flits          256 bits
-   inbound error completions         4 headers        21 bits
+   inbound error completions         4 headers        55 bits
    walk error responses              16 responses     error fields and partition
    tracker write buffer, per bank    4 entries        row and 64-bit entry
    ================================  ===============  =========================
@@ -148,16 +148,18 @@ receive-buffer read at I2 never sends an RSP header into one, and a walk
 slot never meets a lookup. Lookups therefore take at most three cycles in
 four while a walk runs, and the walk takes one step every four cycles.
 
-A posted write waits while its bank is busy with lookups or the walk. This
-is bounded: a lookup needs an inbound RSP header, and at most one header a
-cycle arrives for all banks together. Allocation keeps to banks with
-write-buffer room.
+A posted write waits while its bank is busy with lookups or the walk. One
+stream of single-flit RSP headers to one bank can hold that bank for as
+long as the stream lasts, so a posted write there waits until the stream
+ends. This costs bandwidth only: allocation keeps to banks with
+write-buffer room, and no write is lost.
 
 2.3 Allocation
 --------------
 
 O0 reserves a bank for each REQ header it issues, by round-robin among the
-banks that have a free entry and write-buffer room not yet reserved. At O3
+banks in which both the free entries and the write-buffer room exceed the
+reservations still in flight to O3. At O3
 the header takes the lowest free index of its reserved bank. The tag comes
 from the state flops in that cycle, the state flops are set at the end of
 it, and the entry is posted to the bank's write buffer. Lookups and walk
@@ -194,8 +196,11 @@ When a partition's fence is first seen high, the partition enters the mask
 with 256 steps left. Each walk step lowers every non-zero count. A
 partition whose count reaches zero leaves the mask. Its ``ras_done`` rises
 once no error response of that partition remains in the queue, and falls
-when its fence falls. A fence that falls clears the partition's count and
-mask bit.
+when its fence falls. A response leaves the queue only when it transfers
+at the port (``err_taken``), so ``ras_done`` never runs ahead of the port.
+Each queue entry carries an unsent flag, and answers to unsent entries do
+not hold ``ras_done`` back. A fence that falls clears the partition's
+count and mask bit.
 
 A step is planned only when the error-response queue has room for six
 responses (four request entries and two snoop entries). The walk runs

@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------------
+# Makefile    Naseberry-LIQ implementation flow
+# ------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= $(or $(PYTHON_EXE),python3)
+OPENROAD   ?= openroad
+NUM_CORES  := 4
+WORK_HOME  := $(CURDIR)/build/flow
+RESULTS    := $(WORK_HOME)/results/asap7/naseberry_liq/base
+
+# ------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------
+
+RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c \
+	"import json; print(' '.join(json.load(open('design.json'))['files']))"),$(sort $(wildcard rtl/*.sv)))
+
+# Flops without a scan twin, and clock gates other than the one that the
+# clock-gate wrapper instantiates. The platform sets DONT_USE_CELLS itself,
+# so it only takes effect on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* \
+                  DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* \
+                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+RTL_PATHS := $(abspath $(RTL_FILES))
+export DONT_USE_CELLS
+export WORK_HOME
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) \
+       KIT_DIR=$(CURDIR)/build/kit \
+       RTL_FILES="$(RTL_PATHS)" \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+STAGE = RTL_FILES="$(RTL_PATHS)" tclsh flow/stage.tcl
+
+# ------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------
+
+.PHONY: kit synth floorplan place cts route gds
+
+kit:
+	$(STAGE) prepare kit
+
+synth:
+	$(STAGE) prepare synth
+	$(ORFS) synth; status=$$?; $(STAGE) record synth; exit $$status
+
+floorplan:
+	$(STAGE) prepare floorplan
+	$(ORFS) floorplan; status=$$?; $(STAGE) record floorplan; exit $$status
+
+# Through global placement; cts continues with repair and legalization.
+place:
+	$(STAGE) prepare place
+	$(ORFS) 3_3_place_gp; status=$$?; $(STAGE) record place; exit $$status
+
+cts:
+	$(STAGE) prepare cts
+	$(ORFS) cts; status=$$?; $(STAGE) record cts; exit $$status
+
+route:
+	$(STAGE) prepare route
+	$(ORFS) route; status=$$?; $(STAGE) record route; exit $$status
+
+gds:
+	$(STAGE) prepare finish
+	$(ORFS) finish; status=$$?; $(STAGE) record finish; exit $$status
+
+# ------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------
+
+.PHONY: flow-checks check-floorplan check-floorplan-negative ci-flow
+
+flow-checks:
+	for mode in flow func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$$mode \
+	        CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/3_3_place_gp.odb || exit 1; \
+	done
+
+check-floorplan:
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/config.mk \
+	    $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl
+
+# Settings that route on M9 must be caught for the right reason, so this
+# target fails when the check passes or fails on anything else.
+check-floorplan-negative:
+	if CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS="flow/config.mk tests/cases/wrong_layer.mk" \
+	    $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(WORK_HOME)/check_floorplan_negative.log 2>&1; then \
+	    echo "check_floorplan passed settings that route on M9"; exit 1; \
+	fi
+	grep "FAIL routing layers M2 to M9" $(WORK_HOME)/check_floorplan_negative.log
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) flow-checks
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-negative
+
+# ------------------------------------------------------------------------
+# Pictures and ECO
+# ------------------------------------------------------------------------
+
+.PHONY: picture eco
+
+PICTURE_ODB ?= $(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_3_place_gp.odb \
+                                     $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb))
+
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(WORK_HOME)/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl
+
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_EDITS=$(abspath $(ECO_EDITS))
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK_HOME)

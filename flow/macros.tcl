@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------
+# macros.tcl    SRAM placement from the data flow
+# ------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+
+lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
+set back_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+
+proc snap {x} {
+    set core_x0 [lindex [::liq::core_box] 0]
+    return [expr {$core_x0 + 0.054 * round(($x - $core_x0) / 0.054)}]
+}
+
+# A pair faces its pins across the channel: the west macro is mirrored so
+# that its pins face east. The channel gets a soft blockage, which keeps
+# logic out during placement and leaves the room to repeaters and hold
+# buffers at the SRAM inputs.
+proc place_pair {pair west_x y channel} {
+    lassign $pair west east
+    set width  [::liq::um [[$west getMaster] getWidth]]
+    set height [::liq::um [[$west getMaster] getHeight]]
+    set east_x [snap [expr {$west_x + $width + $channel}]]
+    place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [::liq::dbu [expr {$west_x + $width}]] [::liq::dbu $y] \
+        [::liq::dbu $east_x] [::liq::dbu [expr {$y + $height}]]]
+    $blockage setSoft
+    return [expr {$east_x + $width}]
+}
+
+proc macro_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [::liq::um [$master getWidth]] [::liq::um [$master getHeight]]]
+}
+
+set rx_buffer [::liq::instances_of fakeregfile_128x64]
+set tracker   [::liq::instances_of fakeram_256x64]
+set snoop     [::liq::instances_of fakeram7_128x64]
+if {[llength $rx_buffer] != 4 || [llength $tracker] != 4 || [llength $snoop] != 2} {
+    error "macros.tcl: expected 4 + 4 + 2 SRAMs, found [llength $rx_buffer] + [llength $tracker] + [llength $snoop]"
+}
+
+# ------------------------------------------------------------------------
+# Receive buffer, north-west
+# ------------------------------------------------------------------------
+
+lassign [macro_size fakeregfile_128x64] rx_width rx_height
+set rx_y   [expr {$core_y1 - $rx_height}]
+set rx_end [place_pair [lrange $rx_buffer 0 1] [snap [expr {$core_x0 + $::liq::strip_um}]] $rx_y $::liq::rx_channel_um]
+set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $back_gap}]] $rx_y $::liq::rx_channel_um]
+
+# ------------------------------------------------------------------------
+# Request tracker, centre, north and south edges
+# ------------------------------------------------------------------------
+
+lassign [macro_size fakeram_256x64] tracker_width tracker_height
+set pair_width  [expr {2 * $tracker_width + $::liq::tracker_channel_um}]
+set tracker_x   [snap [expr {($core_x0 + $core_x1 - $pair_width) / 2}]]
+set tracker_end [place_pair [lrange $tracker 0 1] $tracker_x [expr {$core_y1 - $tracker_height}] $::liq::tracker_channel_um]
+place_pair [lrange $tracker 2 3] $tracker_x $core_y0 $::liq::tracker_channel_um
+
+# ------------------------------------------------------------------------
+# Snoop tracker, north-east
+# ------------------------------------------------------------------------
+
+lassign [macro_size fakeram7_128x64] snoop_width snoop_height
+set snoop_x [snap [expr {$core_x1 - $::liq::strip_um - 2 * $snoop_width - $::liq::snoop_channel_um}]]
+place_pair $snoop $snoop_x [expr {$core_y1 - $snoop_height}] $::liq::snoop_channel_um
+
+if {$rx_end + $back_gap > $tracker_x || $tracker_end + $back_gap > $snoop_x} {
+    error "macros.tcl: the north edge is too short for the SRAMs"
+}
+
+foreach inst [concat $rx_buffer $tracker $snoop] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macros.tcl: %-40s %-20s %-4s %8.3f %8.3f" [$inst getName] \
+        [[$inst getMaster] getName] [$inst getOrient] [::liq::um [$box xMin]] [::liq::um [$box yMin]]]
+}

@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------------
+# regions.tcl    Port registers held to the west and east strips
+# ------------------------------------------------------------------------
+
+# The link budget leaves about 300 ps inside the block, so the registers at
+# the link and mesh ports sit in 12 um strips along their edges. A port
+# register is a flop whose D pin the port drives, or whose QN drives the
+# port, directly or through one inverter or buffer.
+#
+# Global placement handles regions poorly here (GPL-0307 with negative
+# region density), so the port registers are packed into the strip rows
+# beside their pins and held in place (FIRM) while the placer runs. place.tcl then
+# frees them inside an inclusive region, which detailed placement keeps.
+source $::env(FLOW_DIR)/setup.tcl
+
+proc is_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# Buffers are followed but not packed, because the placer removes them.
+proc is_single_input {inst} {
+    return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name]} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            set cells {}
+            set flops 0
+            foreach sink [net_sinks $net] {
+                if {[is_flop $sink]} {
+                    lappend cells $sink
+                    incr flops
+                } elseif {[is_single_input $sink]} {
+                    foreach next [net_sinks [output_net $sink]] {
+                        if {[is_flop $next]} {
+                            lappend cells {*}[expr {[is_buffer $sink] ? {} : $sink}] $next
+                            incr flops
+                        }
+                    }
+                }
+            }
+            # An input that loads a queue of flops has no single port
+            # register, and its queue is left to the placer.
+            if {$flops == 1} {
+                dict set found $bterm $cells
+            }
+        } else {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            if {[is_flop $driver]} {
+                dict lappend found $bterm $driver
+            } elseif {[is_single_input $driver]} {
+                set flop [net_driver [input_net $driver]]
+                if {$flop ne "NULL" && [is_flop $flop]} {
+                    dict lappend found $bterm {*}[expr {[is_buffer $driver] ? {} : $driver}] $flop
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc row_orient {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            return [$row getOrient]
+        }
+    }
+    error "regions.tcl: no row at [::liq::um $y] um"
+}
+
+# Each cell goes into the row nearest its pin, from the strip's outer edge
+# inward. Rows that fill up spill into their neighbours.
+proc pack_strip {name registers outer_x inner_x} {
+    lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
+    set site   [::liq::dbu 0.054]
+    set row    [::liq::dbu 0.270]
+    set rows   [expr {int(([::liq::dbu $core_y1] - [::liq::dbu $core_y0]) / $row)}]
+    set step   [expr {$outer_x < $inner_x ? 1 : -1}]
+    set limit  [expr {abs([::liq::dbu $inner_x] - [::liq::dbu $outer_x])}]
+    set used   [lrepeat $rows [::liq::dbu 0.5]]
+    set placed {}
+    set count  0
+
+    dict for {bterm cells} $registers {
+        set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+        set home  [expr {min($rows - 1, max(0, ($pin_y - [::liq::dbu $core_y0]) / $row))}]
+        foreach cell [lsort -unique $cells] {
+            if {[dict exists $placed [$cell getName]]} {
+                continue
+            }
+            set width [[$cell getMaster] getWidth]
+            foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+                set index [expr {$home + $offset}]
+                if {$index < 0 || $index >= $rows || [lindex $used $index] + $width > $limit} {
+                    continue
+                }
+                set depth [lindex $used $index]
+                set x [expr {[::liq::dbu $outer_x] + $step * $depth - ($step < 0 ? $width : 0)}]
+                set x [expr {$site * round(double($x) / $site)}]
+                set y [expr {[::liq::dbu $core_y0] + $index * $row}]
+                $cell setOrient [row_orient $y]
+                $cell setLocation $x $y
+                $cell setPlacementStatus FIRM
+                lset used $index [expr {$depth + $width}]
+                dict set placed [$cell getName] $bterm
+                incr count
+                break
+            }
+            if {![dict exists $placed [$cell getName]]} {
+                error "regions.tcl: $name has no room for [$cell getName]"
+            }
+        }
+    }
+    puts "regions.tcl: $count port cells packed into $name"
+}
+
+lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
+pack_strip west_strip [port_registers link_*] $core_x0 [expr {$core_x0 + $::liq::strip_um}]
+pack_strip east_strip [port_registers mesh_*] $core_x1 [expr {$core_x1 - $::liq::strip_um}]

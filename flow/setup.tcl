@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------
+# setup.tcl    Shared floorplan sizes and object queries
+# ------------------------------------------------------------------------
+
+# ORFS sources hooks inside a procedure, so these live in the global scope.
+namespace eval ::liq {
+    variable strip_um          12.0
+    variable rx_channel_um     10.0
+    variable tracker_channel_um 12.0
+    variable snoop_channel_um  10.0
+    variable feed_pitch_um     30.0
+}
+
+proc ::liq::dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc ::liq::um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Instances of one master, in name order.
+proc ::liq::instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc ::liq::core_box {} {
+    set box [[ord::get_db_block] getCoreArea]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}

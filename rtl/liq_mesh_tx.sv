@@ -1,0 +1,336 @@
+// ----------------------------------------------------------------------------
+// liq_mesh_tx.sv
+// Inbound output queues, response slot arbiter and mesh registers
+// ----------------------------------------------------------------------------
+
+module liq_mesh_tx (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  input  logic [2:0]   in_class,
+  input  logic         in_header,
+  input  logic         in_lookup,
+  input  logic         in_snoop,
+  input  logic [255:0] in_flit,
+
+  input  logic         req_lookup_hit,
+  input  logic [19:0]  req_lookup_entry,
+  input  logic         snp_lookup_hit,
+  input  logic [19:0]  snp_lookup_entry,
+
+  output logic [8:0]   queue_count,
+
+  input  logic         err_valid,
+  input  logic [75:0]  err_header,
+  output logic         err_taken,
+
+  input  logic [2:0]   mesh_tx_ready,
+  output logic [2:0]   mesh_tx_valid,
+  output logic [255:0] mesh_tx_flit,
+  output logic [255:0] mesh_tx_rsp_flit
+);
+
+  localparam int DEPTH = 5;
+
+  // ==========================================================================
+  // I4 lookup outcome
+  // ==========================================================================
+
+  logic        lookup_hit;
+  logic [19:0] lookup_entry;
+  logic        drop_response;
+  logic        keep;
+
+  assign lookup_hit   = in_snoop ? snp_lookup_hit : req_lookup_hit;
+  assign lookup_entry = in_snoop ? snp_lookup_entry : req_lookup_entry;
+
+  // Unmatched responses and their data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_response <= 1'b0;
+    end
+    else if (in_valid & in_lookup) begin
+      drop_response <= ~lookup_hit;
+    end
+  end
+
+  assign keep = in_valid & (in_lookup ? lookup_hit : ~(in_class[2] & drop_response));
+
+  // ==========================================================================
+  // I5 restore and queue write
+  // ==========================================================================
+
+  logic [2:0]   i5_class;
+  logic         i5_header;
+  logic         i5_restore;
+  logic [11:0]  i5_txn_id;
+  logic [7:0]   i5_destination;
+  logic [255:0] i5_flit;
+  logic         i5_clk;
+  logic [255:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      i5_class <= 3'b000;
+    end
+    else begin
+      i5_class <= in_class & {3{keep}};
+    end
+  end
+
+  liq_clock_gate i5_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (i5_clk)
+  );
+
+  always_ff @(posedge i5_clk) begin
+    i5_header      <= in_header;
+    i5_restore     <= in_lookup;
+    i5_txn_id      <= lookup_entry[11:0];
+    i5_destination <= lookup_entry[19:12];
+    i5_flit        <= in_flit;
+  end
+
+  assign write_data = i5_restore ? {i5_flit[255:37], i5_destination, i5_flit[28:21], i5_txn_id, i5_flit[8:0]}
+                                 : i5_flit;
+
+  // ==========================================================================
+  // Class queues
+  // ==========================================================================
+
+  logic [255:0] head [3];
+  logic [2:0]   waiting;
+  logic [2:0]   pop;
+  logic         rsp_head_header;
+
+  for (genvar c = 0; c < 3; c++) begin : queue
+    logic [2:0]       write_pointer;
+    logic [DEPTH-1:0] read_select;
+    logic [2:0]       count;
+    logic [255:0]     entry [DEPTH];
+    logic [255:0]     head_data;
+
+    for (genvar e = 0; e < DEPTH; e++) begin : slot
+      logic         entry_clk;
+      logic [255:0] data;
+
+      liq_clock_gate gate (
+        .clk         (clk),
+        .enable      (i5_class[c] && write_pointer == 3'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= write_data;
+      end
+
+      assign entry[e] = data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= 3'd0;
+        read_select   <= DEPTH'(1);
+        count         <= 3'd0;
+      end
+      else begin
+        if (i5_class[c]) begin
+          write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        end
+        if (pop[c]) begin
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        end
+        count <= count + 3'(i5_class[c]) - 3'(pop[c]);
+      end
+    end
+
+    // One-hot head mux
+    always_comb begin
+      head_data = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        head_data = head_data | (entry[e] & {256{read_select[e]}});
+      end
+    end
+
+    // Header flags of the RSP queue
+    if (c == 2) begin : framing
+      logic [DEPTH-1:0] header_flag;
+
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < DEPTH; e++) begin
+          if (i5_class[2] && write_pointer == 3'(e)) begin
+            header_flag[e] <= i5_header;
+          end
+        end
+      end
+
+      assign rsp_head_header = |(header_flag & read_select);
+    end
+
+    assign head[c]               = head_data;
+    assign waiting[c]            = count != 3'd0;
+    assign queue_count[3*c +: 3] = count;
+  end
+
+  // ==========================================================================
+  // REQ and SNP output registers
+  // ==========================================================================
+
+  // Each class keeps its own output register, so that an offer that is not
+  // accepted can give way to the other class without losing its flit.
+  logic [1:0]   held;
+  logic [1:0]   offered;
+  logic [1:0]   accept;
+  logic [1:0]   load;
+  logic [1:0]   held_next;
+  logic [1:0]   prefer;
+  logic [1:0]   pool;
+  logic [1:0]   offer;
+  logic         snoop_first;
+  logic [255:0] held_flit [2];
+
+  assign accept    = offered & mesh_tx_ready[1:0];
+  assign load      = (~held | accept) & waiting[1:0];
+  assign held_next = load | (held & ~accept);
+
+  // Offer first a class that is ready now, round robin between the two
+  assign prefer = held_next & mesh_tx_ready[1:0];
+  assign pool   = (prefer != 2'b00) ? prefer : held_next;
+  assign offer  = (pool == 2'b11) ? (snoop_first ? 2'b10 : 2'b01) : pool;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held        <= 2'b00;
+      offered     <= 2'b00;
+      snoop_first <= 1'b0;
+    end
+    else begin
+      held    <= held_next;
+      offered <= offer;
+      if (accept[0]) begin
+        snoop_first <= 1'b1;
+      end
+      else if (accept[1]) begin
+        snoop_first <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : present
+    logic         present_clk;
+    logic [255:0] data;
+
+    liq_clock_gate gate (
+      .clk         (clk),
+      .enable      (load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (present_clk)
+    );
+
+    always_ff @(posedge present_clk) begin
+      data <= head[c];
+    end
+
+    assign held_flit[c] = data;
+  end
+
+  assign mesh_tx_flit = offered[1] ? held_flit[1] : held_flit[0];
+
+  // ==========================================================================
+  // RSP slot arbiter
+  // ==========================================================================
+
+  // Healthy responses keep their own output register and the sequencer's
+  // head is copied beside it, so the offer can turn to an error response
+  // without losing a healthy one. err_taken marks the transfer itself, not
+  // the copy, so that ras_done never runs ahead of the port.
+  logic         healthy_held;
+  logic         healthy_header;
+  logic         healthy_accept;
+  logic         healthy_load;
+  logic         healthy_clk;
+  logic [255:0] healthy_flit;
+  logic [1:0]   healthy_left;
+  logic [1:0]   healthy_left_next;
+  logic         error_clk;
+  logic [75:0]  error_flit;
+  logic         offer_error;
+  logic         offer_healthy;
+  logic         last_slot_error;
+  logic         after_error;
+  logic         error_next;
+  logic         healthy_next;
+
+  assign healthy_accept = offer_healthy & mesh_tx_ready[2];
+  assign err_taken      = offer_error & mesh_tx_ready[2];
+  assign healthy_load   = (~healthy_held | healthy_accept) & waiting[2];
+  assign healthy_next   = healthy_load | (healthy_held & ~healthy_accept);
+
+  // Data flits of a healthy response still owed on the port. Flits of one
+  // RSP message stay together on the mesh, so an error response may only
+  // start between healthy messages.
+  always_comb begin
+    healthy_left_next = healthy_left;
+    if (healthy_accept) begin
+      healthy_left_next = healthy_header ? healthy_flit[72:71] : healthy_left - 2'd1;
+    end
+  end
+
+  // An error response goes only into a slot whose previous slot carried none
+  assign after_error = mesh_tx_ready[2] ? offer_error : last_slot_error;
+  assign error_next  = err_valid & ~after_error & (healthy_left_next == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      healthy_held    <= 1'b0;
+      healthy_left    <= 2'd0;
+      offer_error     <= 1'b0;
+      offer_healthy   <= 1'b0;
+      last_slot_error <= 1'b0;
+    end
+    else begin
+      healthy_held    <= healthy_next;
+      healthy_left    <= healthy_left_next;
+      offer_error     <= error_next;
+      offer_healthy   <= ~error_next & healthy_next;
+      last_slot_error <= after_error;
+    end
+  end
+
+  liq_clock_gate healthy_gate (
+    .clk         (clk),
+    .enable      (healthy_load),
+    .test_enable (scan_en),
+    .gated_clk   (healthy_clk)
+  );
+
+  always_ff @(posedge healthy_clk) begin
+    healthy_header <= rsp_head_header;
+    healthy_flit   <= head[2];
+  end
+
+  // The copy follows the head one cycle late after a transfer. The slot
+  // after a transfer cannot carry an error, so the stale copy is never sent.
+  liq_clock_gate error_gate (
+    .clk         (clk),
+    .enable      (err_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_flit <= err_header;
+  end
+
+  assign pop = {healthy_load, load};
+
+  // Bits 255:76 of a header made by the unit are zero.
+  assign mesh_tx_valid    = {offer_error | offer_healthy, offered};
+  assign mesh_tx_rsp_flit = offer_error ? {180'd0, error_flit} : healthy_flit;
+
+endmodule

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// liq_sram_1p_128x64.sv
+// Single-port 128 x 64 SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module liq_sram_1p_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,645 @@
+// ------------------------------------------------------------------------
+// liq_tracker.sv    Banked tracker with generations and posted writes
+// ------------------------------------------------------------------------
+
+module liq_tracker #(
+  parameter  int BANK_BITS = 2,
+  parameter  int ROW_BITS  = 8,
+  parameter  int GEN_BITS  = 2,
+  localparam int BANKS     = 1 << BANK_BITS
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  output logic                 reserve_ready,
+  input  logic                 reserve,
+  input  logic                 alloc_valid,
+  input  logic                 alloc_unsent,
+  input  logic [63:0]          alloc_entry,
+  output logic [11:0]          alloc_tag,
+  input  logic                 lookup_valid,
+  input  logic [11:0]          lookup_tag,
+  output logic                 lookup_hit,
+  output logic [63:0]          lookup_entry,
+  output logic                 count_stale,
+  output logic                 count_late,
+  input  logic                 walk_valid,
+  input  logic [ROW_BITS-1:0]  walk_row,
+  input  logic [15:0]          walk_mask,
+  output logic [BANKS-1:0]     walk_found,
+  output logic [BANKS-1:0]     walk_unsent,
+  output logic [64*BANKS-1:0]  walk_entry,
+  output logic                 unsent_any,
+  input  logic                 owed_clear
+);
+
+  localparam int ROWS        = 1 << ROW_BITS;
+  localparam int GENS        = 1 << GEN_BITS;
+  localparam int COUNT_BITS  = ROW_BITS + 1;
+  localparam int GROUP_BITS  = 4;
+  localparam int GROUP       = 1 << GROUP_BITS;
+  localparam int GROUPS      = ROWS / GROUP;
+  localparam int WB_DEPTH    = 4;
+  localparam int ORDER_DEPTH = 4;
+  localparam int ROW_LSB     = BANK_BITS;
+  localparam int GEN_LSB     = BANK_BITS + ROW_BITS;
+  localparam int PART_LSB    = 26;
+
+  // ------------------------------------------------------------------------
+  // Search functions
+  // ------------------------------------------------------------------------
+
+  // {found, index} of the lowest set bit, built as a balanced tree
+  function automatic logic [ROW_BITS:0] lowest_set(input logic [ROWS-1:0] request);
+    logic [ROWS-1:0]               any_set;
+    logic [ROWS-1:0][ROW_BITS-1:0] index;
+    logic [ROW_BITS-1:0]           upper;
+    any_set = request;
+    index   = '0;
+    for (int level = 0; level < ROW_BITS; level++) begin
+      for (int node = 0; node < (ROWS >> (level + 1)); node++) begin
+        upper         = index[2 * node + 1];
+        upper[level]  = 1'b1;
+        index[node]   = any_set[2 * node] ? index[2 * node] : upper;
+        any_set[node] = any_set[2 * node] | any_set[2 * node + 1];
+      end
+    end
+    return {any_set[0], index[0]};
+  endfunction
+
+  // first generation at or after the current one that is not owed
+  function automatic logic [GEN_BITS-1:0] open_gen(input logic [GEN_BITS-1:0] current,
+                                                   input logic [GENS-1:0]     owed);
+    logic [GENS-1:0]     usable;
+    logic [GENS-1:0]     ahead;
+    logic [GEN_BITS-1:0] first_ahead;
+    logic [GEN_BITS-1:0] first_usable;
+    usable = ~owed;
+    for (int gen = 0; gen < GENS; gen++) begin
+      ahead[gen] = usable[gen] & (GEN_BITS'(gen) >= current);
+    end
+    first_ahead  = GEN_BITS'(lowest_set(ROWS'(ahead)));
+    first_usable = GEN_BITS'(lowest_set(ROWS'(usable)));
+    return (|ahead) ? first_ahead : first_usable;
+  endfunction
+
+  // round robin, starting after the last bank reserved
+  function automatic logic [BANK_BITS-1:0] next_bank(input logic [BANKS-1:0]     eligible,
+                                                     input logic [BANK_BITS-1:0] last);
+    logic [BANK_BITS-1:0] choice;
+    logic [BANK_BITS-1:0] bank;
+    choice = last;
+    for (int step = BANKS; step >= 1; step--) begin
+      bank = last + BANK_BITS'(step);
+      if (eligible[bank]) choice = bank;
+    end
+    return choice;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Lookup and walk capture
+  // ------------------------------------------------------------------------
+
+  logic [BANK_BITS-1:0] lookup_bank;
+  logic [ROW_BITS-1:0]  lookup_row;
+  logic [ROW_BITS-1:0]  access_row;
+  logic [BANKS-1:0]     bank_read;
+
+  assign lookup_bank = lookup_tag[BANK_BITS-1:0];
+  assign lookup_row  = lookup_tag[ROW_LSB +: ROW_BITS];
+  assign access_row  = walk_valid ? walk_row : lookup_row;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_read[bank] = walk_valid | (lookup_valid & (lookup_bank == BANK_BITS'(bank)));
+    end
+  end
+
+  logic                 lookup_q;
+  logic                 walk_q;
+  logic [BANKS-1:0]     access_q;
+  logic                 clear_q;
+  logic                 access_enable;
+  logic                 access_clk;
+  logic [BANK_BITS-1:0] lookup_bank_q;
+  logic [GEN_BITS-1:0]  lookup_gen_q;
+  logic [ROW_BITS-1:0]  access_row_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_q <= 1'b0;
+      walk_q   <= 1'b0;
+      access_q <= '0;
+      clear_q  <= 1'b0;
+    end else begin
+      lookup_q <= lookup_valid;
+      walk_q   <= walk_valid;
+      access_q <= bank_read;
+      clear_q  <= owed_clear;
+    end
+  end
+
+  assign access_enable = lookup_valid | walk_valid;
+
+  liq_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    lookup_bank_q <= lookup_bank;
+    lookup_gen_q  <= lookup_tag[GEN_LSB +: GEN_BITS];
+    access_row_q  <= access_row;
+  end
+
+  // the sequencer and the I2 read keep walk slots and lookups apart
+  always @(posedge clk) begin
+    if (!rst) assert (!(walk_valid && lookup_valid));
+  end
+
+  // ------------------------------------------------------------------------
+  // Reservations
+  // ------------------------------------------------------------------------
+
+  logic [BANKS-1:0][COUNT_BITS-1:0]     free_count;
+  logic [BANKS-1:0][2:0]                wb_count;
+  logic [BANKS-1:0][2:0]                reserved_q;
+  logic [BANKS-1:0]                     alloc_here;
+  logic [ORDER_DEPTH-1:0][BANK_BITS-1:0] order_q;
+  logic [1:0]                            order_head_q;
+  logic [1:0]                            order_tail_q;
+  logic [2:0]                            order_count_q;
+  logic [BANK_BITS-1:0]                  alloc_bank;
+  logic                                  ready_q;
+  logic [BANK_BITS-1:0]                  choice_q;
+  logic [BANK_BITS-1:0]                  last_q;
+  logic [BANKS-1:0]                      eligible_idle;
+  logic [BANKS-1:0]                      eligible_taken;
+  logic                                  ready_idle;
+  logic                                  ready_taken;
+  logic [BANK_BITS-1:0]                  choice_idle;
+  logic [BANK_BITS-1:0]                  choice_taken;
+
+  assign alloc_bank    = order_q[order_head_q];
+  assign reserve_ready = ready_q;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      alloc_here[bank] = alloc_valid & ~rst & (alloc_bank == BANK_BITS'(bank));
+    end
+  end
+
+  // Eligibility for the next cycle, worked out for reserve low (idle) and
+  // high (taken). It ignores this cycle's frees and drains, which can only
+  // add room, so reserve drives no more than the final select.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [3:0] need;
+      need                 = {1'b0, reserved_q[bank]};
+      eligible_idle[bank]  = (free_count[bank] > COUNT_BITS'(need))
+                           & ({1'b0, wb_count[bank]} + need <= 4'(WB_DEPTH - 1));
+      need                 = need + 4'(choice_q == BANK_BITS'(bank));
+      eligible_taken[bank] = (free_count[bank] > COUNT_BITS'(need))
+                           & ({1'b0, wb_count[bank]} + need <= 4'(WB_DEPTH - 1));
+    end
+  end
+
+  assign ready_idle   = ({1'b0, order_count_q} <= 4'(ORDER_DEPTH - 1) + 4'(alloc_valid))
+                      & (|eligible_idle);
+  assign ready_taken  = ({1'b0, order_count_q} + 4'd1 <= 4'(ORDER_DEPTH - 1) + 4'(alloc_valid))
+                      & (|eligible_taken);
+  assign choice_idle  = next_bank(eligible_idle, last_q);
+  assign choice_taken = next_bank(eligible_taken, choice_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q       <= 1'b0;
+      choice_q      <= '0;
+      last_q        <= '0;
+      order_head_q  <= '0;
+      order_tail_q  <= '0;
+      order_count_q <= '0;
+      reserved_q    <= '0;
+    end else begin
+      ready_q       <= reserve ? ready_taken : ready_idle;
+      choice_q      <= reserve ? choice_taken : choice_idle;
+      order_count_q <= order_count_q + 3'(reserve) - 3'(alloc_valid);
+      if (reserve) begin
+        last_q                <= choice_q;
+        order_q[order_tail_q] <= choice_q;
+        order_tail_q          <= order_tail_q + 2'd1;
+      end
+      if (alloc_valid) order_head_q <= order_head_q + 2'd1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reserved_q[bank] <= reserved_q[bank]
+                          + 3'(reserve && (choice_q == BANK_BITS'(bank)))
+                          - 3'(alloc_here[bank]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!reserve || ready_q);
+      assert (!alloc_valid || (order_count_q != 3'd0));
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Banks
+  // ------------------------------------------------------------------------
+
+  logic [ROWS-1:0]                  access_dec;
+  logic                             clear_all;
+  logic [BANKS-1:0][GEN_BITS-1:0]   alloc_gen;
+  logic [BANKS-1:0][ROW_BITS-1:0]   cand_row;
+  logic [BANKS-1:0]                 hit;
+  logic [BANKS-1:0]                 late;
+  logic [BANKS-1:0]                 walk_free;
+  logic [BANKS-1:0]                 free_unsent;
+  logic [BANKS-1:0][63:0]           bank_data;
+  logic [BANKS-1:0]                 unsent_seen;
+
+  assign access_dec = ROWS'(1) << access_row_q;
+  assign clear_all  = owed_clear | rst;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+
+    wire [ROWS-1:0]               busy_state;
+    wire [ROWS-1:0]               unsent_state;
+    wire [GEN_BITS-1:0][ROWS-1:0] gen_state;
+    wire [GENS-1:0][ROWS-1:0]     owed_state;
+
+    logic                         access_here;
+    logic                         lookup_here;
+    logic                         alloc_now;
+    logic [GEN_BITS-1:0]          alloc_gen_now;
+
+    assign access_here = access_q[bank] & ~rst;
+    assign lookup_here = lookup_q & (lookup_bank_q == BANK_BITS'(bank));
+    assign alloc_now   = alloc_here[bank];
+
+    // Allocation candidate
+
+    logic [ROW_BITS-1:0]  cand_row_q;
+    logic                 cand_valid_q;
+    logic [ROWS-1:0]      cand_dec;
+    logic [GEN_BITS-1:0]  cand_gen;
+    logic [GENS-1:0]      cand_owed;
+
+    assign cand_dec       = ROWS'(1) << cand_row_q;
+    assign cand_row[bank] = cand_row_q;
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
+        cand_gen[bit_index] = |(cand_dec & gen_state[bit_index]);
+      end
+      for (int bit_index = 0; bit_index < GENS; bit_index++) begin
+        cand_owed[bit_index] = |(cand_dec & owed_state[bit_index]);
+      end
+    end
+
+    assign alloc_gen_now   = open_gen(cand_gen, cand_owed);
+    assign alloc_gen[bank] = alloc_gen_now;
+
+    always @(posedge clk) begin
+      if (!rst) assert (!alloc_now || cand_valid_q);
+    end
+
+    // Write buffer
+
+    logic [WB_DEPTH-1:0][ROW_BITS+63:0] wb_slot;
+    logic [ROW_BITS+63:0]               wb_oldest;
+    logic [1:0]                         wb_head_q;
+    logic [1:0]                         wb_tail_q;
+    logic [2:0]                         wb_count_q;
+    logic                               wb_pending;
+    logic                               wb_write;
+    logic                               wb_hit;
+    logic [63:0]                        wb_data;
+
+    assign wb_oldest      = wb_slot[wb_head_q];
+    assign wb_pending     = wb_count_q != 3'd0;
+    assign wb_write       = ~bank_read[bank] & wb_pending;
+    assign wb_count[bank] = wb_count_q;
+
+    for (genvar slot = 0; slot < WB_DEPTH; slot++) begin : g_slot
+      logic                 slot_enable;
+      logic                 slot_clk;
+      logic [ROW_BITS+63:0] slot_q;
+
+      assign slot_enable = alloc_now & (wb_tail_q == 2'(slot));
+
+      liq_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= {cand_row_q, alloc_entry};
+      end
+
+      assign wb_slot[slot] = slot_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wb_head_q  <= '0;
+        wb_tail_q  <= '0;
+        wb_count_q <= '0;
+      end else begin
+        if (alloc_now) wb_tail_q <= wb_tail_q + 2'd1;
+        if (wb_write) wb_head_q <= wb_head_q + 2'd1;
+        wb_count_q <= wb_count_q + 3'(alloc_now) - 3'(wb_write);
+      end
+    end
+
+    always @(posedge clk) begin
+      if (!rst) assert (!alloc_now || wb_write || (wb_count_q != 3'(WB_DEPTH)));
+    end
+
+    // youngest posted write of the row being read
+    logic [WB_DEPTH-1:0]       slot_match;
+    logic [WB_DEPTH-1:0][63:0] slot_data;
+    logic [WB_DEPTH-1:0]       age_match;
+    logic [WB_DEPTH-1:0]       age_pick;
+    logic [WB_DEPTH-1:0]       slot_pick;
+
+    for (genvar slot = 0; slot < WB_DEPTH; slot++) begin : g_match
+      logic [1:0]           age;
+      logic [ROW_BITS+63:0] posted;
+
+      assign age              = 2'(slot) - wb_head_q;
+      assign posted           = wb_slot[slot];
+      assign slot_match[slot] = ({1'b0, age} < wb_count_q) & (posted[64 +: ROW_BITS] == access_row_q);
+      assign slot_data[slot]  = posted[63:0];
+    end
+
+    always_comb begin
+      for (int age = 0; age < WB_DEPTH; age++) begin
+        age_match[age] = slot_match[2'(age) + wb_head_q];
+      end
+
+      age_pick = '0;
+      for (int age = 0; age < WB_DEPTH; age++) begin
+        if (age_match[age]) age_pick = WB_DEPTH'(1) << age;
+      end
+
+      for (int slot = 0; slot < WB_DEPTH; slot++) begin
+        slot_pick[slot] = age_pick[2'(slot) - wb_head_q];
+      end
+
+      wb_hit  = |slot_match;
+      wb_data = '0;
+      for (int slot = 0; slot < WB_DEPTH; slot++) begin
+        wb_data = wb_data | ({64{slot_pick[slot]}} & slot_data[slot]);
+      end
+    end
+
+    // Macro
+
+    logic                sram_ce;
+    logic [ROW_BITS-1:0] sram_addr;
+    logic [63:0]         sram_rdata;
+
+    assign sram_ce   = bank_read[bank] | wb_pending;
+    assign sram_addr = bank_read[bank] ? access_row : wb_oldest[64 +: ROW_BITS];
+
+    if (ROW_BITS == 8) begin : g_sram_256
+      liq_sram_1p_256x64 u_sram (
+        .clk   (clk),
+        .ce    (sram_ce),
+        .we    (wb_write),
+        .addr  (sram_addr),
+        .wdata (wb_oldest[63:0]),
+        .rdata (sram_rdata)
+      );
+    end else begin : g_sram_128
+      liq_sram_1p_128x64 u_sram (
+        .clk   (clk),
+        .ce    (sram_ce),
+        .we    (wb_write),
+        .addr  (sram_addr),
+        .wdata (wb_oldest[63:0]),
+        .rdata (sram_rdata)
+      );
+    end
+
+    logic [63:0]         entry_data;
+
+    assign entry_data      = wb_hit ? wb_data : sram_rdata;
+    assign bank_data[bank] = entry_data;
+
+    // Entry check and commit value
+
+    logic                sel_busy;
+    logic                sel_unsent;
+    logic [GEN_BITS-1:0] sel_gen;
+    logic [GENS-1:0]     sel_owed;
+    logic                hit_here;
+    logic                late_here;
+    logic                walk_here;
+    logic                release_entry;
+    logic                bus_busy;
+    logic                bus_unsent;
+    logic [GEN_BITS-1:0] bus_gen;
+    logic [GENS-1:0]     bus_owed;
+    logic                same_entry;
+    logic                gained;
+
+    always_comb begin
+      sel_busy   = |(access_dec & busy_state);
+      sel_unsent = |(access_dec & unsent_state);
+      for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
+        sel_gen[bit_index] = |(access_dec & gen_state[bit_index]);
+      end
+      for (int bit_index = 0; bit_index < GENS; bit_index++) begin
+        sel_owed[bit_index] = |(access_dec & owed_state[bit_index]);
+      end
+    end
+
+    assign hit_here      = lookup_here & sel_busy & ~sel_unsent & (sel_gen == lookup_gen_q);
+    assign late_here     = lookup_here & ~hit_here & sel_owed[lookup_gen_q];
+    assign walk_here     = walk_q & sel_busy & (sel_unsent | walk_mask[entry_data[PART_LSB +: 4]]);
+    assign release_entry = hit_here | walk_here;
+    assign same_entry    = alloc_now & (cand_row_q == access_row_q);
+
+    assign hit[bank]         = hit_here;
+    assign late[bank]        = late_here;
+    assign walk_free[bank]   = walk_here;
+    assign free_unsent[bank] = walk_here & sel_unsent;
+
+    // A mark set by the walk survives an OWED_CLEAR in the same cycle,
+    // because the response it stands for may still be on its way.
+    always_comb begin
+      bus_busy   = sel_busy & ~release_entry;
+      bus_unsent = sel_unsent & ~walk_here;
+      bus_owed   = owed_clear ? '0 : sel_owed & ~({GENS{late_here}} & (GENS'(1) << lookup_gen_q));
+      if (walk_here && !sel_unsent) bus_owed = bus_owed | (GENS'(1) << sel_gen);
+      // An allocation of the accessed entry writes its own generation.
+      // The access leaves a free entry's generation alone, so it drives
+      // zero and the two writes merge by OR.
+      bus_gen = same_entry ? '0 : sel_gen + GEN_BITS'(release_entry);
+    end
+
+    assign gained = access_here
+                  & ~(bus_busy | (&bus_owed))
+                  & (sel_busy | (&sel_owed));
+
+    // Free-entry counts
+
+    // Frees reach the counts a cycle late, so the counts never exceed
+    // the true figure. OWED_CLEAR frees every idle entry, so the idle count
+    // is kept as well and copied in the cycle after the clear.
+    logic [COUNT_BITS-1:0] idle_q;
+    logic [COUNT_BITS-1:0] free_q;
+    logic [COUNT_BITS-1:0] idle_next;
+    logic                  released_q;
+    logic                  gained_q;
+
+    assign idle_next        = idle_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(released_q);
+    assign free_count[bank] = free_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        idle_q     <= COUNT_BITS'(ROWS);
+        free_q     <= COUNT_BITS'(ROWS);
+        released_q <= 1'b0;
+        gained_q   <= 1'b0;
+      end else begin
+        idle_q     <= idle_next;
+        free_q     <= clear_q ? idle_next
+                              : free_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(gained_q);
+        released_q <= access_here & release_entry;
+        gained_q   <= gained;
+      end
+    end
+
+    // Entry state
+
+    logic [ROWS-1:0]               alloc_vec;
+    logic [ROWS-1:0]               access_vec;
+    logic [ROWS-1:0]               keep_vec;
+    logic [ROWS-1:0]               owed_keep_vec;
+    logic [ROWS-1:0]               owed_full;
+    logic [ROWS-1:0]               free_vec;
+    logic [ROWS-1:0]               busy_next;
+    logic [ROWS-1:0]               unsent_next;
+    logic [GEN_BITS-1:0][ROWS-1:0] gen_next;
+    logic [GENS-1:0][ROWS-1:0]     owed_next;
+
+    always_comb begin
+      alloc_vec     = cand_dec & {ROWS{alloc_now}};
+      access_vec    = access_dec & {ROWS{access_here}};
+      keep_vec      = ~(alloc_vec | access_vec | {ROWS{rst}});
+      owed_keep_vec = ~(access_vec | {ROWS{clear_all}});
+
+      busy_next   = alloc_vec
+                  | (access_vec & {ROWS{bus_busy}})
+                  | (keep_vec & busy_state);
+      unsent_next = (alloc_vec & {ROWS{alloc_unsent}})
+                  | (access_vec & {ROWS{bus_unsent}})
+                  | (keep_vec & unsent_state);
+      for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
+        gen_next[bit_index] = (alloc_vec & {ROWS{alloc_gen_now[bit_index]}})
+                            | (access_vec & {ROWS{bus_gen[bit_index]}})
+                            | (keep_vec & gen_state[bit_index]);
+      end
+
+      owed_full = {ROWS{1'b1}};
+      for (int bit_index = 0; bit_index < GENS; bit_index++) begin
+        owed_next[bit_index] = (access_vec & {ROWS{bus_owed[bit_index]}})
+                             | (owed_keep_vec & owed_state[bit_index]);
+        owed_full            = owed_full & owed_state[bit_index];
+      end
+
+      free_vec = ~busy_state & ~owed_full & ~alloc_vec;
+    end
+
+    // The candidate comes from this cycle's state with this cycle's
+    // allocation masked, so back-to-back allocations in one bank differ.
+    always_ff @(posedge clk) begin
+      {cand_valid_q, cand_row_q} <= lowest_set(free_vec);
+    end
+
+    assign unsent_seen[bank] = |unsent_state;
+
+    // One clock gate for every 16 entries
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int BASE = group * GROUP;
+
+      logic             group_enable;
+      logic             group_clk;
+      logic [GROUP-1:0] busy_q;
+      logic [GROUP-1:0] unsent_q;
+
+      assign group_enable = clear_all
+                          | (access_here
+                             & (access_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
+                          | (alloc_now
+                             & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
+
+      liq_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        busy_q   <= busy_next[BASE +: GROUP];
+        unsent_q <= unsent_next[BASE +: GROUP];
+      end
+
+      assign busy_state[BASE +: GROUP]   = busy_q;
+      assign unsent_state[BASE +: GROUP] = unsent_q;
+
+      for (genvar bit_index = 0; bit_index < GEN_BITS; bit_index++) begin : g_gen
+        logic [GROUP-1:0] gen_q;
+
+        always_ff @(posedge group_clk) begin
+          gen_q <= gen_next[bit_index][BASE +: GROUP];
+        end
+
+        assign gen_state[bit_index][BASE +: GROUP] = gen_q;
+      end
+
+      for (genvar bit_index = 0; bit_index < GENS; bit_index++) begin : g_owed
+        logic [GROUP-1:0] owed_q;
+
+        always_ff @(posedge group_clk) begin
+          owed_q <= owed_next[bit_index][BASE +: GROUP];
+        end
+
+        assign owed_state[bit_index][BASE +: GROUP] = owed_q;
+      end
+    end
+
+  end
+
+  // ------------------------------------------------------------------------
+  // Outputs
+  // ------------------------------------------------------------------------
+
+  logic unsent_any_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) unsent_any_q <= 1'b0;
+    else     unsent_any_q <= |unsent_seen;
+  end
+
+  assign alloc_tag    = {alloc_gen[alloc_bank], cand_row[alloc_bank], alloc_bank};
+  assign lookup_hit   = |hit;
+  assign count_late   = |late;
+  assign count_stale  = lookup_q & ~lookup_hit & ~count_late;
+  assign lookup_entry = bank_data[lookup_bank_q];
+  assign walk_found   = walk_free;
+  assign walk_unsent  = free_unsent;
+  assign walk_entry   = bank_data;
+  assign unsent_any   = unsent_any_q;
+
+endmodule

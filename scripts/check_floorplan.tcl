@@ -1,0 +1,394 @@
+# ------------------------------------------------------------------------
+# check_floorplan.tcl    Placed database held to floorplan and scan targets
+# ------------------------------------------------------------------------
+
+# Usage: CHECK_ODB=placed.odb CHECK_SETTINGS="flow/config.mk ..." \
+#        openroad -no_init -exit scripts/check_floorplan.tcl
+# Later settings files override earlier ones. Any finding, or a value that
+# can't be read, fails the run.
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : ""}]
+if {$odb_file eq "" || ![file exists $odb_file] || ![llength $settings]} {
+    puts "FAIL usage: CHECK_ODB=ODB CHECK_SETTINGS=SETTINGS openroad -exit check_floorplan.tcl"
+    exit 1
+}
+
+set values {}
+foreach path $settings {
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set values $name $value
+        }
+    }
+    close $channel
+}
+
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+}
+
+proc setting {name} {
+    if {![dict exists $::values $name]} {
+        fail "setting $name is missing"
+        return 0
+    }
+    return [dict get $::values $name]
+}
+
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set unit  [$tech getDbUnitsPerMicron]
+proc um {dbu} {
+    return [expr {double($dbu) / $::unit}]
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+
+# ------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------
+
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect / [setting CORE_ASPECT] - 1) > 0.01} {
+    fail [format "aspect %.3f:1, expected %s:1" $aspect [setting CORE_ASPECT]]
+}
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
+if {abs($utilization - [setting TARGET_UTILIZATION]) > 0.025} {
+    fail [format "utilization %.3f, expected %s within 0.025" $utilization [setting TARGET_UTILIZATION]]
+}
+
+# ------------------------------------------------------------------------
+# Macros: flush, facing pairs, channels and keep-outs
+# ------------------------------------------------------------------------
+
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 10} {
+    fail "[llength $macros] macros, expected 10"
+}
+
+set rows {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMax] == [$core yMax]} {
+        dict lappend rows north [list [$box xMin] $inst]
+    } elseif {[$box yMin] == [$core yMin]} {
+        dict lappend rows south [list [$box xMin] $inst]
+    } else {
+        fail "macro [$inst getName] is not flush with the north or south core edge"
+    }
+}
+
+# Pins are on the west edge of the unmirrored macro. Rows are cut around
+# each macro by its keep-out, so no row may enter one.
+dict for {edge entries} $rows {
+    set ordered [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+    if {[llength $ordered] % 2} {
+        fail "the $edge row has an unpaired macro"
+        continue
+    }
+    foreach {west east} $ordered {
+        set pair "[$west getName] and [$east getName]"
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+            fail "$pair do not face each other ([$west getOrient], [$east getOrient])"
+        }
+        if {[[$west getMaster] getName] ne [[$east getMaster] getName]} {
+            fail "$pair are of different SRAMs"
+        }
+        set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        if {$channel < 10.0} {
+            fail [format "%s have a pin channel of %.2f um, under 10 um" $pair $channel]
+        }
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [$box xMin] <= [[$west getBBox] xMax] && [$box xMax] >= [[$east getBBox] xMin]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fail "$pair have no soft blockage over their pin channel"
+        }
+    }
+}
+
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keepouts [list \
+        [expr {[$box xMin] - round($halo_x * $unit)}] [expr {[$box yMin] - round($halo_y * $unit)}] \
+        [expr {[$box xMax] + round($halo_x * $unit)}] [expr {[$box yMax] + round($halo_y * $unit)}] \
+        [$inst getName]]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1 name
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            fail "row [$row getName] enters the keep-out of $name"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------
+# Pins: edge, half and layer
+# ------------------------------------------------------------------------
+
+set south_span {}
+foreach entry [expr {[dict exists $rows south] ? [dict get $rows south] : {}}] {
+    set box [[lindex $entry 1] getBBox]
+    lappend south_span [$box xMin] [$box xMax]
+}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        fail "port $name has no pin"
+        continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+
+    if {[$shape xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$shape xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$shape yMin] == [$die yMin]} {
+        set side south
+    } else {
+        set side north
+    }
+
+    if {[string match link_* $name]} {
+        set expected west
+        set half [expr {[string match link_rx_* $name] ? "north" : "south"}]
+    } elseif {[string match mesh_* $name]} {
+        set expected east
+        set half [expr {[string match mesh_tx_* $name] ? "north" : "south"}]
+    } else {
+        set expected south
+        set half {}
+    }
+    if {$side ne $expected} {
+        fail "port $name is on the $side edge, expected $expected"
+        continue
+    }
+    if {$half eq "north" && $y < $middle || $half eq "south" && $y > $middle} {
+        fail "port $name is not in the $half half of the $side edge"
+    }
+
+    set layers [setting [expr {$side eq "south" ? "IO_PLACER_V" : "IO_PLACER_H"}]]
+    set allowed [expr {$side eq "south" ? {M5 M7} : {M4 M6}}]
+    if {$layer ni $allowed || $layer ni $layers} {
+        fail "port $name is on $layer, expected one of $allowed"
+    }
+    if {$side eq "south" && [llength $south_span]} {
+        if {$x > [tcl::mathfunc::min {*}$south_span] && $x < [tcl::mathfunc::max {*}$south_span]} {
+            fail "port $name lies under the south tracker pair"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------
+# Scan: every flop a scan flop on the scan enable and on a chain
+# ------------------------------------------------------------------------
+
+# The scan enable is followed back through buffers to its port.
+proc enable_source {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return {}
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        fail "[$inst getName] ($master_name) is not a scan flop"
+        continue
+    }
+    if {![string match SDF* $master_name]} {
+        continue
+    }
+    incr scan_flops
+    if {[enable_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        fail "scan enable of [$inst getName] does not come from scan_en"
+    }
+}
+if {!$scan_flops} {
+    fail "no scan flops"
+}
+
+# Chains: scan_in[k] to scan_out[k] through SI and QN, every scan flop on
+# exactly one chain, and chain 15 on reg_clk alone.
+proc through_buffers {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend sinks {*}[through_buffers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend sinks $bterm
+    }
+    return $sinks
+}
+
+proc clock_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $pin] eq "NULL"} {
+            return {}
+        }
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return {}
+}
+
+set on_chain {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    while {!$ended} {
+        set next {}
+        foreach sink [through_buffers $net] {
+            if {[string match *dbBTerm* $sink]} {
+                if {[$sink getName] eq "scan_out\[$chain\]"} {
+                    set ended 1
+                }
+            } elseif {[[$sink getMTerm] getName] eq "SI"} {
+                lappend next [$sink getInst]
+            }
+        }
+        if {$ended} {
+            break
+        }
+        if {[llength $next] != 1} {
+            fail "chain $chain breaks after $length flops ([llength $next] scan inputs follow)"
+            break
+        }
+        set flop [lindex $next 0]
+        if {[dict exists $on_chain [$flop getName]]} {
+            fail "chain $chain meets [$flop getName] a second time"
+            break
+        }
+        dict set on_chain [$flop getName] $chain
+        set root [clock_root $flop]
+        if {($chain == 15) != ($root eq "reg_clk")} {
+            fail "chain $chain holds [$flop getName], clocked from $root"
+        }
+        set net [[$flop findITerm QN] getNet]
+        incr length
+    }
+    if {!$length} {
+        fail "chain $chain is empty"
+    }
+}
+if {[dict size $on_chain] != $scan_flops} {
+    fail "[dict size $on_chain] of $scan_flops scan flops are on a chain"
+}
+
+# ------------------------------------------------------------------------
+# Routing layers and the seven-layer stack
+# ------------------------------------------------------------------------
+
+if {[setting MIN_ROUTING_LAYER] ne "M2" || [setting MAX_ROUTING_LAYER] ne "M7"} {
+    fail "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], expected M2 to M7"
+}
+foreach layer {M8 M9 V7 V8} {
+    if {[$tech findLayer $layer] ne "NULL"} {
+        fail "the technology has $layer"
+    }
+}
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            set layer [$wire getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                fail "[$net getName] has a shape on [$layer getName]"
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------
+
+puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.3f, %d scan flops" \
+    $core_width $core_height $aspect $utilization $scan_flops]
+if {[llength $failures]} {
+    foreach failure [lrange $failures 0 49] {
+        puts "FAIL $failure"
+    }
+    puts "check_floorplan: [llength $failures] findings"
+    exit 1
+}
+puts "check_floorplan: PASS"

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------
+# naseberry_liq.toml    Sign-off configuration of naseberry_liq
+# ------------------------------------------------------------------------
+
+include  = "signoff/naseberry_liq.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/naseberry_liq/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/naseberry_liq/base/6_final.odb"
+gds   = "build/flow/results/asap7/naseberry_liq/base/6_final.gds"
+
+# Reduced stack: the technology LEF without M8, M9, V7 and V8
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/naseberry_liq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/naseberry_liq.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before placement and stitched after it"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_port.request_level", "reg_port.ack_level"]
+reason = "register port handshake levels between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_port.access_we", "reg_port.access_addr", "reg_port.access_wdata", "reg_port.read_hold"]
+reason = "held request and read-data bundles, loaded only while the synchronized level qualifies them"
