@@ -275,7 +275,7 @@ class.
 6.1 Range table
 ---------------
 
-The range table has ``RANGES`` entries (32 in this build; the parameter
+The range table has ``RANGES`` entries (16 in this build; the parameter
 allows 16 to 48). Each holds a 34-bit base, a 34-bit limit, a 4-bit
 partition and an enable. All entries are disabled after reset.
 

@@ -48,6 +48,7 @@ dict for {group_name span} $strips {
                     if {[$register getGroup] eq $group} {
                         $group addInst $buffer
                         lassign [$register getLocation] x y
+                        $buffer setOrient [$register getOrient]
                         $buffer setLocation $x $y
                         incr added
                         break

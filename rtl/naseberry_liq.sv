@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module naseberry_liq #(
-  parameter int RANGES = 32
+  parameter int RANGES = 16
 ) (
   input  logic         link_rx_valid,
   input  logic [255:0] link_rx_flit,

@@ -442,6 +442,8 @@ package liq_ref_model_pkg;
     longint            circle_start [16];
     longint            done_rise    [16];
     liq_entry_queue    must_walk    [16];
+    longint            fall_slot    [16];
+    longint            rsp_slots;
 
     // Trackers
     liq_tracker_state  trackers[2];
@@ -488,9 +490,11 @@ package liq_ref_model_pkg;
       walk_errors     = 0;
       races_forwarded = 0;
       races_dropped   = 0;
+      rsp_slots = 0;
       for (int p = 0; p < 16; p++) begin
         fence_edges[p] = new();
         must_walk[p]   = new();
+        fall_slot[p]   = -1;
       end
       for (int c = 0; c < 3; c++) begin
         mesh_expect[c] = new();
@@ -544,6 +548,7 @@ package liq_ref_model_pkg;
         liq_entry_queue walk = must_walk[p];
         circle_start[p] = -1;
         done_rise[p]    = -1;
+        fall_slot[p]    = -1;
         walk.items.delete();
       end
       sent_entries.delete();
@@ -794,11 +799,13 @@ package liq_ref_model_pkg;
           edges.cycles.push_back(cycle);
           edges.values.push_back(fence[p]);
           if (fence[p]) begin
+            fall_slot[p]    = -1;
             circle_start[p] = cycle + 1;
             done_rise[p]    = -1;
             fence_raised(p);
           end
           else begin
+            fall_slot[p]    = rsp_slots;
             circle_start[p] = -1;
             walk.items.delete();
           end
@@ -978,6 +985,15 @@ package liq_ref_model_pkg;
       else if (cls != RSP) delivered.push_back(m);
     endfunction
 
+    // A partition leaves the walk when its fence falls. Its error responses
+    // already queued then leave within two RSP slots each.
+    function void check_unfenced_walk(liq_entry entry);
+      for (int p = 0; p < 16; p++)
+        if (entry.partitions[p] && (fence_now[p] || fall_slot[p] < 0 || rsp_slots - fall_slot[p] <= 64))
+          return;
+      fail($sformatf("walk answered %s long after the fence of its partition fell", entry.name()));
+    endfunction
+
     function void observe_walk_error(flit_t flit, longint cycle);
       int       tracker = field_opcode(flit) == OPCODE_INVALID ? SNP_TRACKER : REQ_TRACKER;
       int       key     = entry_key(tracker, field_dest(flit), field_txn(flit));
@@ -1001,6 +1017,7 @@ package liq_ref_model_pkg;
         ENTRY_ACTIVE: begin
           if (!entry.eligible)
             fail($sformatf("walk answered %s of a partition that was not fenced", entry.name()));
+          else check_unfenced_walk(entry);
           trackers[tracker].release_entry(entry.index, 1'b1);
           entry.state = ENTRY_RELEASED;
         end
@@ -1008,9 +1025,12 @@ package liq_ref_model_pkg;
           if (entry.response != null) begin
             if (entry.response.kind != RACE)
               fail($sformatf("walk answered %s after its response had freed it", entry.name()));
-            else
+            else begin
+              check_unfenced_walk(entry);
               resolve(entry.response, BLOCKED, cycle);
+            end
           end
+          else check_unfenced_walk(entry);
         end
       endcase
       complete(entry, BY_WALK);

@@ -405,6 +405,20 @@ module naseberry_liq_tb;
     held = keep;
   endfunction
 
+  function automatic void release_bank(int tracker, int bank, int banks);
+    liq_entry keep[$];
+    foreach (held[k]) begin
+      liq_entry entry = held[k];
+      if (entry.tracker == tracker && entry.index % banks == bank) begin
+        liq_msg m = response_to(entry, 0);
+        m.due = cycle + 1;
+        peer_pending.push_back(m);
+      end
+      else keep.push_back(entry);
+    end
+    held = keep;
+  endfunction
+
   function automatic bit [33:0] pick_target();
     if (chance(blocked_pct)) begin
       if (blocked_parts == '0 || chance(unmapped_pct)) return address_in(-1);
@@ -539,6 +553,7 @@ module naseberry_liq_tb;
       if (mesh_tx_ready[RSP]) begin
         bit error = 1'b0;
         rsp_slots++;
+        model.rsp_slots++;
         if (mesh_tx_valid[RSP]) begin
           mesh_flits++;
           error = model.mesh_message[RSP] == null && field_header(mesh_tx_rsp_flit) &&
@@ -1201,12 +1216,15 @@ module naseberry_liq_tb;
     set_node_id(8'h3C);
     setup_ranges(16);
 
-    // Fill the request tracker with one partition
+    // Fill the request tracker with one partition; a few more requests wait
+    // for the entries that the walk frees
     hold_parts = 16'(1 << fenced);
     for (int k = 0; k < 1024; k++) to_mesh(local_request(REQ, address_in(fenced), 0));
+    for (int k = 0; k < 16; k++) to_mesh(local_request(REQ, address_in(fenced + 1), 0));
     wait_open_entries(REQ_TRACKER, fenced, 1024, 4000);
-    if (mesh_depth(REQ) != 0 || used_key.size() != 1024)
-      fail("request tracker fill left requests behind");
+    run_cycles(100);
+    if (model.open_entries(REQ_TRACKER, -1) != 1024 || used_key.size() != 1040)
+      fail("request tracker fill did not stop at 1,024 entries");
 
     // Healthy snoop responses saturate the mesh RSP class. They carry no data:
     // a message keeps its flits together on the mesh, so only single-flit
@@ -1277,19 +1295,29 @@ module naseberry_liq_tb;
 
     set_node_id(8'h44);
     setup_ranges(16);
-    hold_parts = 16'h003E;
+    hold_parts = 16'hFC3E;
     for (int p = 1; p <= 5; p++) fill_held(p, 40, 12);
+    for (int p = 10; p <= 15; p++) fill_held(p, 10, 4);
     for (int p = 1; p <= 5; p++) begin
       wait_open_entries(REQ_TRACKER, p, 40, 3000);
       wait_open_entries(SNP_TRACKER, p, 12, 3000);
     end
+    for (int p = 10; p <= 15; p++) begin
+      wait_open_entries(REQ_TRACKER, p, 10, 3000);
+      wait_open_entries(SNP_TRACKER, p, 4, 3000);
+    end
 
-    // Healthy background traffic on partitions 8 to 15
-    healthy_parts   = 16'hFF00;
+    // Fences that fall early in their circle: unvisited entries stay busy
+    set_fences(16'hFC00);
+    run_cycles(100);
+    set_fences(16'h0000);
+
+    // Healthy background traffic on partitions 6 to 9
+    healthy_parts   = 16'h03C0;
     generate_on     = 1'b1;
     remote_pct      = '{10, 10};
     local_pct       = '{10, 10};
-    outstanding_cap = 5 * 52 + 64;
+    outstanding_cap = 5 * 52 + 6 * 14 + 64;
     run_cycles(200);
 
     // Two fences one cycle apart
@@ -1324,6 +1352,7 @@ module naseberry_liq_tb;
     // Late responses before reuse of their entries
     set_fence(1, 1'b0);
     release_held(1, -1, 3, -1);
+    for (int p = 10; p <= 15; p++) release_held(p, -1, 3, -1);
     run_cycles(200);
 
     // Reuse, then late responses and their duplicates
@@ -1530,14 +1559,14 @@ module naseberry_liq_tb;
       stage_shadow[k] = pattern & mask;
     end
 
-    // Committed ranges read back
-    for (int k = 0; k < 6; k++) begin
-      int index = k == 5 ? ranges_built - 1 : pick(0, ranges_built - 1);
-      write_range(index, {2'($urandom), 32'($urandom)}, {2'($urandom), 32'($urandom)}, pick(0, 15), 1'($urandom));
-      check_range_readback(index);
-    end
+    // Whole table read back, then again with every bit inverted
     for (int r = 0; r < ranges_built; r++)
-      if (range_enable[r]) write_range(r, range_base[r], range_limit[r], range_part[r], 1'b0);
+      write_range(r, {2'($urandom), 32'($urandom)}, {2'($urandom), 32'($urandom)}, pick(0, 15), 1'($urandom));
+    for (int r = 0; r < ranges_built; r++) check_range_readback(r);
+    for (int r = 0; r < ranges_built; r++)
+      write_range(r, ~range_base[r], ~range_limit[r], ~range_part[r], !range_enable[r]);
+    for (int r = 0; r < ranges_built; r++) check_range_readback(r);
+    for (int r = 0; r < ranges_built; r++) write_range(r, 34'h0, 34'h0, 0, 1'b0);
 
     // Commits while headers flow, with partition 9 fenced to expose the partition
     set_fence(9, 1'b1);
@@ -1619,7 +1648,16 @@ module naseberry_liq_tb;
     outstanding_cap = 1240 + 40;
     run_cycles(300);
 
+    // Back-to-back lookups on one bank while allocations and the walk go on
     set_fence(3, 1'b1);
+    for (int bank = 0; bank < 4; bank++) begin
+      release_bank(REQ_TRACKER, bank, 4);
+      run_cycles(250);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      release_bank(SNP_TRACKER, bank, 2);
+      run_cycles(100);
+    end
     wait_done(3, 6000);
     run_cycles(100);
     set_fence(3, 1'b0);
@@ -1640,6 +1678,16 @@ module naseberry_liq_tb;
       begin
         bit [31:0] unused;
         reg_access(1'b1, addr, data, unused, write_result_done);
+      end
+    join_none
+    #0;
+  endtask
+
+  task automatic background_read(bit [15:0] addr);
+    fork
+      begin
+        bit [31:0] unused;
+        reg_access(1'b0, addr, '0, unused, write_result_done);
       end
     join_none
     #0;
@@ -1705,13 +1753,14 @@ module naseberry_liq_tb;
     old_value = 32'h11;
     reg_write(ADDR_CONFIG, old_value);
     for (int offset = 0; offset < 36; offset++) begin
-      new_value = 32'h40 + 32'(offset);
-      background_write(ADDR_CONFIG, new_value);
+      new_value = offset % 2 == 0 ? 32'h40 + 32'(offset) : old_value;
+      if (offset % 2 == 0) background_write(ADDR_CONFIG, new_value);
+      else background_read(ADDR_ID);
       repeat (offset) @(negedge clk);
       port_reset(4);
       reg_read(ADDR_CONFIG, value);
       if (value !== old_value && value !== new_value)
-        fail($sformatf("CONFIG reads %h after a port reset during its write of %h over %h", value, new_value, old_value));
+        fail($sformatf("CONFIG reads %h after a port reset during an access, %h or %h expected", value, old_value, new_value));
       reg_expect(ADDR_CONFIG, value, "second read after a port reset");
       old_value = value;
     end
@@ -1938,13 +1987,18 @@ module naseberry_liq_tb;
     reg_write(ADDR_RANGE_TABLE, 32'hFFFF_FFFF);
     foreach (mapped[k]) reg_expect(mapped[k], snapshot[k], "after writes to other addresses");
 
-    // FENCE_STATUS follows the pins and ras_done
-    set_fences(16'h9249);
-    run_cycles(8);
-    reg_expect(ADDR_FENCE_STATUS, {16'h0, ras_fence}, "FENCE_STATUS while walking");
-    for (int p = 0; p < 16; p++) if (ras_fence[p]) wait_done(p, 3000);
+    // FENCE_STATUS follows the pins and ras_done, with every fence falling
+    // and rising again during its circle
+    set_fences(16'hFFFF);
+    run_cycles(300);
+    reg_expect(ADDR_FENCE_STATUS, 32'h0000_FFFF, "FENCE_STATUS while walking");
+    set_fences(16'h0000);
+    run_cycles(40);
+    reg_expect(ADDR_FENCE_STATUS, 32'h0, "FENCE_STATUS after the fences fall");
+    set_fences(16'hFFFF);
+    for (int p = 0; p < 16; p++) wait_done(p, 3000);
     run_cycles(4);
-    reg_expect(ADDR_FENCE_STATUS, {ras_fence, ras_fence}, "FENCE_STATUS when done");
+    reg_expect(ADDR_FENCE_STATUS, 32'hFFFF_FFFF, "FENCE_STATUS when done");
     set_fences('0);
     run_cycles(8);
     reg_expect(ADDR_FENCE_STATUS, 32'h0, "FENCE_STATUS after the fences fall");
@@ -2030,7 +2084,8 @@ module naseberry_liq_tb;
       "latency":   limit = 4000;
       "blocked":   limit = 12000;
       "framing":   limit = 14000;
-      "ranges":    limit = 36000;
+      "ranges":    limit = 70000;
+      "banks":     limit = 30000;
       "resets":    limit = 40000;
       "random":    limit = 40000;
       "registers": limit = 120000;
