@@ -104,6 +104,34 @@ ci-flow:
 	$(MAKE) check-floorplan-negative
 
 # ------------------------------------------------------------------------
+# Continuous integration and models
+# ------------------------------------------------------------------------
+
+.PHONY: ci ci-sim ci-early model
+
+SIGNOFF_CONFIG := signoff/naseberry_liq.toml
+
+# Simulation checks and the flow run side by side.
+ci:
+	$(MAKE) -j2 ci-sim ci-flow
+	$(MAKE) ci-early
+
+ci-sim:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+	scripts/xcheck.sh
+	! scripts/xcheck.sh --bad > build/xcheck_bad.log 2>&1
+	grep -q "XCHECK FAIL" build/xcheck_bad.log
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/ci_early
+
+# Protocol models, outside CI (Debian package rumur).
+model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model model
+	$(MAKE) -C model negative
+
+# ------------------------------------------------------------------------
 # Pictures and ECO
 # ------------------------------------------------------------------------
 

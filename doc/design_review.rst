@@ -6,7 +6,8 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. A second reading of the plan added cases R9 to R12, and
-writing the specification added R13 to R16. The table gives each failing
+writing the specification added R13 to R16, and the protocol models and
+the first bench runs added R17 to R19. The table gives each failing
 case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Run names are those of the
 testbench (``test=NAME``) and of the protocol models.
@@ -14,72 +15,116 @@ testbench (``test=NAME``) and of the protocol models.
 1. Findings
 ===========
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 32 32 23
 
-   ====  ========  ===============================================  ================================================  ==================================
-   No.   Severity  Failing case                                     Fix                                               Covered by
-   ====  ========  ===============================================  ================================================  ==================================
-   R1    high      Single-port tracker banks are oversubscribed:    Allocation posts its entry into a per-bank        ``liq_bank_pipeline`` model;
-                   a REQ reaches O3 in a walk cycle, or while the   write buffer, drained in the bank's free cycles;  ``test=banks``
-                   only bank with free entries serves a lookup.     lookups and the walk compare against it. O0
-                   The entry is lost or O3 stalls.                  reserves a bank with buffer room. Walk slots are
-                                                                    announced two cycles ahead (specification 2.2).
-   R2    high      Blocked headers have no room for their           The receive-buffer read reserves a slot toward    ``test=blocked``
-                   responses while the mesh RSP ready or the link   ``link_tx`` for each REQ or SNP header. A header
-                   RSP credits are withheld, and a blocked flit's   blocked at O3 returns the link credits of all
-                   link credit was never given back.                its flits. Outbound responses come from the walk
-                                                                    (R10), so O0 needs no response slot.
-   R3    high      Held entries: a fence held during recovery       An entry is freed when the walk answers it. A     ``liq_messages`` model;
-                   keeps every entry busy and stops the other 15    per-entry generation advances at every free; a    ``test=fences``
-                   partitions; a late response then matched a       response of another generation is dropped and
-                   reused tag.                                      counted. Owed marks (R9) close the residue.
-   R4    high      Link data flits carry no class, so interleaved   A message's flits are contiguous on the link;     ``test=framing``
-                   messages cannot be told apart.                   the receiver counts data flits from the header;
-                                                                    a message starts only with credits and all its
-                                                                    flits queued.
-   R5    medium    A range commit tears between compare and         The select reads partition and enable from a      ``test=ranges``
-                   select, so a header takes the new partition of   copy that follows base and limit one cycle later.
-                   an old range.
-   R6    high      A second fence misses 2,400 cycles when the      One circular walk serves a mask; a late fence     ``test=fences``,
-                   walks run one after the other.                   joins at the current row. The bound covers all    ``test=quarantine``
-                                                                    fenced partitions' entries.
-   R7    medium    The cell-area estimate was below the plan's      Estimate from a flop list (specification 11);     first synthesis run record
-                   own flop area.                                   outline fixed at RTL freeze from measured area.
-   R8    low       The south edge has 152 pins, not 154.            Figure corrected.                                 floorplan check in CI
-   R9    high      A late response of a fenced partition, after     The walk marks the freed generation owed; an      ``liq_messages`` model (owed marks
-                   the walk freed its entry and four reuses brought allocation skips owed generations until the      off fails); ``test=fences``
-                   the generation round, completes a healthy        late response or ``OWED_CLEAR`` clears the mark.
-                   request with wrong data.
-   R10   high      Blocked REQs of a fenced partition fill the      A blocked outbound header keeps its tracker       ``test=blocked``
-                   blocked-completion queue, which the walk's       entry, marked unsent, and the walk answers it.
-                   priority starves, so every healthy REQ and SNP   Healthy headers reserve no response slot.
-                   waits about 1,800 cycles at O0.
-   R11   high      REQ, SNP and RSP share ``mesh_tx_flit``, so no   A second transmit bus, ``mesh_tx_rsp_flit``,      ``test=mesh_share``,
-                   arbitration meets the 2,400-cycle bound, keeps   carries the RSP class (``mesh_tx_valid[2]``);     ``test=quarantine``
-                   half the RSP slots healthy and keeps REQ and     REQ and SNP share ``mesh_tx_flit``. The east edge
-                   SNP flowing.                                     grows from 524 to 780 pins.
-   R12   medium    A core reset in mid-traffic leaves the           A core reset is a link restart: the adapter and   ``test=resets``
-                   adapter's credits and the peer's responses in    the peer reset over the same interval and discard
-                   flight, which overflow a region or match a       flits, credits, framing and trackers (interface
-                   reused tag.                                      specification 1.2).
-   R13   medium    The fake SRAMs' output after a cycle without a   The design uses read data only in the cycle       every bench run on the project's
-                   read is undefined; logic that relies on a held   after its read; the project's models drive X in   own macro models; gate-level runs
-                   output works in one model and not in another.    other cycles.
-   R14   medium    A reset of one side of the register port in      The front end raises its request level only       ``test=resets``
-                   mid-handshake leaves the other side's level      while the returning acknowledge level is low.
-                   high, and the next access is lost or doubled.
-   R15   low       A core reset between a write and its             Every register write is idempotent; the write is  ``test=resets``
-                   acknowledge repeats the write.                   performed again after the reset, by
-                                                                    specification.
-   R16   medium    Owed masks and the second bus raise the flop     ``RANGES`` is set from the first synthesis; the   first synthesis run record
-                   count from about 12,000 to about 31,000, so the  outline follows the measured area at RTL freeze.
-                   first outline would be over-full.
-   ====  ========  ===============================================  ================================================  ==================================
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Single-port tracker banks are oversubscribed: a REQ reaches O3 in a walk cycle, or while the only bank with free entries serves a lookup. The entry is lost or O3 stalls.
+     - Allocation posts its entry into a per-bank write buffer, drained in the bank's free cycles; lookups and the walk compare against it. O0 reserves a bank with buffer room. Walk slots are announced two cycles ahead (specification 2.2).
+     - ``liq_bank_pipeline`` model; ``test=banks``
+   * - R2
+     - high
+     - Blocked headers have no room for their responses while the mesh RSP ready or the link RSP credits are withheld, and a blocked flit's link credit was never given back.
+     - The receive-buffer read reserves a slot toward ``link_tx`` for each REQ or SNP header. A header blocked at O3 returns the link credits of all its flits. Outbound responses come from the walk (R10), so O0 needs no response slot.
+     - ``test=blocked``
+   * - R3
+     - high
+     - Held entries: a fence held during recovery keeps every entry busy and stops the other 15 partitions; a late response then matched a reused tag.
+     - An entry is freed when the walk answers it. A per-entry generation advances at every free; a response of another generation is dropped and counted. Owed marks (R9) close the residue.
+     - ``liq_messages`` model; ``test=fences``
+   * - R4
+     - high
+     - Link data flits carry no class, so interleaved messages cannot be told apart.
+     - A message's flits are contiguous on the link; the receiver counts data flits from the header; a message starts only with credits and all its flits queued.
+     - ``test=framing``
+   * - R5
+     - medium
+     - A range commit tears between compare and select, so a header takes the new partition of an old range.
+     - The select reads partition and enable from a copy that follows base and limit one cycle later.
+     - ``test=ranges``
+   * - R6
+     - high
+     - A second fence misses 2,400 cycles when the walks run one after the other.
+     - One circular walk serves a mask; a late fence joins at the current row. The bound covers all fenced partitions' entries.
+     - ``test=fences``, ``test=quarantine``
+   * - R7
+     - medium
+     - The cell-area estimate was below the plan's own flop area.
+     - Estimate from a flop list (specification 11); outline fixed at RTL freeze from measured area.
+     - first synthesis run record
+   * - R8
+     - low
+     - The south edge has 152 pins, not 154.
+     - Figure corrected.
+     - floorplan check in CI
+   * - R9
+     - high
+     - A late response of a fenced partition, after the walk freed its entry and four reuses brought the generation round, completes a healthy request with wrong data.
+     - The walk marks the freed generation owed; an allocation skips owed generations until the      o late response or ``OWED_CLEAR`` clears the mark.
+     - ``liq_messages`` model (owed marks ff fails); ``test=fences``
+   * - R10
+     - high
+     - Blocked REQs of a fenced partition fill the blocked-completion queue, which the walk's priority starves, so every healthy REQ and SNP waits about 1,800 cycles at O0.
+     - A blocked outbound header keeps its tracker entry, marked unsent, and the walk answers it. Healthy headers reserve no response slot.
+     - ``test=blocked``
+   * - R11
+     - high
+     - REQ, SNP and RSP share ``mesh_tx_flit``, so no arbitration meets the 2,400-cycle bound, keeps half the RSP slots healthy and keeps REQ and SNP flowing.
+     - A second transmit bus, ``mesh_tx_rsp_flit``, carries the RSP class (``mesh_tx_valid[2]``); REQ and SNP share ``mesh_tx_flit``. The east edge grows from 524 to 780 pins.
+     - ``test=mesh_share``, ``test=quarantine``
+   * - R12
+     - medium
+     - A core reset in mid-traffic leaves the adapter's credits and the peer's responses in flight, which overflow a region or match a reused tag.
+     - A core reset is a link restart: the adapter and the peer reset over the same interval and discard flits, credits, framing and trackers (interface specification 1.2).
+     - ``test=resets``
+   * - R13
+     - medium
+     - The fake SRAMs' output after a cycle without a read is undefined; logic that relies on a held output works in one model and not in another.
+     - The design uses read data only in the cycle after its read; the project's models drive X in other cycles.
+     - every bench run on the project's own macro models; gate-level runs
+   * - R14
+     - medium
+     - A reset of one side of the register port in mid-handshake leaves the other side's level high, and the next access is lost or doubled.
+     - The front end raises its request level only while the returning acknowledge level is low.
+     - ``test=resets``
+   * - R15
+     - low
+     - A core reset between a write and its acknowledge repeats the write.
+     - Every register write is idempotent; the write is performed again after the reset, by specification.
+     - ``test=resets``
+   * - R16
+     - medium
+     - Owed masks and the second bus raise the flop count from about 12,000 to about 31,000, so the first outline would be over-full.
+     - ``RANGES`` is set from the first synthesis; the outline follows the measured area at RTL freeze.
+     - first synthesis run record
+   * - R17
+     - medium
+     - An error response may not split a healthy message, so while healthy RSPs with two data flits wait back to back, errors get one slot in four and a full walk needs about 4,100 cycles. "At most every other slot", whole messages and the bound cannot all hold then.
+     - Errors start only between healthy messages. The 2,400-cycle bound is stated for header-only healthy responses; with three-flit ones the same walk takes about 4,100 cycles. Meeting both needs a rule that lets errors follow a healthy message by as many slots as it took, which the requirement's wording does not allow.
+     - ``test=quarantine`` (header-only healthy traffic); still open for data-bearing healthy traffic
+   * - R18
+     - high
+     - ``ras_done`` taken from the sequencer's queue rises while the last error response still waits in the mesh queue with the RSP ready low.
+     - A response leaves the queue only when it transfers at the port (``err_taken``).
+     - ``liq_messages`` model (``DONE_AT_PORT`` off fails); ``test=blocked``
+   * - R19
+     - medium
+     - Two REQ headers reserve the one free entry of a bank because its write buffer still has room; the second finds no entry at O3.
+     - Reservations are netted against free entries     ` and write-buffer room alike.
+     - `liq_bank_pipeline`` model (``RESERVE_ENTRIES`` off fails); ``test=banks``
 
 2. Checked with no fault found
 ==============================
 
-The seven-cycle inbound latency and the two-cycle range decision, the port
+The review of the plan worked these cases and found no fault: the
+seven-cycle inbound latency and the two-cycle range decision, the port
 budgets after setup, clock-to-output, skew and OCV, the tracker read at I4
 (about 420 ps), the range compare fan-out (about 500 ps), the north-edge
 macro fit, the pin counts per edge, FF hold at the macro inputs with macro

@@ -122,7 +122,7 @@ updates.
    bank select          index [1:0]         index [0]
    generation           2 bits              4 bits
    owed mask            4 bits              16 bits
-   state flops          busy, unsent, generation, owed mask per entry
+   bits per entry       8                   22
    ===================  ==================  =================
 
 The 64-bit entry holds the original transaction ID [11:0], the requester
@@ -328,8 +328,12 @@ cycle and are registered by the receiver.
    ``ras_done[15:0]``           out   to the port, from flops
    ``fenced[15:0]``             out   fence register, read by the checks at I3 and O3
    ``walk_slot_ahead``          out   the cycle after next is a walk slot
-   ``walk_valid``, ``walk_row``, ``walk_mask``    out   to both trackers (snoop row is the low 7 bits)
-   ``req_walk_*``, ``snp_walk_*``, ``*_unsent_any``  in    from the trackers
+   ``walk_valid``               out   to both trackers: a walk slot follows
+   ``walk_row[7:0]``            out   to both trackers (snoop row is the low 7 bits)
+   ``walk_mask[15:0]``          out   to both trackers
+   ``req_walk_*``               in    from the request tracker
+   ``snp_walk_*``               in    from the snoop tracker
+   ``*_unsent_any``             in    from the trackers
    ``node_id[7:0]``             in    ``CONFIG.NODE_ID``
    ``err_valid``                out   an error response is at the queue head
    ``err_flit[255:0]``          out   the error response header
