@@ -33,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        KIT_DIR=$(CURDIR)/build/kit \
        RTL_FILES="$(RTL_PATHS)" \
        NUM_CORES=$(NUM_CORES) \
-       DONT_USE_CELLS="$(DONT_USE_CELLS)"
+       DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+       $(ORFS_EXTRA)
 
 STAGE = RTL_FILES="$(RTL_PATHS)" tclsh flow/stage.tcl
 
@@ -97,8 +98,11 @@ check-floorplan-negative:
 	fi
 	grep "FAIL routing layers M2 to M9" $(WORK_HOME)/check_floorplan_negative.log
 
+# CI places without timing or routability feedback, which takes minutes
+# instead of an hour at this size; the placement figures of runs/ come
+# from the full settings.
 ci-flow:
-	$(MAKE) place
+	$(MAKE) place ORFS_EXTRA="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 	$(MAKE) flow-checks
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-negative

@@ -114,10 +114,11 @@ port_budget $clk_arrival \
 port_budget $reg_clk_arrival [get_ports {scan_in[15]}] [get_ports {scan_out[15]}] \
     [expr {0.3 * $reg_clk_period}]
 
-# Scan enable. Half a period keeps its tree out of both setup and hold
-# repair while the flow leaves it free.
+# Scan enable, in the flow only, where it is left free. It gets the scan
+# ports' 30% of the period, which leaves its tree room under the bound of
+# the crossing to reg_clk and keeps it out of hold repair.
 if {$mode eq "flow"} {
-    set_input_delay {*}$clk_arrival [expr {0.5 * $clk_period}] [get_ports scan_en]
+    set_input_delay {*}$clk_arrival [expr {0.3 * $clk_period}] [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------

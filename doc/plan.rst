@@ -171,8 +171,9 @@ reads compare their row with the buffer and take the youngest match.
 At I3 the tag of an RSP header is registered as the bank address. At I4
 the bank's data, the write-buffer match and the entry's state flops are
 combined and the outcome of the interface specification, section 7.3, is
-committed. The restored transaction ID and requester are registered into
-I5.
+committed. The state flops are written in the cycle after the commit, with
+a bypass for an access to the same entry. The restored transaction ID and
+requester are registered into I5.
 
 2.5 Walk access
 ---------------
@@ -475,7 +476,11 @@ The flop list below follows from sections 1 to 3 for ``RANGES`` = 32.
    ==========================================  ========
 
 The owed masks (section 2.1) and the second mesh transmit bus add about
-9,000 flops to the first plan, which counted about 12,000. The cell count
-and area are measured at the first synthesis, ``RANGES`` is then set within
-16 to 48 to come nearest 50,000 cells, and the outline follows from the
-measured area at RTL freeze.
+9,000 flops to the first plan, which counted about 12,000.
+
+The first synthesis at ``RANGES`` = 32 gave 32,399 flops, close to the
+list, and 170,427 cells in 27,414 um2 with the macros. The trackers take
+about 100,000 of the cells, because every state bit has a two-source
+write and the state is read by the access and by the allocation. The
+count is far above 50,000, so ``RANGES`` is set to 16, the smallest value
+allowed. The outline is fixed at RTL freeze from the measured area.

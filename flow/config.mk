@@ -2,27 +2,28 @@
 # config.mk    ORFS settings for naseberry_liq by flow stage
 # ------------------------------------------------------------------------
 
-export PROJECT_DIR   := $(abspath $(dir $(DESIGN_CONFIG))/..)
-export FLOW_DIR       = $(PROJECT_DIR)/flow
-KIT_DIR              ?= $(PROJECT_DIR)/build/kit
+export PROJECT_DIR             := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR                =  $(PROJECT_DIR)/flow
+KIT_DIR                        ?= $(PROJECT_DIR)/build/kit
 
 # ------------------------------------------------------------------------
 # Design and kit
 # ------------------------------------------------------------------------
 
-export DESIGN_NAME     = naseberry_liq
-export DESIGN_NICKNAME = naseberry_liq
-export PLATFORM        = asap7
-export PLATFORM_DIR    = $(KIT_DIR)/asap7
+export DESIGN_NAME             =  naseberry_liq
+export DESIGN_NICKNAME         =  naseberry_liq
+export PLATFORM                =  asap7
+export PLATFORM_DIR            =  $(KIT_DIR)/asap7
 
-export VERILOG_FILES   = $(RTL_FILES)
-export SDC_FILE        = $(PROJECT_DIR)/constraints/naseberry_liq.sdc
-export NASEBERRY_SDC   = $(SDC_FILE)
+export VERILOG_FILES           =  $(RTL_FILES)
+export SDC_FILE                =  $(PROJECT_DIR)/constraints/naseberry_liq.sdc
+export NASEBERRY_SDC           =  $(SDC_FILE)
 
-MACRO_NAMES            = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
-export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fake.*
+MACRO_NAMES                    =  fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS         =  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS         =  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY         =  fake.*
+export SKIP_REPORT_METRICS     =  1
 
 # ------------------------------------------------------------------------
 # Corners
@@ -30,68 +31,66 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis maps at the slow corner. Placement and repair see both corners,
 # with the SRAMs' typical view in each.
-export CORNER          = WC
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNER                  =  WC
+export CORNERS                 =  slow fast
+export SLOW_LIB_FILES          =  $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND = slang
-export ASAP7_USE_VT       = LVT SLVT
-export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
-export SYNTH_HIERARCHICAL = 0
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_HDL_FRONTEND      =  slang
+export ASAP7_USE_VT            =  LVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              =  -noabc
+export SYNTH_HIERARCHICAL      =  0
+export ABC_CLOCK_PERIOD_IN_PS  =  941
 
 # ------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------
 
 # The outline comes from the measured area in floorplan.tcl.
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
-export TARGET_UTILIZATION  = 0.53
-export CORE_ASPECT         = 1.6
-export CORE_MARGIN_UM      = 2.16
-export EDGE_STRIP_UM       = 12.0
+export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)/floorplan.tcl
+export TARGET_UTILIZATION      =  0.53
+export CORE_ASPECT             =  1.6
+export CORE_MARGIN_UM          =  2.16
 
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.5
-export MACRO_ROWS_HALO_Y   = 1.08
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/feed_points.tcl
+export MACRO_PLACEMENT_TCL     =  $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X       =  1.5
+export MACRO_ROWS_HALO_Y       =  1.08
+export PDN_TCL                 =  $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            =  $(FLOW_DIR)/feed_points.tcl
 
 # ------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------
 
-export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/regions.tcl
-export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/place.tcl
-export IO_PLACER_H                  = M4 M6
-export IO_PLACER_V                  = M5 M7
-export PLACE_DENSITY                = 0.62
-export GPL_TIMING_DRIVEN            = 1
-export GPL_ROUTABILITY_DRIVEN       = 1
-export TNS_END_PERCENT              = 100
+export PRE_GLOBAL_PLACE_TCL    =  $(FLOW_DIR)/regions.tcl
+export PRE_IO_PLACEMENT_TCL    =  $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/place.tcl
+export IO_PLACER_H             =  M4 M6
+export IO_PLACER_V             =  M5 M7
+export PLACE_DENSITY           =  0.62
+export GPL_TIMING_DRIVEN       =  1
+export GPL_ROUTABILITY_DRIVEN  =  1
+export TNS_END_PERCENT         =  100
 
 # ------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING  =  1
+export POST_CTS_TCL            =  $(FLOW_DIR)/clock.tcl
+export CTS_BUF_LIST            =  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN       =  15
+export SETUP_SLACK_MARGIN      =  0
 
 # ------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
-export SKIP_REPORT_METRICS   = 1
+export MIN_ROUTING_LAYER       =  M2
+export MAX_ROUTING_LAYER       =  M7
+export PRE_GLOBAL_ROUTE_TCL    =  $(FLOW_DIR)/route.tcl

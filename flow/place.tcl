@@ -3,12 +3,12 @@
 # ------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
-write_db $::env(RESULTS_DIR)/debug_gp_raw.odb
 
 # The port registers held in the strips during global placement (the only
-# FIRM standard cells) are freed inside an inclusive region of their strip. Port buffers were inserted
-# after the registers were packed, so each joins the strip of its register
-# and moves next to it, and detailed placement legalizes it there.
+# FIRM standard cells) are freed inside an inclusive region of their strip.
+# Port buffers were inserted after the registers were packed, so each joins
+# the strip of its register and moves next to it, and detailed placement
+# legalizes it there.
 lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
 set strips [dict create \
     west_strip [list $core_x0 [expr {$core_x0 + $::liq::strip_um}]] \
@@ -59,6 +59,9 @@ dict for {group_name span} $strips {
     }
     puts "place.tcl: $added port buffers joined $group_name"
 }
+
+# The scan enable tree was held for global placement only.
+unset_dont_touch [get_cells scan_enable_tree_*]
 
 source $::env(FLOW_DIR)/chains.tcl
 

@@ -171,3 +171,5 @@ proc pack_strip {name registers outer_x inner_x} {
 lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
 pack_strip west_strip [port_registers link_*] $core_x0 [expr {$core_x0 + $::liq::strip_um}]
 pack_strip east_strip [port_registers mesh_*] $core_x1 [expr {$core_x1 - $::liq::strip_um}]
+
+source $::env(FLOW_DIR)/scan_enable.tcl

@@ -33,7 +33,8 @@ set stages {
                flow/macros.tcl flow/pdn.tcl flow/feed_points.tcl}
               {2_*}
               2_floorplan.odb
-    place     {flow/config.mk:Placement flow/regions.tcl flow/pins.tcl flow/place.tcl flow/chains.tcl}
+    place     {flow/config.mk:Placement flow/regions.tcl flow/pins.tcl flow/place.tcl flow/chains.tcl
+               flow/scan_enable.tcl}
               {3_*}
               3_3_place_gp.odb
     cts       {flow/config.mk:Clock flow/clock.tcl}

@@ -154,6 +154,24 @@ module liq_tracker #(
     access_row_q  <= access_row;
   end
 
+  // Commit row
+  logic                 commit_enable;
+  logic                 commit_clk;
+  logic [ROW_BITS-1:0]  commit_row_q;
+
+  assign commit_enable = |access_q;
+
+  liq_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_row_q <= access_row_q;
+  end
+
   // the sequencer and the I2 read keep walk slots and lookups apart
   always @(posedge clk) begin
     if (!rst) assert (!(walk_valid && lookup_valid));
@@ -252,6 +270,7 @@ module liq_tracker #(
   // ------------------------------------------------------------------------
 
   logic [ROWS-1:0]                  access_dec;
+  logic [ROWS-1:0]                  commit_dec;
   logic                             clear_all;
   logic [BANKS-1:0][GEN_BITS-1:0]   alloc_gen;
   logic [BANKS-1:0][ROW_BITS-1:0]   cand_row;
@@ -263,6 +282,7 @@ module liq_tracker #(
   logic [BANKS-1:0]                 unsent_seen;
 
   assign access_dec = ROWS'(1) << access_row_q;
+  assign commit_dec = ROWS'(1) << commit_row_q;
   assign clear_all  = owed_clear | rst;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -276,6 +296,11 @@ module liq_tracker #(
     logic                         lookup_here;
     logic                         alloc_now;
     logic [GEN_BITS-1:0]          alloc_gen_now;
+    logic                         commit_valid_q;
+    logic                         commit_busy_q;
+    logic                         commit_unsent_q;
+    logic [GEN_BITS-1:0]          commit_gen_q;
+    logic [GENS-1:0]              commit_owed_q;
 
     assign access_here = access_q[bank] & ~rst;
     assign lookup_here = lookup_q & (lookup_bank_q == BANK_BITS'(bank));
@@ -288,16 +313,24 @@ module liq_tracker #(
     logic [ROWS-1:0]      cand_dec;
     logic [GEN_BITS-1:0]  cand_gen;
     logic [GENS-1:0]      cand_owed;
+    logic                 cand_pending;
 
     assign cand_dec       = ROWS'(1) << cand_row_q;
     assign cand_row[bank] = cand_row_q;
+    assign cand_pending   = commit_valid_q & (cand_row_q == commit_row_q);
 
+    // The candidate can be the entry of the pending commit, whose state
+    // flops are a cycle behind, so its state comes from the commit register.
     always_comb begin
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
         cand_gen[bit_index] = |(cand_dec & gen_state[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
         cand_owed[bit_index] = |(cand_dec & owed_state[bit_index]);
+      end
+      if (cand_pending) begin
+        cand_gen  = commit_gen_q;
+        cand_owed = commit_owed_q;
       end
     end
 
@@ -444,13 +477,18 @@ module liq_tracker #(
     logic                late_here;
     logic                walk_here;
     logic                release_entry;
-    logic                bus_busy;
-    logic                bus_unsent;
-    logic [GEN_BITS-1:0] bus_gen;
-    logic [GENS-1:0]     bus_owed;
+    logic                access_pending;
+    logic                new_busy;
+    logic                new_unsent;
+    logic [GEN_BITS-1:0] new_gen;
+    logic [GENS-1:0]     new_owed;
     logic                same_entry;
     logic                gained;
 
+    assign access_pending = commit_valid_q & (access_row_q == commit_row_q);
+
+    // The state flops take the last commit only at the end of this cycle,
+    // so an access to that entry reads the commit register instead.
     always_comb begin
       sel_busy   = |(access_dec & busy_state);
       sel_unsent = |(access_dec & unsent_state);
@@ -459,6 +497,12 @@ module liq_tracker #(
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
         sel_owed[bit_index] = |(access_dec & owed_state[bit_index]);
+      end
+      if (access_pending) begin
+        sel_busy   = commit_busy_q;
+        sel_unsent = commit_unsent_q;
+        sel_gen    = commit_gen_q;
+        sel_owed   = commit_owed_q;
       end
     end
 
@@ -476,25 +520,39 @@ module liq_tracker #(
     // A mark set by the walk survives an OWED_CLEAR in the same cycle,
     // because the response it stands for may still be on its way.
     always_comb begin
-      bus_busy   = sel_busy & ~release_entry;
-      bus_unsent = sel_unsent & ~walk_here;
-      bus_owed   = owed_clear ? '0 : sel_owed & ~({GENS{late_here}} & (GENS'(1) << lookup_gen_q));
-      if (walk_here && !sel_unsent) bus_owed = bus_owed | (GENS'(1) << sel_gen);
-      // An allocation of the accessed entry writes its own generation.
-      // The access leaves a free entry's generation alone, so it drives
-      // zero and the two writes merge by OR.
-      bus_gen = same_entry ? '0 : sel_gen + GEN_BITS'(release_entry);
+      new_busy   = sel_busy & ~release_entry;
+      new_unsent = sel_unsent & ~walk_here;
+      new_owed   = owed_clear ? '0 : sel_owed & ~({GENS{late_here}} & (GENS'(1) << lookup_gen_q));
+      if (walk_here && !sel_unsent) new_owed = new_owed | (GENS'(1) << sel_gen);
+      new_gen    = sel_gen + GEN_BITS'(release_entry);
     end
 
     assign gained = access_here
-                  & ~(bus_busy | (&bus_owed))
+                  & ~(new_busy | (&new_owed))
                   & (sel_busy | (&sel_owed));
+
+    // Commit register
+
+    // An allocation of the accessed entry also writes the state flops in
+    // this cycle, so the commit carries its fields to keep them there.
+    always_ff @(posedge commit_clk) begin
+      commit_busy_q   <= new_busy | same_entry;
+      commit_unsent_q <= new_unsent | (same_entry & alloc_unsent);
+      commit_gen_q    <= same_entry ? alloc_gen_now : new_gen;
+      commit_owed_q   <= new_owed;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) commit_valid_q <= 1'b0;
+      else     commit_valid_q <= access_q[bank];
+    end
 
     // Free-entry counts
 
-    // Frees reach the counts a cycle late, so the counts never exceed
-    // the true figure. OWED_CLEAR frees every idle entry, so the idle count
-    // is kept as well and copied in the cycle after the clear.
+    // Frees reach the counts in the cycle they reach the state flops, so
+    // the counts never exceed what the candidate search can see. OWED_CLEAR
+    // frees every idle entry, so the idle count is kept as well and copied
+    // in the cycle after the clear.
     logic [COUNT_BITS-1:0] idle_q;
     logic [COUNT_BITS-1:0] free_q;
     logic [COUNT_BITS-1:0] idle_next;
@@ -521,38 +579,58 @@ module liq_tracker #(
 
     // Entry state
 
+    logic                          commit_here;
+    logic                          commit_taken;
+    logic [GEN_BITS-1:0]           commit_gen;
+    logic [GENS-1:0]               commit_owed;
     logic [ROWS-1:0]               alloc_vec;
-    logic [ROWS-1:0]               access_vec;
+    logic [ROWS-1:0]               commit_vec;
     logic [ROWS-1:0]               keep_vec;
     logic [ROWS-1:0]               owed_keep_vec;
     logic [ROWS-1:0]               owed_full;
     logic [ROWS-1:0]               free_vec;
     logic [ROWS-1:0]               busy_next;
+    logic [ROWS-1:0]               unsent_held;
     logic [ROWS-1:0]               unsent_next;
     logic [GEN_BITS-1:0][ROWS-1:0] gen_next;
     logic [GENS-1:0][ROWS-1:0]     owed_next;
 
+    assign commit_here  = commit_valid_q & ~rst;
+    assign commit_taken = alloc_now & cand_pending;
+
+    // An allocation of the committed entry writes busy, unsent and the
+    // generation. The commit then holds a free entry with busy and unsent
+    // low, so its generation is driven as zero and the two writes merge by
+    // OR. Its owed marks are already committed, so OWED_CLEAR clears them.
+    assign commit_gen  = commit_taken ? '0 : commit_gen_q;
+    assign commit_owed = owed_clear ? '0 : commit_owed_q;
+
+    always @(posedge clk) begin
+      if (!rst) assert (!commit_taken || !(commit_busy_q || commit_unsent_q));
+    end
+
     always_comb begin
       alloc_vec     = cand_dec & {ROWS{alloc_now}};
-      access_vec    = access_dec & {ROWS{access_here}};
-      keep_vec      = ~(alloc_vec | access_vec | {ROWS{rst}});
-      owed_keep_vec = ~(access_vec | {ROWS{clear_all}});
+      commit_vec    = commit_dec & {ROWS{commit_here}};
+      keep_vec      = ~(alloc_vec | commit_vec | {ROWS{rst}});
+      owed_keep_vec = ~(commit_vec | {ROWS{clear_all}});
 
       busy_next   = alloc_vec
-                  | (access_vec & {ROWS{bus_busy}})
+                  | (commit_vec & {ROWS{commit_busy_q}})
                   | (keep_vec & busy_state);
-      unsent_next = (alloc_vec & {ROWS{alloc_unsent}})
-                  | (access_vec & {ROWS{bus_unsent}})
+      unsent_held = (commit_vec & {ROWS{commit_unsent_q}})
                   | (keep_vec & unsent_state);
+      unsent_next = (alloc_vec & {ROWS{alloc_unsent}})
+                  | unsent_held;
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
         gen_next[bit_index] = (alloc_vec & {ROWS{alloc_gen_now[bit_index]}})
-                            | (access_vec & {ROWS{bus_gen[bit_index]}})
+                            | (commit_vec & {ROWS{commit_gen[bit_index]}})
                             | (keep_vec & gen_state[bit_index]);
       end
 
       owed_full = {ROWS{1'b1}};
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
-        owed_next[bit_index] = (access_vec & {ROWS{bus_owed[bit_index]}})
+        owed_next[bit_index] = (commit_vec & {ROWS{commit_owed[bit_index]}})
                              | (owed_keep_vec & owed_state[bit_index]);
         owed_full            = owed_full & owed_state[bit_index];
       end
@@ -566,7 +644,9 @@ module liq_tracker #(
       {cand_valid_q, cand_row_q} <= lowest_set(free_vec);
     end
 
-    assign unsent_seen[bank] = |unsent_state;
+    // unsent_any reports the committed state, so it takes the held bits,
+    // which include the pending commit and leave out this cycle's allocation.
+    assign unsent_seen[bank] = |unsent_held;
 
     // One clock gate for every 16 entries
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -578,8 +658,8 @@ module liq_tracker #(
       logic [GROUP-1:0] unsent_q;
 
       assign group_enable = clear_all
-                          | (access_here
-                             & (access_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
+                          | (commit_here
+                             & (commit_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
                           | (alloc_now
                              & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
 
