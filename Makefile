@@ -27,7 +27,7 @@ RTL_PATHS := $(abspath $(RTL_FILES))
 export DONT_USE_CELLS
 export WORK_HOME
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) \
        KIT_DIR=$(CURDIR)/build/kit \

@@ -235,7 +235,10 @@ Every flit received on the link leaves on the mesh in the order of its
 class, unless its message is blocked (section 6) or is a response that
 finds no entry (section 7.3). REQ and SNP flits leave on ``mesh_tx_flit``
 with ``mesh_tx_valid[0]`` or ``[1]``, RSP flits on ``mesh_tx_rsp_flit``
-with ``mesh_tx_valid[2]``.
+with ``mesh_tx_valid[2]``. While REQ and SNP flits both wait, a
+round-robin arbiter shares ``mesh_tx_flit`` between them in the cycles in
+which ``mesh_tx_ready[1:0]`` is high, so neither class carries more than
+two flits in a row, even when cycles without a transfer fall between them.
 
 A flit that arrives in cycle ``t`` on an idle unit, with the mesh ready,
 is on the mesh port in cycle ``t + 7``. The range decision for a header is

@@ -691,6 +691,7 @@ module naseberry_liq_tb;
   // ==========================================================================
 
   bit reg_ack_seen     = 1'b0;
+  bit reg_req_released = 1'b0;
   int reg_reset_cycles = 0;
 
   // The port reset passes a synchronizer, so reg_ack may still rise in the
@@ -703,7 +704,10 @@ module naseberry_liq_tb;
         fail("reg_ack rose with no request");
       if (reg_ack && !reg_rst_n && reg_reset_cycles >= 3)
         fail($sformatf("reg_ack high %0d cycles into a port reset", reg_reset_cycles));
+      if (!reg_ack && reg_ack_seen && !reg_req_released && reg_rst_n)
+        fail("reg_ack fell while reg_req was still high");
     end
+    reg_req_released = reg_ack && ((reg_ack_seen && reg_req_released) || !reg_req);
     reg_ack_seen     = reg_ack;
     reg_reset_cycles = !reg_rst_n ? reg_reset_cycles + 1 : 0;
   end
@@ -1206,11 +1210,23 @@ module naseberry_liq_tb;
   // Test: quarantine
   // ==========================================================================
 
+  // Fill the request tracker with one partition, then walk it
+  task automatic fill_and_walk(int partition);
+    for (int k = 0; k < 1024; k++) to_mesh(local_request(REQ, address_in(partition), 0));
+    wait_open_entries(REQ_TRACKER, partition, 1024, 3000);
+    run_cycles(20);
+    set_fence(partition, 1'b1);
+    wait_done(partition, 4000);
+    set_fence(partition, 1'b0);
+    wait_idle(2000, "walk of a full request tracker");
+  endtask
+
   task automatic test_quarantine();
     int     fenced = 5;
     longint fence_cycle;
     longint done_cycle;
     longint slots, healthy, errors;
+    longint link_before[3];
     real    share;
 
     set_node_id(8'h3C);
@@ -1276,6 +1292,32 @@ module naseberry_liq_tb;
     wait_idle(2000, "stale responses");
     held.delete();
     check_counters("after late and stale responses");
+
+    // Each walk marks one more generation of every entry owed. The late
+    // responses are withheld so that the marks stay.
+    for (int round = 0; round < 3; round++) begin
+      fill_and_walk(fenced);
+      held.delete();
+    end
+    fill_and_walk(fenced);
+
+    // Every entry fully owed: REQ headers wait, SNP headers pass
+    link_before = link_headers;
+    for (int k = 0; k < 8; k++) begin
+      to_mesh(local_request(REQ, address_in(fenced + 1), 0));
+      to_mesh(local_request(SNP, address_in(fenced + 1), 0));
+    end
+    run_cycles(400);
+    if (link_headers[REQ] != link_before[REQ])
+      fail($sformatf("%0d REQ headers sent with every request entry fully owed", link_headers[REQ] - link_before[REQ]));
+    if (link_headers[SNP] - link_before[SNP] < 8)
+      fail($sformatf("only %0d of 8 SNP headers sent while REQ headers waited", link_headers[SNP] - link_before[SNP]));
+
+    // Late responses clear one mark each and the waiting headers go
+    release_held(fenced, 8, 2, 0);
+    wait_idle(2000, "requests after late responses");
+    if (link_headers[REQ] - link_before[REQ] != 8)
+      fail($sformatf("%0d of 8 waiting REQ headers sent after late responses", link_headers[REQ] - link_before[REQ]));
     finish_run();
   endtask
 
@@ -1626,6 +1668,37 @@ module naseberry_liq_tb;
   // Test: banks
   // ==========================================================================
 
+  // Stale responses to one held entry keep its bank busy with lookups
+  // while requests flow with gaps, so the bank's posted writes back up.
+  task automatic hammer_banks(int lookups);
+    hold_parts = 16'h0100;
+    for (int k = 0; k < 16; k++) to_mesh(local_request(REQ, address_in(8), 0));
+    wait_open_entries(REQ_TRACKER, 8, 16, 2000);
+    run_cycles(40);
+
+    healthy_parts   = 16'h0200;
+    remote_pct      = '{0, 0};
+    local_pct       = '{50, 0};
+    len2_pct        = 0;
+    outstanding_cap = 400;
+    for (int bank = 0; bank < 4; bank++) begin
+      int target = -1;
+      foreach (held[k])
+        if (target < 0 && held[k].tracker == REQ_TRACKER && held[k].index % 4 == bank) target = k;
+      if (target < 0) begin
+        $display("no held request entry in bank %0d", bank);
+        continue;
+      end
+      for (int k = 0; k < lookups; k++) inject_stale(held[target]);
+      generate_on = 1'b1;
+      while (adapter_depth(RSP) > 0) run_cycles(4);
+      generate_on = 1'b0;
+    end
+
+    release_held(-1, -1, 1, 0);
+    wait_idle(4000, "lookups on busy banks");
+  endtask
+
   task automatic test_banks();
     set_node_id(8'hB5);
     setup_ranges(16);
@@ -1664,6 +1737,7 @@ module naseberry_liq_tb;
     generate_on = 1'b0;
     release_held(-1, -1, 1, -1);
     wait_idle(8000, "released responses");
+    hammer_banks(300);
     finish_run();
   endtask
 
@@ -1711,6 +1785,16 @@ module naseberry_liq_tb;
     reg_expect(ADDR_BLOCKED, 32'h0, what);
   endtask
 
+  // Every tag of both trackers, as a response with no data
+  task automatic stale_sweep();
+    for (int tracker = REQ_TRACKER; tracker <= SNP_TRACKER; tracker++)
+      for (int tag = 0; tag < 4096; tag++) begin
+        while (adapter_depth(RSP) >= 8) @(posedge clk);
+        to_adapter(peer_response(tracker, 12'(tag), 0));
+      end
+    wait_idle(2000, "stale sweep");
+  endtask
+
   task automatic traffic_burst(int count);
     generate_on = 1'b1;
     run_cycles(count);
@@ -1742,6 +1826,10 @@ module naseberry_liq_tb;
       wait_credits();
       check_reset_values("after a link restart");
     end
+
+    // Entries busy at the reset are free, and no generation is owed
+    stale_sweep();
+    check_counters("after a response to every tag");
     set_node_id(8'h3F);
     setup_ranges(4);
     healthy_parts = 16'h000F;
@@ -1875,6 +1963,47 @@ module naseberry_liq_tb;
   // Test: mesh_share
   // ==========================================================================
 
+  function automatic string class_list(int classes[$]);
+    string text = "";
+    foreach (classes[k]) text = {text, k > 0 ? " " : "", classes[k] == REQ ? "REQ" : "SNP"};
+    return text;
+  endfunction
+
+  // REQ and SNP flits that wait together take turns on mesh_tx_flit, with
+  // both readies high one cycle in every few
+  task automatic check_turns(int per_class, int every);
+    int order[$];
+    int run = 0;
+    mtx_ready_pct[REQ] = 0;
+    mtx_ready_pct[SNP] = 0;
+    for (int k = 0; k < per_class; k++)
+      for (int cls = REQ; cls <= SNP; cls++) to_adapter(remote_request(cls, address_in(1), 0));
+    run_cycles(60);
+
+    for (int step = 0; order.size() < 2 * per_class && step < 200; step++) begin
+      mtx_ready_pct[REQ] = step % every == 0 ? 100 : 0;
+      mtx_ready_pct[SNP] = mtx_ready_pct[REQ];
+      @(posedge clk);
+      for (int cls = REQ; cls <= SNP; cls++)
+        if (mesh_tx_valid[cls] && mesh_tx_ready[cls]) order.push_back(cls);
+    end
+    mtx_ready_pct[REQ] = 100;
+    mtx_ready_pct[SNP] = 100;
+    $display("mesh_tx order, readies high one cycle in %0d: %s", every, class_list(order));
+
+    if (order.size() < 2 * per_class)
+      fail($sformatf("only %0d of %0d waiting REQ and SNP flits left on mesh_tx", order.size(), 2 * per_class));
+    foreach (order[k]) begin
+      run = k > 0 && order[k] == order[k - 1] ? run + 1 : 1;
+      if (run > 2) begin
+        fail($sformatf("mesh_tx_flit carried %0d %s flits in a row while both classes waited",
+                       run, order[k] == REQ ? "REQ" : "SNP"));
+        break;
+      end
+    end
+    wait_idle(1000, "REQ and SNP turns");
+  endtask
+
   task automatic test_mesh_share();
     int     fenced = 6;
     longint fence_cycle;
@@ -1883,6 +2012,8 @@ module naseberry_liq_tb;
 
     set_node_id(8'h5E);
     setup_ranges(16);
+    check_turns(4, 1);
+    check_turns(4, 3);
     hold_parts = 16'(1 << fenced);
     for (int k = 0; k < 300; k++) to_mesh(local_request(REQ, address_in(fenced), 0));
     for (int k = 0; k < 40; k++) to_mesh(local_request(SNP, address_in(fenced), 0));
@@ -2081,15 +2212,16 @@ module naseberry_liq_tb;
     longint limit;
     #1;
     case (test_name)
-      "latency":   limit = 4000;
-      "blocked":   limit = 12000;
-      "framing":   limit = 14000;
-      "ranges":    limit = 70000;
-      "banks":     limit = 30000;
-      "resets":    limit = 40000;
-      "random":    limit = 40000;
-      "registers": limit = 120000;
-      default:     limit = 20000;
+      "latency":    limit = 4000;
+      "quarantine": limit = 40000;
+      "blocked":    limit = 12000;
+      "framing":    limit = 14000;
+      "ranges":     limit = 70000;
+      "banks":      limit = 30000;
+      "resets":     limit = 40000;
+      "random":     limit = 40000;
+      "registers":  limit = 120000;
+      default:      limit = 20000;
     endcase
     while (cycle < limit) #1000;
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
