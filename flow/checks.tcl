@@ -78,8 +78,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
+# Cells are not yet on rows after global placement, so the grid itself is
+# checked here; the cells' rails are checked once they are legalized.
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "supply: $net: $message"
     }
 }

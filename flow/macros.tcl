@@ -12,6 +12,13 @@ proc snap {x} {
     return [expr {$core_x0 + 0.054 * round(($x - $core_x0) / 0.054)}]
 }
 
+# place_macro snaps to the 0.048 um M4 pitch and rounds up, so a macro at
+# the north edge is placed on the pitch at or below the core's top.
+proc north_y {height} {
+    set core_y1 [lindex [::liq::core_box] 3]
+    return [expr {0.048 * floor(($core_y1 - $height) / 0.048 + 1e-6)}]
+}
+
 # A pair faces its pins across the channel: the west macro is mirrored so
 # that its pins face east. The channel gets a soft blockage, which keeps
 # logic out during placement and leaves the room to repeaters and hold
@@ -48,7 +55,7 @@ if {[llength $rx_buffer] != 4 || [llength $tracker] != 4 || [llength $snoop] != 
 # ------------------------------------------------------------------------
 
 lassign [macro_size fakeregfile_128x64] rx_width rx_height
-set rx_y   [expr {$core_y1 - $rx_height}]
+set rx_y   [north_y $rx_height]
 set rx_end [place_pair [lrange $rx_buffer 0 1] [snap [expr {$core_x0 + $::liq::strip_um}]] $rx_y $::liq::rx_channel_um]
 set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $back_gap}]] $rx_y $::liq::rx_channel_um]
 
@@ -59,7 +66,7 @@ set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $back_gap}
 lassign [macro_size fakeram_256x64] tracker_width tracker_height
 set pair_width  [expr {2 * $tracker_width + $::liq::tracker_channel_um}]
 set tracker_x   [snap [expr {($core_x0 + $core_x1 - $pair_width) / 2}]]
-set tracker_end [place_pair [lrange $tracker 0 1] $tracker_x [expr {$core_y1 - $tracker_height}] $::liq::tracker_channel_um]
+set tracker_end [place_pair [lrange $tracker 0 1] $tracker_x [north_y $tracker_height] $::liq::tracker_channel_um]
 place_pair [lrange $tracker 2 3] $tracker_x $core_y0 $::liq::tracker_channel_um
 
 # ------------------------------------------------------------------------
@@ -68,7 +75,7 @@ place_pair [lrange $tracker 2 3] $tracker_x $core_y0 $::liq::tracker_channel_um
 
 lassign [macro_size fakeram7_128x64] snoop_width snoop_height
 set snoop_x [snap [expr {$core_x1 - $::liq::strip_um - 2 * $snoop_width - $::liq::snoop_channel_um}]]
-place_pair $snoop $snoop_x [expr {$core_y1 - $snoop_height}] $::liq::snoop_channel_um
+place_pair $snoop $snoop_x [north_y $snoop_height] $::liq::snoop_channel_um
 
 if {$rx_end + $back_gap > $tracker_x || $tracker_end + $back_gap > $snoop_x} {
     error "macros.tcl: the north edge is too short for the SRAMs"

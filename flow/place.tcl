@@ -62,6 +62,8 @@ dict for {group_name span} $strips {
 
 # The scan enable tree was held for global placement only.
 unset_dont_touch [get_cells scan_enable_tree_*]
+unset_dont_touch [get_nets scan_enable_tree_*]
+unset_dont_touch [get_nets -of_objects [get_pins scan_enable_tree_*/A]]
 
 source $::env(FLOW_DIR)/chains.tcl
 

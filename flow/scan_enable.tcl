@@ -6,7 +6,8 @@
 # timing-driven placement, that one net takes most of the stage, so the
 # tree is built here by location: leaves of at most 32 pins in 10 um bins,
 # then levels in bins four times as large. Its buffers stay dont_touch
-# through global placement and place.tcl frees them for sizing.
+# through global placement, with their nets, and place.tcl frees them
+# for sizing.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block  [ord::get_db_block]
@@ -89,5 +90,8 @@ while {[llength $loads] > 32} {
 }
 
 global_connect
+# Nets too, or the resizer tries to buffer in front of the held buffers.
 set_dont_touch [get_cells scan_enable_tree_*]
+set_dont_touch [get_nets scan_enable_tree_*]
+set_dont_touch [get_nets -of_objects [get_pins scan_enable_tree_*/A]]
 puts "scan_enable.tcl: $sinks pins under [llength [get_cells scan_enable_tree_*]] buffers in $level levels"
