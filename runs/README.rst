@@ -4,7 +4,8 @@ Naseberry-LIQ runs
 
 Each run that decided something has a record beside this table. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
-uncertainty, with ideal clocks before the clock tree. Overflow and DRC
+uncertainty, with ideal clocks before the clock tree, in ``func`` mode
+from run 03 on. Overflow and DRC
 counts are blank until routing.
 
 .. table:: Runs
@@ -13,4 +14,6 @@ counts are blank until routing.
    Run    RANGES      Stage reached   WNS (ps)    TNS (ns)        Hold (ps)   Overflow  DRC    Area (um2)
    =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================
    01     32          global place    -407.3      -4,738          -8.5 (FF)                    27,414 (synthesis)
+   02     16          synthesis                                                                25,296 (synthesis)
+   03     16          global place    -207.1      -194.6          -8.4 (FF)                    25,296 (synthesis)
    =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================

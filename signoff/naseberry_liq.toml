@@ -62,3 +62,28 @@ reason = "register port handshake levels between reg_clk and clk"
 scheme = "qualified"
 from   = ["reg_port.access_we", "reg_port.access_addr", "reg_port.access_wdata", "reg_port.read_hold"]
 reason = "held request and read-data bundles, loaded only while the synchronized level qualifies them"
+
+# ---------------------------------------------------------------- ports
+# Scan ports in functional mode: 30% of the period of their clock, as for
+# any port that the specification gives no budget.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+[[timing.port]]
+name   = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Shift mode keeps the functional port delays against the 10 ns clocks.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
