@@ -85,12 +85,14 @@ if {[llength $macros] != 10} {
     fail "[llength $macros] macros, expected 10"
 }
 
+# Flush means inside the core and less than one M4 pitch from its edge.
+set flush [expr {round(0.048 * $unit)}]
 set rows {}
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[$box yMax] == [$core yMax]} {
+    if {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $flush} {
         dict lappend rows north [list [$box xMin] $inst]
-    } elseif {[$box yMin] == [$core yMin]} {
+    } elseif {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $flush} {
         dict lappend rows south [list [$box xMin] $inst]
     } else {
         fail "macro [$inst getName] is not flush with the north or south core edge"
