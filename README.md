@@ -10,15 +10,17 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Placed layout, run 01](runs/run01_placed.png)
+![Placed layout, run 03](runs/run03_placed.png)
 
 **Status: not signed off.** The design is placed but not routed, and
-placed timing misses 941 ps by 407 ps (run 01). See "Open" below.
+placed timing misses 941 ps by 207 ps (run 03). See "Open" below.
 
 ## Targets and results
 
-Figures are from commit `37c1392` unless a row says otherwise; the run
-named in each row made the figure.
+Bench figures are from commit `83eeca0` (the sign-off tool's bench
+check); placement figures are from run 03 on commit `eb1c266`, functional
+mode, slow corner, before the clock tree. The run named in each row made
+the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,12 +29,12 @@ named in each row made the figure.
 | Link to mesh latency, uncontended | <= 7 cycles | 7 | bench `test=latency` |
 | Quarantine of 1,024 busy entries | <= 2,400 cycles | 2,058 | bench `test=quarantine` |
 | Healthy share of RSP slots during quarantine | >= 50% | 50.2% | bench `test=quarantine` |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | -407.3 ps worst slack after global placement | run 01 (`RANGES` = 32) |
-| Hold at SS and FF | >= 0 | +11.4 / -8.5 ps after global placement | run 01 |
-| SLVT share of cells | <= 28% | 9.4% | run 01 |
-| Utilization at start | 53% | 52.4% floorplan, 54.6% placed | run 01 |
-| Outline | 1.6:1, long axis east-west | 306.3 x 193.1 um (1.59:1) | run 01 |
-| Cells | about 50,000 planned | 170,427 after synthesis | run 01 |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | -207.1 ps worst slack after global placement (5% allows -47) | run 03 |
+| Hold at SS and FF | >= 0 | +11.1 / -8.4 ps after global placement | run 03 |
+| SLVT share of cells | <= 28% | 5.9% | run 03 |
+| Utilization at start | 53% | 52.4% floorplan, 55.4% placed | run 03 |
+| Outline | 1.6:1, long axis east-west | 295.3 x 186.3 um (1.58:1) | run 03 |
+| Cells | about 50,000 planned | 148,135 after synthesis, 156,821 placed (`RANGES` = 16) | runs 02, 03 |
 | Routing, pins, straps, IR drop, GDS layers | see doc/plan.rst | not measured: not routed | none |
 
 ## Test command
@@ -70,24 +72,37 @@ which it installs when missing.
 
 ## Closed
 
-- Specification, interface and review table (R1 to R17).
+- Specification, interface and review table (R1 to R19).
 - Protocol models: both pass; each of six mechanisms, switched off, fails
   as expected (`make model`).
-- RTL of every unit at full size; the bench's twelve runs pass on it
-  (`signoff --only lock,design,bench`: PASS), and coverage passes.
+- RTL of every unit at full size. The bench's twelve runs pass on it,
+  coverage is 100% of lines and branches, and mutants are caught 29 of 30
+  (all) and 19 of 20 (control) (`signoff --only lock,design,bench,coverage,mutants`).
 - Reduced-stack technology, constraints for both modes, floorplan, pins,
-  power grid and placement scripts; `signoff --early` passes on the
-  floorplan.
+  power grid, scan-flop swap, chain stitching by placement and global
+  placement scripts; `signoff --early` passes on the placed database of
+  run 03.
 
 ## Open
 
-- Size: 170,427 cells at `RANGES` = 32 against a planned 50,000 (limit
-  150,000 for the synthesized netlist). The trackers take about 100,000.
-  `RANGES` is now 16.
-- Placed timing: -407 ps in the request tracker's commit path (run 01).
-  The fix needs a registered commit with a bypass; see runs/run01.rst.
-- Mutants: 25 of 30 caught in the first draw, one short of the bar.
+- Placed timing: -207.1 ps in `func` at SS after global placement, in
+  the request tracker's `unsent_any`, the inbound I5 class decode and the
+  O0 issue mux (runs/run03.rst). The target is within 5% of the period.
+- Size: 148,135 cells at `RANGES` = 16 against a planned 50,000, just
+  under the 150,000 of the size check. The trackers take about 100,000;
+  a restructure of their state that saved about 23,000 cells in unit
+  synthesis missed timing and was not taken.
 - Clock tree, routing, GDS, power, IR drop, DRC, LVS and the whole
-  sign-off run have not been done.
+  sign-off run have not been done; signoff/pending lists each check.
 - Error share with data-bearing healthy responses: the 2,400-cycle bound
-  holds with header-only healthy responses only (design review R17).
+  holds with header-only healthy responses only (design review R17; the
+  bench measured 3,916 cycles with two-data-flit snoop responses).
+- The flow's shift-mode check leaves out unconstrained endpoints, because
+  OpenSTA passes no clock through a gate held open by `scan_en`; the early
+  sign-off run judges that mode instead.
+- No scan shift simulation through the chains and no RTL freeze yet.
+- CI places without timing or routability feedback, to fit its time; the
+  placement figures above come from the full settings.
+- Two mutants survive that no port test reaches: a reservation-depth
+  case that needs four outstanding reservations (the design never has
+  more than three), and a clock-gate enable that reloads unchanged values.
