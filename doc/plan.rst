@@ -388,7 +388,9 @@ that writes it.
 
 The outline is a rectangle of 1.6:1 with its long axis east-west, sized
 for 53% utilization (standard cells, taps and macros over the core). It is
-fixed at RTL freeze from the measured area.
+fixed at RTL freeze from the measured area. With ``RANGES`` = 16 the
+synthesized area of 25,296 um2 gives a die of 295.3 x 186.3 um and 52.4%
+at the floorplan; RTL freeze has not been declared.
 
 .. table:: Regions
 
