@@ -6,7 +6,8 @@ Each run that decided something has a record beside this table. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
 uncertainty, with ideal clocks before the clock tree, in ``func`` mode
 from run 03 on. Overflow and DRC
-counts are blank until routing.
+counts are blank until routing. The layout pictures are written by
+``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
 .. table:: Runs
 

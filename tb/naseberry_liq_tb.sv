@@ -235,7 +235,7 @@ module naseberry_liq_tb;
   endfunction
 
   // ==========================================================================
-  // Random helpers
+  // Random picks
   // ==========================================================================
 
   function automatic int chance(int pct);
