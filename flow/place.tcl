@@ -5,65 +5,69 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # The port registers held in the strips during global placement (the only
-# FIRM standard cells) are freed inside an inclusive region of their strip.
-# Port buffers were inserted after the registers were packed, so each joins
-# the strip of its register and moves next to it, and detailed placement
-# legalizes it there.
-lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
-set strips [dict create \
-    west_strip [list $core_x0 [expr {$core_x0 + $::liq::strip_um}]] \
-    east_strip [list [expr {$core_x1 - $::liq::strip_um}] $core_x1]]
-
-dict for {group_name span} $strips {
-    lassign $span x0 x1
-    set region [odb::dbRegion_create [ord::get_db_block] $group_name]
-    odb::dbBox_create $region [::liq::dbu $x0] [::liq::dbu $core_y0] [::liq::dbu $x1] [::liq::dbu $core_y1]
-    set group [odb::dbGroup_create $region $group_name]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set x [::liq::um [lindex [$inst getLocation] 0]]
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
-            && $x >= $x0 && $x < $x1} {
-            $inst setPlacementStatus PLACED
-            $group addInst $inst
-        }
+# FIRM standard cells) are freed for legalization, which moves them by a
+# site or two at most. A region around each strip would keep them there,
+# but detailed placement treats a region as a fence for every other cell
+# and failed (DPL-0036) on the cells already placed in the strips.
+# Port buffers were inserted after the registers were packed, so each moves
+# next to its register.
+set strip_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        dict set strip_registers [$inst getName] 1
     }
-    set added 0
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set buffer [$iterm getInst]
-            if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
-                continue
-            }
-            foreach other [$buffer getITerms] {
-                set next_net [$other getNet]
-                if {$next_net eq "NULL" || $next_net eq $net || [$next_net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                foreach neighbour [$next_net getITerms] {
-                    set register [$neighbour getInst]
-                    if {[$register getGroup] eq $group} {
-                        $group addInst $buffer
-                        lassign [$register getLocation] x y
-                        $buffer setOrient [$register getOrient]
-                        $buffer setLocation $x $y
-                        incr added
-                        break
-                    }
-                }
-            }
-        }
-    }
-    puts "place.tcl: $added port buffers joined $group_name"
 }
 
-# The scan enable tree was held for global placement only.
-unset_dont_touch [get_cells scan_enable_tree_*]
-unset_dont_touch [get_nets scan_enable_tree_*]
-unset_dont_touch [get_nets -of_objects [get_pins scan_enable_tree_*/A]]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+            continue
+        }
+        foreach other [$buffer getITerms] {
+            set next_net [$other getNet]
+            if {$next_net eq "NULL" || $next_net eq $net || [$next_net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach neighbour [$next_net getITerms] {
+                set register [$neighbour getInst]
+                if {[dict exists $strip_registers [$register getName]]} {
+                    lassign [$register getLocation] x y
+                    $buffer setOrient [$register getOrient]
+                    $buffer setLocation $x $y
+                    incr moved
+                    break
+                }
+            }
+        }
+    }
+}
+puts "place.tcl: [dict size $strip_registers] strip cells freed, $moved port buffers moved to them"
+
+# The scan enable tree was built on the positions before global placement,
+# and the placer spread its loads apart (leaves with 90 fF of wire). It is
+# built again on the placed cells and left free for sizing. remove_buffers
+# strips every buffer when its list is empty or holds objects rather than
+# names, hence the names and the guard.
+proc release_scan_enable_tree {} {
+    unset_dont_touch [get_cells scan_enable_tree_*]
+    unset_dont_touch [get_nets scan_enable_tree_*]
+    unset_dont_touch [get_nets -of_objects [get_pins scan_enable_tree_*/A]]
+}
+
+release_scan_enable_tree
+set tree [get_cells -quiet scan_enable_tree_*]
+if {[llength $tree]} {
+    remove_buffers {*}[lmap cell $tree {get_full_name $cell}]
+}
+source $::env(FLOW_DIR)/scan_enable.tcl
+release_scan_enable_tree
 
 source $::env(FLOW_DIR)/chains.tcl
 

@@ -9,8 +9,8 @@
 #
 # Global placement handles regions poorly here (GPL-0307 with negative
 # region density), so the port registers are packed into the strip rows
-# beside their pins and held in place (FIRM) while the placer runs. place.tcl then
-# frees them inside an inclusive region, which detailed placement keeps.
+# beside their pins and held in place (FIRM) while the placer runs.
+# place.tcl then frees them for legalization.
 source $::env(FLOW_DIR)/setup.tcl
 
 proc is_flop {inst} {

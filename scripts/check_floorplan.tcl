@@ -380,12 +380,39 @@ foreach net [$block getNets] {
     }
 }
 
+# Strap shares: a strap blocks every track whose wire would come closer
+# than the wide-metal spacing (0.072 um) to it.
+foreach {layer_name limit} {M6 0.15 M7 0.25} {
+    set layer   [$tech findLayer $layer_name]
+    set pitch   [$layer getPitch]
+    set width   [$layer getWidth]
+    set across  [expr {[$layer getDirection] eq "HORIZONTAL" ? [$core dy] : [$core dx]}]
+    set blocked 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+                    continue
+                }
+                set strap [expr {[$layer getDirection] eq "HORIZONTAL" ? [$wire getDY] : [$wire getDX]}]
+                set blocked [expr {$blocked + ceil(double($strap + 2 * round(0.072 * $unit) + $width) / $pitch)}]
+            }
+        }
+    }
+    set tracks [expr {double($across) / $pitch}]
+    set share  [expr {$blocked / $tracks}]
+    if {$share > $limit} {
+        fail [format "%s straps block %.1f%% of its tracks, over %.0f%%" $layer_name [expr {100 * $share}] [expr {100 * $limit}]]
+    }
+    lappend strap_shares [format "%s %.1f%%" $layer_name [expr {100 * $share}]]
+}
+
 # ------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------
 
-puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.3f, %d scan flops" \
-    $core_width $core_height $aspect $utilization $scan_flops]
+puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.3f, %d scan flops, straps %s" \
+    $core_width $core_height $aspect $utilization $scan_flops [join $strap_shares {, }]]
 if {[llength $failures]} {
     foreach failure [lrange $failures 0 49] {
         puts "FAIL $failure"
