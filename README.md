@@ -81,8 +81,8 @@ which it installs when missing.
   coverage is 100% of lines and branches, and mutants are caught 29 of 30
   (all) and 19 of 20 (control) (`signoff --only lock,design,bench,coverage,mutants`).
 - Reduced-stack technology, constraints for both modes, floorplan, pins,
-  power grid, scan-flop swap, chain stitching by placement and global
-  placement scripts; `signoff --early` passes on the placed database of
+  power grid (M6 straps 9.6% and M7 15.3% of tracks), scan-flop swap,
+  16 chains stitched by placement and global placement scripts; `signoff --early` passes on the placed database of
   run 03.
 
 ## Open
@@ -103,6 +103,12 @@ which it installs when missing.
   OpenSTA passes no clock through a gate held open by `scan_en`; the early
   sign-off run judges that mode instead.
 - No scan shift simulation through the chains and no RTL freeze yet.
+- The east interface has no single port registers: `mesh_tx_flit` comes
+  from a 2:1 select after the class output registers, and `mesh_rx_flit`
+  feeds the queue slots directly, so the east strip holds almost no cells
+  and port skew on that edge is not yet designed for.
+- The clock tree stage is only partly tried: SRAM clock pins are not yet
+  separated from the register tree, and the chains have no lockup latches.
 - CI places without timing or routability feedback, to fit its time; the
   placement figures above come from the full settings.
 - Two mutants survive that no port test reaches: a reservation-depth
