@@ -48,8 +48,7 @@ and the flow through global placement with its checks (constraints that
 match nothing, unconstrained endpoints, macros, supplies, floorplan and scan
 targets, with a negative case); then `signoff run --early` on the placed
 database. `.ci/run` calls it; a run from a clean clone with an empty
-HOME took 18 minutes on this machine at commit `83eeca0` plus the
-floorplan-check fix.
+HOME took 24 minutes on this machine at commit `dd12acb`.
 
 ## Tools
 
