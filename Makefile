@@ -76,13 +76,18 @@ gds:
 # Checks
 # ------------------------------------------------------------------------
 
-.PHONY: flow-checks check-floorplan check-floorplan-negative ci-flow
+.PHONY: flow-checks report-timing check-floorplan check-floorplan-negative ci-flow
 
 flow-checks:
 	for mode in flow func shift; do \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$$mode \
 	        CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/3_3_place_gp.odb || exit 1; \
 	done
+
+# Functional-mode timing of the placed database, as the run records quote it
+report-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+	    CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/config.mk \

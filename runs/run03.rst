@@ -10,9 +10,9 @@ enable had its own buffer tree, built by location before placement.
 1. Results
 ==========
 
-The functional-mode figures come from a timing session of the placed
-database with the sign-off SDC in ``func`` mode (slow corner, placement
-parasitics). The flow's own report times the scan enable as a free input
+The functional-mode figures come from ``make report-timing``
+(``flow/report_timing.tcl``), a timing session of the placed database with
+the sign-off SDC in ``func`` mode (slow corner, placement parasitics). The flow's own report times the scan enable as a free input
 and is listed for completeness.
 
 .. table:: Run 03 against run 01

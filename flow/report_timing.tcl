@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------
+# report_timing.tcl    Functional-mode timing of a placed database
+# ------------------------------------------------------------------------
+
+# The flow's own reports time scan_en as a free input. This session reads
+# the sign-off SDC in func mode, as the run records quote it.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set path $::env(REPORTS_DIR)/func_timing.rpt
+report_worst_slack -max > $path
+report_tns >> $path
+report_worst_slack -min >> $path
+report_checks -path_delay max -group_path_count 6 -format end >> $path
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $path
+puts [exec cat $path]
