@@ -1,9 +1,16 @@
 # ------------------------------------------------------------------------
-# clock.tcl    SRAM clock taps, port budgets and timing repair
+# clock.tcl    Branch balance, SRAM taps, port budgets and repair
 # ------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/balance.tcl
 
 # ------------------------------------------------------------------------
 # SRAM clock taps

@@ -51,9 +51,13 @@ export ABC_CLOCK_PERIOD_IN_PS  =  941
 # Floorplan
 # ------------------------------------------------------------------------
 
-# The outline comes from the measured area in floorplan.tcl.
+# The outline comes from the measured area in floorplan.tcl. Placement
+# buffers, the clock trees and repair added 10% or more to the synthesized
+# area in runs 04 and 05, so the outline is sized for 53% of the grown
+# design rather than of the synthesized one.
 export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)/floorplan.tcl
 export TARGET_UTILIZATION      =  0.53
+export AREA_GROWTH             =  1.10
 export CORE_ASPECT             =  1.6
 export CORE_MARGIN_UM          =  2.16
 
@@ -72,7 +76,7 @@ export PRE_IO_PLACEMENT_TCL    =  $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/place.tcl
 export IO_PLACER_H             =  M4 M6
 export IO_PLACER_V             =  M5 M7
-export PLACE_DENSITY           =  0.62
+export PLACE_DENSITY           =  0.58
 export GPL_TIMING_DRIVEN       =  1
 export GPL_ROUTABILITY_DRIVEN  =  1
 export TNS_END_PERCENT         =  100

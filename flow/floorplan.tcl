@@ -23,7 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap_share    0.006
 set utilization  $::env(TARGET_UTILIZATION)
 set aspect       $::env(CORE_ASPECT)
-set core_area    [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
+set growth       $::env(AREA_GROWTH)
+set core_area    [expr {($cell_area * $growth + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
 
 set site_um      0.054
 set row_um       0.270

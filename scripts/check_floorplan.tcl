@@ -39,9 +39,12 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The outline leaves room for the growth after placement, so the placed
+# design lies between the floorplan's share and the final target.
 set utilization [expr {$placed_area / ($core_width * $core_height)}]
-if {abs($utilization - [setting TARGET_UTILIZATION]) > 0.025} {
-    fail [format "utilization %.3f, expected %s within 0.025" $utilization [setting TARGET_UTILIZATION]]
+set floor_share [expr {[setting TARGET_UTILIZATION] / [setting AREA_GROWTH]}]
+if {$utilization < $floor_share - 0.01 || $utilization > [setting TARGET_UTILIZATION]} {
+    fail [format "utilization %.3f, expected %.3f to %s" $utilization $floor_share [setting TARGET_UTILIZATION]]
 }
 
 # ------------------------------------------------------------------------
