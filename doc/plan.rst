@@ -176,10 +176,13 @@ reads compare their row with the buffer and take the youngest match.
 Each bank holds the index it will give next, as a row number and as a
 one-hot vector, so the tag and the state read behind it start at flops.
 The search for the index after it runs over the free entries with the held
-one left out and does not wait for ``alloc_valid``. After an allocation the
-bank takes the search result, and otherwise the lower of the result and the
-held index. An entry leaves the free set only by allocation, so the held
-index stays free until it is given out.
+one left out and does not wait for ``alloc_valid``. It gives the lowest
+free row both as a number and as a one-hot vector from the same tree.
+After an allocation the bank takes the search result. Otherwise it keeps
+the held index unless a free row lies below it. Each group of 16 rows
+tests that beside the search, against masks of the held row that are
+registered with it. An entry leaves the free set only by allocation, so
+the held index stays free until it is given out.
 
 2.4 Lookup
 ----------

@@ -67,6 +67,30 @@ module liq_tracker #(
     return {any_set[0], index[0]};
   endfunction
 
+  // lowest set bit as a one-hot vector, from the same any-set nodes; all
+  // clear without enable
+  function automatic logic [ROWS-1:0] lowest_onehot(input logic [ROWS-1:0] request,
+                                                    input logic            enable);
+    logic [ROW_BITS:0][ROWS-1:0] any_set;
+    logic [ROW_BITS:0][ROWS-1:0] none_before;
+    any_set    = '0;
+    any_set[0] = request;
+    for (int level = 0; level < ROW_BITS; level++) begin
+      for (int node = 0; node < (ROWS >> (level + 1)); node++) begin
+        any_set[level + 1][node] = any_set[level][2 * node] | any_set[level][2 * node + 1];
+      end
+    end
+    none_before              = '0;
+    none_before[ROW_BITS][0] = enable;
+    for (int level = ROW_BITS; level > 0; level--) begin
+      for (int node = 0; node < (ROWS >> level); node++) begin
+        none_before[level - 1][2 * node]     = none_before[level][node];
+        none_before[level - 1][2 * node + 1] = none_before[level][node] & ~any_set[level - 1][2 * node];
+      end
+    end
+    return none_before[0] & request;
+  endfunction
+
   // first generation at or after the current one that is not owed
   function automatic logic [GEN_BITS-1:0] open_gen(input logic [GEN_BITS-1:0] current,
                                                    input logic [GENS-1:0]     owed);
@@ -716,27 +740,69 @@ module liq_tracker #(
     logic [ROWS-1:0]     other_vec;
     logic                other_found;
     logic [ROW_BITS-1:0] other_row;
+    logic [ROWS-1:0]     other_onehot;
+    logic                lower_free;
     logic                cand_keep;
+    logic                cand_hold;
     logic                cand_found;
     logic [ROW_BITS-1:0] cand_next;
 
     assign other_vec                = free_vec & ~cand_onehot_q;
     assign {other_found, other_row} = lowest_set(other_vec);
-    assign cand_keep                = cand_valid_q & ~alloc_now
-                                    & (~other_found | (cand_row_q < other_row));
-    assign cand_found               = (cand_keep | other_found) & ~rst;
-    assign cand_next                = cand_keep ? cand_row_q : other_row;
+    assign other_onehot             = lowest_onehot(other_vec, ~rst);
 
+    // The candidate is kept while no other free row lies below it. That
+    // test runs beside the search, by group of 16 rows, from masks of the
+    // candidate's row that are registered with it.
+    logic [GROUPS-1:0] group_below_q;
+    logic [GROUPS-1:0] group_above_q;
+    logic [GROUP-1:0]  offset_below_q;
+    logic [GROUPS-1:0] group_below_next;
+    logic [GROUPS-1:0] group_above_next;
+    logic [GROUP-1:0]  offset_below_next;
+    logic [GROUPS-1:0] group_lower;
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_below_next[group] = (ROW_BITS - GROUP_BITS)'(group) < other_row[ROW_BITS-1:GROUP_BITS];
+        group_above_next[group] = (ROW_BITS - GROUP_BITS)'(group) > other_row[ROW_BITS-1:GROUP_BITS];
+      end
+      for (int offset = 0; offset < GROUP; offset++) begin
+        offset_below_next[offset] = GROUP_BITS'(offset) < other_row[GROUP_BITS-1:0];
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_lower[group] = (group_below_q[group] & (|other_vec[group * GROUP +: GROUP]))
+                           | (~group_above_q[group] & (|(other_vec[group * GROUP +: GROUP] & offset_below_q)));
+      end
+    end
+
+    assign lower_free = |group_lower;
+    assign cand_keep  = cand_valid_q & ~alloc_now & ~lower_free;
+    assign cand_hold  = cand_keep & ~rst;
+    assign cand_found = (cand_keep | other_found) & ~rst;
+    assign cand_next  = cand_keep ? cand_row_q : other_row;
+
+    // The one-hot search result is already clear in reset
     always_ff @(posedge clk) begin
-      cand_valid_q  <= cand_found;
-      cand_row_q    <= cand_next;
-      cand_onehot_q <= cand_found ? ROWS'(1) << cand_next : '0;
+      cand_valid_q   <= cand_found;
+      cand_row_q     <= cand_next;
+      cand_onehot_q  <= cand_hold ? cand_onehot_q : other_onehot;
+      group_below_q  <= cand_keep ? group_below_q : group_below_next;
+      group_above_q  <= cand_keep ? group_above_q : group_above_next;
+      offset_below_q <= cand_keep ? offset_below_q : offset_below_next;
     end
 
     always @(posedge clk) begin
       if (!rst) begin
         assert (!cand_valid_q || free_vec[cand_row_q]);
         assert (cand_onehot_q == (cand_valid_q ? ROWS'(1) << cand_row_q : '0));
+        for (int group = 0; group < GROUPS; group++) begin
+          assert (group_below_q[group] == ((ROW_BITS - GROUP_BITS)'(group) < cand_row_q[ROW_BITS-1:GROUP_BITS]));
+          assert (group_above_q[group] == ((ROW_BITS - GROUP_BITS)'(group) > cand_row_q[ROW_BITS-1:GROUP_BITS]));
+        end
+        for (int offset = 0; offset < GROUP; offset++) begin
+          assert (offset_below_q[offset] == (GROUP_BITS'(offset) < cand_row_q[GROUP_BITS-1:0]));
+        end
       end
     end
 
