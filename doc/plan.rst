@@ -65,8 +65,8 @@ cycle ``t`` is written into its class queue at the end of ``t``.
    O0     issue from the class queues or the error-completion queue
    O1     range compare of a REQ or SNP header
    O2     range select
-   O3     fence check; tracker allocation and tag rewrite
-   O4     link merge: a blocked message becomes bubbles
+   O3     fence check; tracker allocation; tag registered in the tracker
+   O4     link merge: a blocked message becomes bubbles; tag rewrite
    O5     output register; the flit is on the link port in the next cycle
    =====  =====================================================================
 
@@ -168,10 +168,17 @@ write-buffer room, and no write is lost.
 O0 reserves a bank for each REQ header it issues, by round-robin among the
 banks in which both the free entries and the write-buffer room exceed the
 reservations still in flight to O3. At O3
-the header takes the lowest free index of its reserved bank. The tag comes
-from the state flops in that cycle, the state flops are set at the end of
-it, and the entry is posted to the bank's write buffer. Lookups and walk
-reads compare their row with the buffer and take the youngest match.
+the header takes the lowest free index of its reserved bank, and the entry
+is posted to the bank's write buffer. Lookups and walk reads compare their
+row with the buffer and take the youngest match. The tag comes from the
+state flops and is registered in the tracker at the end of O3, and
+``liq_link_tx`` writes it into the header on the way into O5.
+
+The entry's busy flag is set at the end of O3, and its generation and
+unsent flag are cleared there. The bank writes them from its allocation
+register in the next cycle, and a read of the entry in that cycle ORs the
+register in. The generation therefore reaches only a few flops in the
+cycle that reads it.
 
 Each bank holds the index it will give next, as a row number and as a
 one-hot vector, so the tag and the state read behind it start at flops.
@@ -239,9 +246,17 @@ and write buffer.
    next index, one-hot     256 or 128   every cycle, clear in reset or with no free entry
    accessed row, one-hot   256 or 128   when the bank is read
    commit bypass select    1            every cycle, cleared by reset
+   allocation bypass       1            every cycle
+   allocation register     3 or 5       when the bank allocates
+   held row masks          48 or 32     every cycle
    write-buffer row match  4            every cycle
    unsent count            9 or 8       every cycle, cleared by reset
    ======================  ===========  ===================================================
+
+The allocation register holds the generation and the unsent flag. Each
+tracker also registers the bank and row of its last allocation when
+``alloc_valid`` is high, and the bank that allocated in every cycle. With
+the banks' generations they form the tag.
 
 3. Quarantine sequencer
 =======================
@@ -359,7 +374,7 @@ in the ``clk`` domain; ``rst`` is the synchronized, active-high core reset.
    ``alloc_valid``            in    O3 allocates for the oldest reservation
    ``alloc_unsent``           in    the header is blocked; the entry is marked unsent
    ``alloc_entry[63:0]``      in    entry to post
-   ``alloc_tag[11:0]``        out   the tag, valid in the cycle of ``alloc_valid``
+   ``alloc_tag[11:0]``        out   the tag, valid in the cycle after ``alloc_valid``
    ``lookup_valid``           in    I3: an RSP header for this tracker
    ``lookup_tag[11:0]``       in    I3: its transaction ID
    ``lookup_hit``             out   I5: forward the response

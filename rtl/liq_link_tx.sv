@@ -117,7 +117,6 @@ module liq_link_tx (
   logic        o3_blocked;
   logic        dropping;
   logic        o3_forward;
-  logic [11:0] alloc_tag;
 
   assign o3_blocked = o3_check & (~o3_hit | fenced[o3_partition]);
 
@@ -126,7 +125,6 @@ module liq_link_tx (
   assign snp_alloc_valid = o3_check & o3_snoop;
   assign alloc_unsent    = o3_blocked;
   assign alloc_entry     = {o3_flit[70:37], o3_partition, o3_flit[8:3], o3_flit[28:21], o3_flit[20:9]};
-  assign alloc_tag       = o3_snoop ? snp_alloc_tag : req_alloc_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,10 +141,14 @@ module liq_link_tx (
   // O4, O5 and link registers
   // ==========================================================================
 
-  // The tag replaces the transaction ID of every checked header. A blocked
-  // one is dropped here, so the mux need not wait for the fence check.
+  // The tag replaces the transaction ID of every checked header on its way
+  // into O5. The trackers register the tag of an allocation at the end of
+  // O3, so the tag crosses to this unit from flops.
   logic         o4_valid;
   logic [255:0] o4_flit;
+  logic         o4_check;
+  logic         o4_snoop;
+  logic [11:0]  o4_tag;
   logic         o4_clk;
   logic         o5_valid;
   logic [255:0] o5_flit;
@@ -174,8 +176,12 @@ module liq_link_tx (
   );
 
   always_ff @(posedge o4_clk) begin
-    o4_flit <= {o3_flit[255:21], o3_check ? alloc_tag : o3_flit[20:9], o3_flit[8:0]};
+    o4_flit  <= o3_flit;
+    o4_check <= o3_check;
+    o4_snoop <= o3_snoop;
   end
+
+  assign o4_tag = o4_snoop ? snp_alloc_tag : req_alloc_tag;
 
   liq_clock_gate o5_gate (
     .clk         (clk),
@@ -185,7 +191,7 @@ module liq_link_tx (
   );
 
   always_ff @(posedge o5_clk) begin
-    o5_flit <= o4_flit;
+    o5_flit <= {o4_flit[255:21], o4_check ? o4_tag : o4_flit[20:9], o4_flit[8:0]};
   end
 
   liq_clock_gate link_gate (

@@ -302,7 +302,6 @@ module liq_tracker #(
 
   logic [ROWS-1:0]                  commit_dec;
   logic                             clear_all;
-  logic [BANKS-1:0][GEN_BITS-1:0]   alloc_gen;
   logic [BANKS-1:0][ROW_BITS-1:0]   cand_row;
   logic [BANKS-1:0]                 hit;
   logic [BANKS-1:0]                 late;
@@ -313,6 +312,38 @@ module liq_tracker #(
 
   assign commit_dec = ROWS'(1) << commit_row_q;
   assign clear_all  = owed_clear | rst;
+
+  // Previous allocation
+
+  // The tag leaves from these flops. The banks write the generation and the
+  // unsent flag of an allocated row one cycle after the allocation, from
+  // these and their own copies, so the candidate's state read ends at a few
+  // flops.
+  logic [BANKS-1:0]                 alloc_q;
+  logic                             alloc_clk;
+  logic [BANK_BITS-1:0]             alloc_bank_q;
+  logic [ROW_BITS-1:0]              alloc_row_q;
+  logic [BANKS-1:0][GEN_BITS-1:0]   given_gen;
+  logic [ROWS-1:0]                  alloc_dec;
+
+  always_ff @(posedge clk) begin
+    if (rst) alloc_q <= '0;
+    else     alloc_q <= alloc_here;
+  end
+
+  liq_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_bank_q   <= alloc_bank;
+    alloc_row_q    <= cand_row[alloc_bank];
+  end
+
+  assign alloc_dec = ROWS'(1) << alloc_row_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
@@ -340,25 +371,26 @@ module liq_tracker #(
     logic [ROW_BITS-1:0]  cand_row_q;
     logic                 cand_valid_q;
     logic [ROWS-1:0]      cand_onehot_q;
-    logic [ROWS-1:0]      cand_read;
     logic [GEN_BITS-1:0]  cand_gen;
     logic [GENS-1:0]      cand_owed;
     logic                 cand_pending;
+    logic [GEN_BITS-1:0]  alloc_gen_q;
+    logic                 alloc_unsent_q;
 
-    assign cand_row[bank] = cand_row_q;
-    assign cand_read      = {cand_onehot_q[ROWS-1] | ~cand_valid_q, cand_onehot_q[ROWS-2:0]};
-    assign cand_pending   = commit_valid_q & (cand_row_q == commit_row_q);
+    assign cand_row[bank]  = cand_row_q;
+    assign cand_pending    = commit_valid_q & (cand_row_q == commit_row_q);
+    assign given_gen[bank] = alloc_gen_q;
 
     // The candidate can be the entry of the pending commit, whose state
     // flops are a cycle behind, so its state comes from the commit register.
-    // With no candidate the one-hot copy is clear and the index rests on the
-    // last row, so that row is read on its own for alloc_tag.
+    // The generation is used only when the bank allocates, and so only with
+    // a candidate, which is never the entry allocated in the last cycle.
     always_comb begin
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        cand_gen[bit_index] = |(cand_read & gen_state[bit_index]);
+        cand_gen[bit_index] = |(cand_onehot_q & gen_state[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
-        cand_owed[bit_index] = |(cand_read & owed_state[bit_index]);
+        cand_owed[bit_index] = |(cand_onehot_q & owed_state[bit_index]);
       end
       if (cand_pending) begin
         cand_gen  = commit_gen_q;
@@ -366,8 +398,14 @@ module liq_tracker #(
       end
     end
 
-    assign alloc_gen_now   = open_gen(cand_gen, cand_owed);
-    assign alloc_gen[bank] = alloc_gen_now;
+    assign alloc_gen_now = open_gen(cand_gen, cand_owed);
+
+    always_ff @(posedge clk) begin
+      if (alloc_now) begin
+        alloc_gen_q    <= alloc_gen_now;
+        alloc_unsent_q <= alloc_unsent;
+      end
+    end
 
     always @(posedge clk) begin
       if (!rst) assert (!alloc_now || cand_valid_q);
@@ -566,6 +604,7 @@ module liq_tracker #(
     logic [GENS-1:0]     new_owed;
     logic                same_entry;
     logic                gained;
+    logic                alloc_same_q;
 
     // The state flops take the last commit only at the end of this cycle,
     // so an access to that entry reads the commit register instead. The
@@ -573,6 +612,13 @@ module liq_tracker #(
     // bank is read, which is the only time the read is used.
     always_ff @(posedge clk) begin
       access_pending_q <= !rst && access_q[bank] && access_repeat;
+    end
+
+    // An entry allocated in the last cycle reads zero in its generation and
+    // unsent flops until the allocation register is written back, so a read
+    // of it ORs that register in. The match is registered like the one above.
+    always_ff @(posedge clk) begin
+      alloc_same_q <= alloc_now & cand_same;
     end
 
     always @(posedge clk) begin
@@ -583,9 +629,9 @@ module liq_tracker #(
 
     always_comb begin
       sel_busy   = |(access_onehot_q & busy_state);
-      sel_unsent = |(access_onehot_q & unsent_state);
+      sel_unsent = |(access_onehot_q & unsent_state) | (alloc_same_q & alloc_unsent_q);
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        sel_gen[bit_index] = |(access_onehot_q & gen_state[bit_index]);
+        sel_gen[bit_index] = |(access_onehot_q & gen_state[bit_index]) | (alloc_same_q & alloc_gen_q[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
         sel_owed[bit_index] = |(access_onehot_q & owed_state[bit_index]);
@@ -676,6 +722,7 @@ module liq_tracker #(
     logic [GEN_BITS-1:0]           commit_gen;
     logic [GENS-1:0]               commit_owed;
     logic [ROWS-1:0]               alloc_vec;
+    logic [ROWS-1:0]               fill_vec;
     logic [ROWS-1:0]               commit_vec;
     logic [ROWS-1:0]               keep_vec;
     logic [ROWS-1:0]               owed_keep_vec;
@@ -690,19 +737,30 @@ module liq_tracker #(
     assign commit_here  = commit_valid_q & ~rst;
     assign commit_taken = alloc_now & cand_pending;
 
-    // An allocation of the committed entry writes busy, unsent and the
-    // generation. The commit then holds a free entry with busy and unsent
-    // low, so its generation is driven as zero and the two writes merge by
-    // OR. Its owed marks are already committed, so OWED_CLEAR clears them.
+    // An allocation sets busy and clears unsent and the generation, and the
+    // next cycle writes those two from the allocation register by OR. An
+    // allocation of the committed entry finds busy and unsent low in the
+    // commit, so its generation is driven as zero. Its owed marks are
+    // already committed, so OWED_CLEAR clears them.
     assign commit_gen  = commit_taken ? '0 : commit_gen_q;
     assign commit_owed = owed_clear ? '0 : commit_owed_q;
 
     always @(posedge clk) begin
-      if (!rst) assert (!commit_taken || !(commit_busy_q || commit_unsent_q));
+      if (!rst) begin
+        assert (!commit_taken || !(commit_busy_q || commit_unsent_q));
+        assert (!(|(fill_vec & unsent_state)));
+        for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
+          assert (!(|(fill_vec & gen_state[bit_index])));
+        end
+        if (|(fill_vec & commit_vec)) begin
+          assert (commit_gen_q == alloc_gen_q && commit_unsent_q == alloc_unsent_q);
+        end
+      end
     end
 
     always_comb begin
       alloc_vec     = cand_onehot_q & {ROWS{alloc_now}};
+      fill_vec      = alloc_dec & {ROWS{alloc_q[bank] & ~rst}};
       commit_vec    = commit_dec & {ROWS{commit_here}};
       keep_vec      = ~(alloc_vec | commit_vec | {ROWS{rst}});
       owed_keep_vec = ~(commit_vec | {ROWS{clear_all}});
@@ -712,10 +770,10 @@ module liq_tracker #(
                   | (keep_vec & busy_state);
       unsent_held = (commit_vec & {ROWS{commit_unsent_q}})
                   | (keep_vec & unsent_state);
-      unsent_next = (alloc_vec & {ROWS{alloc_unsent}})
+      unsent_next = (fill_vec & {ROWS{alloc_unsent_q}})
                   | unsent_held;
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        gen_next[bit_index] = (alloc_vec & {ROWS{alloc_gen_now[bit_index]}})
+        gen_next[bit_index] = (fill_vec & {ROWS{alloc_gen_q[bit_index]}})
                             | (commit_vec & {ROWS{commit_gen[bit_index]}})
                             | (keep_vec & gen_state[bit_index]);
       end
@@ -809,8 +867,9 @@ module liq_tracker #(
     // Unsent count
 
     // unsent_any reports the held bits, which include the pending commit
-    // and leave out this cycle's allocation. A walk frees an unsent entry
-    // one cycle before its commit, so the count matches the held bits.
+    // and the last cycle's allocation and leave out this cycle's. A walk
+    // frees an unsent entry one cycle before its commit, so the count
+    // matches the held bits.
     logic                  unsent_up;
     logic                  unsent_down;
     logic [COUNT_BITS-1:0] unsent_count_q;
@@ -832,7 +891,7 @@ module liq_tracker #(
     end
 
     always @(posedge clk) begin
-      if (!rst) assert (unsent_live[bank] == |unsent_held);
+      if (!rst) assert (unsent_live[bank] == |unsent_next);
     end
 
     // One clock gate for every 16 entries
@@ -848,7 +907,9 @@ module liq_tracker #(
                           | (commit_here
                              & (commit_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
                           | (alloc_now
-                             & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
+                             & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
+                          | (alloc_q[bank]
+                             & (alloc_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
 
       liq_clock_gate u_group_gate (
         .clk         (clk),
@@ -899,7 +960,7 @@ module liq_tracker #(
     else     unsent_any_q <= |unsent_live;
   end
 
-  assign alloc_tag    = {alloc_gen[alloc_bank], cand_row[alloc_bank], alloc_bank};
+  assign alloc_tag    = {given_gen[alloc_bank_q], alloc_row_q, alloc_bank_q};
   assign lookup_hit   = |hit;
   assign count_late   = |late;
   assign count_stale  = lookup_q & ~lookup_hit & ~count_late;
