@@ -204,13 +204,20 @@ Each write-buffer slot's row match is registered there as well, from the
 next slot row and the next accessed row, so neither compare lies in the
 I4 read.
 
-The outcome (hit, stale, late) and the entry's transaction ID and requester
-are registered in the tracker at the end of I4, because the lookup takes
-most of the cycle. The flit's valid, class, header, lookup and snoop flags
-are registered into I5 with the flit. At I5 ``liq_mesh_tx`` keeps a
-response that hit and drops one that missed together with its data flits,
-restores the header and writes the class queue. The stale and late
-counters therefore count a response at the end of its I5.
+Each bank registers its hit and late outcome at the end of I4, and the
+tracker gives hit, stale and late at I5 from those flops. The entry's
+transaction ID and requester are registered in the tracker at the end of
+I4 as well, because the lookup takes most of the cycle. The flit's valid,
+class, header, lookup and snoop flags are registered into I5 with the
+flit. At I5 ``liq_mesh_tx`` keeps a response that hit and drops one that
+missed together with its data flits, restores the header and writes the
+class queue. The stale and late counters therefore count a response at
+the end of its I5.
+
+An entry freed by a lookup or the walk joins the bank's free count in the
+cycle after the access, which is when it joins the state flops. The count
+takes it from the commit register and from the state that the access
+read, so the entry check does not feed the count.
 
 Every bank that is read also registers the row as a one-hot vector at I3,
 so the state read at I4 needs no decode.
@@ -250,6 +257,8 @@ and write buffer.
    allocation register     3 or 5       when the bank allocates
    held row masks          48 or 32     every cycle
    write-buffer row match  4            every cycle
+   lookup outcome          2            every cycle, cleared by reset
+   freeing access          2            every cycle, cleared by reset
    unsent count            9 or 8       every cycle, cleared by reset
    ======================  ===========  ===================================================
 

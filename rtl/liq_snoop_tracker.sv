@@ -30,13 +30,10 @@ module liq_snoop_tracker (
 
   logic        lookup_pending;
   logic        entry_clk;
-  logic        tracker_hit;
   // The mesh queues use only the low 20 bits of an entry
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] tracker_entry;
   // verilator lint_on UNUSEDSIGNAL
-  logic        tracker_stale;
-  logic        tracker_late;
 
   liq_tracker #(
     .BANK_BITS (1),
@@ -54,10 +51,10 @@ module liq_snoop_tracker (
     .alloc_tag     (alloc_tag),
     .lookup_valid  (lookup_valid),
     .lookup_tag    (lookup_tag),
-    .lookup_hit    (tracker_hit),
+    .lookup_hit    (lookup_hit),
     .lookup_entry  (tracker_entry),
-    .count_stale   (tracker_stale),
-    .count_late    (tracker_late),
+    .count_stale   (count_stale),
+    .count_late    (count_late),
     .walk_valid    (walk_valid),
     .walk_row      (walk_row),
     .walk_mask     (walk_mask),
@@ -72,21 +69,11 @@ module liq_snoop_tracker (
   // I5 lookup outcome
   // ==========================================================================
 
-  // The outcome is registered here, beside the banks, because the lookup
+  // The tracker registers the outcome in each bank, because the lookup
   // takes most of I4 and the wire to the mesh queues is long.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lookup_pending <= 1'b0;
-      lookup_hit     <= 1'b0;
-      count_stale    <= 1'b0;
-      count_late     <= 1'b0;
-    end
-    else begin
-      lookup_pending <= lookup_valid;
-      lookup_hit     <= tracker_hit;
-      count_stale    <= tracker_stale;
-      count_late     <= tracker_late;
-    end
+    if (rst) lookup_pending <= 1'b0;
+    else     lookup_pending <= lookup_valid;
   end
 
   liq_clock_gate entry_gate (

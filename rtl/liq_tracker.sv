@@ -140,6 +140,7 @@ module liq_tracker #(
   end
 
   logic                 lookup_q;
+  logic                 outcome_q;
   logic                 walk_q;
   logic [BANKS-1:0]     access_q;
   logic                 clear_q;
@@ -151,15 +152,17 @@ module liq_tracker #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_q <= 1'b0;
-      walk_q   <= 1'b0;
-      access_q <= '0;
-      clear_q  <= 1'b0;
+      lookup_q  <= 1'b0;
+      outcome_q <= 1'b0;
+      walk_q    <= 1'b0;
+      access_q  <= '0;
+      clear_q   <= 1'b0;
     end else begin
-      lookup_q <= lookup_valid;
-      walk_q   <= walk_valid;
-      access_q <= bank_read;
-      clear_q  <= owed_clear;
+      lookup_q  <= lookup_valid;
+      outcome_q <= lookup_q;
+      walk_q    <= walk_valid;
+      access_q  <= bank_read;
+      clear_q   <= owed_clear;
     end
   end
 
@@ -603,8 +606,9 @@ module liq_tracker #(
     logic [GEN_BITS-1:0] new_gen;
     logic [GENS-1:0]     new_owed;
     logic                same_entry;
-    logic                gained;
     logic                alloc_same_q;
+    logic                hit_q;
+    logic                late_q;
 
     // The state flops take the last commit only at the end of this cycle,
     // so an access to that entry reads the commit register instead. The
@@ -650,8 +654,6 @@ module liq_tracker #(
     assign release_entry = hit_here | walk_here;
     assign same_entry    = alloc_now & (cand_row_q == access_row_q);
 
-    assign hit[bank]         = hit_here;
-    assign late[bank]        = late_here;
     assign walk_free[bank]   = walk_here;
     assign free_unsent[bank] = walk_q & sel_busy & sel_unsent;
 
@@ -665,9 +667,19 @@ module liq_tracker #(
       new_gen    = sel_gen + GEN_BITS'(release_entry);
     end
 
-    assign gained = access_here
-                  & ~(new_busy | (&new_owed))
-                  & (sel_busy | (&sel_owed));
+    // Lookup outcome, registered beside the bank
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hit_q  <= 1'b0;
+        late_q <= 1'b0;
+      end else begin
+        hit_q  <= hit_here;
+        late_q <= late_here;
+      end
+    end
+
+    assign hit[bank]  = hit_q;
+    assign late[bank] = late_q;
 
     // Commit register
 
@@ -690,29 +702,40 @@ module liq_tracker #(
     // Frees reach the counts in the cycle they reach the state flops, so
     // the counts never exceed what the candidate search can see. OWED_CLEAR
     // frees every idle entry, so the idle count is kept as well and copied
-    // in the cycle after the clear.
+    // in the cycle after the clear. A lookup or walk free is taken from the
+    // commit register and the state that the access read. An entry that was
+    // busy or fully owed is never the one allocated in the same cycle, so
+    // the commit holds its new state unchanged.
     logic [COUNT_BITS-1:0] idle_q;
     logic [COUNT_BITS-1:0] free_q;
     logic [COUNT_BITS-1:0] idle_next;
-    logic                  released_q;
-    logic                  gained_q;
+    logic                  was_busy_q;
+    logic                  was_held_q;
+    logic                  released;
+    logic                  gained;
 
-    assign idle_next        = idle_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(released_q);
+    assign released         = was_busy_q & ~commit_busy_q;
+    assign gained           = was_held_q & ~(commit_busy_q | (&commit_owed_q));
+    assign idle_next        = idle_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(released);
     assign free_count[bank] = free_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         idle_q     <= COUNT_BITS'(ROWS);
         free_q     <= COUNT_BITS'(ROWS);
-        released_q <= 1'b0;
-        gained_q   <= 1'b0;
+        was_busy_q <= 1'b0;
+        was_held_q <= 1'b0;
       end else begin
         idle_q     <= idle_next;
         free_q     <= clear_q ? idle_next
-                              : free_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(gained_q);
-        released_q <= access_here & release_entry;
-        gained_q   <= gained;
+                              : free_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(gained);
+        was_busy_q <= access_here & sel_busy;
+        was_held_q <= access_here & (sel_busy | (&sel_owed));
       end
+    end
+
+    always @(posedge clk) begin
+      if (!rst && access_here) assert (!same_entry || !(sel_busy || (&sel_owed)));
     end
 
     // Entry state
@@ -963,7 +986,7 @@ module liq_tracker #(
   assign alloc_tag    = {given_gen[alloc_bank_q], alloc_row_q, alloc_bank_q};
   assign lookup_hit   = |hit;
   assign count_late   = |late;
-  assign count_stale  = lookup_q & ~lookup_hit & ~count_late;
+  assign count_stale  = outcome_q & ~lookup_hit & ~count_late;
   assign lookup_entry = bank_data[lookup_bank_q];
   assign walk_found   = walk_free;
   assign walk_unsent  = free_unsent;
