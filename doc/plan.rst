@@ -32,6 +32,7 @@ from the cycle in which a flit is on ``link_rx_flit``.
    I0     input register at the west edge
    I1     receive-buffer write; range compare of a REQ or SNP header
    I2     range select; decision queued beside the header; receive-buffer read
+          and the read head's decision
    I3     read data registered; fence check; tracker lookup address for RSP
    I4     tracker read, bank mux, entry check and commit; outcome registered
    I5     keep or drop; header restore; write into the class's output queue

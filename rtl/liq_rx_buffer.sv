@@ -49,7 +49,6 @@ module liq_rx_buffer (
   logic [2:0]   i3_class;
   logic         i3_header;
   logic         i3_check;
-  logic [6:0]   i3_slot;
   logic [255:0] i3_data;
   logic [2:0]   i5_class;
 
@@ -160,6 +159,22 @@ module liq_rx_buffer (
     end
   end
 
+  // The decision of the REQ and the SNP head is read at I2 from the
+  // region's read pointer, with the decision written in the same cycle
+  // passed through, and I3 picks the one of the class read.
+  logic [4:0] i3_decision [2];
+
+  for (genvar c = 0; c < 2; c++) begin : head
+    always_ff @(posedge clk) begin
+      if (range_valid && decide_slot == read_pointer[c]) begin
+        i3_decision[c] <= {range_hit, range_partition};
+      end
+      else begin
+        i3_decision[c] <= slot_decision[read_pointer[c]];
+      end
+    end
+  end
+
   // ==========================================================================
   // I2 read arbiter
   // ==========================================================================
@@ -232,10 +247,9 @@ module liq_rx_buffer (
 
   always_ff @(posedge clk) begin
     i3_header <= |(head_header & grant);
-    i3_slot   <= read_slot;
   end
 
-  assign {i3_hit, i3_partition} = slot_decision[i3_slot];
+  assign {i3_hit, i3_partition} = i3_class[1] ? i3_decision[1] : i3_decision[0];
 
   assign i3_check   = i3_header & (i3_class[0] | i3_class[1]);
   assign i3_blocked = i3_check & (~i3_hit | fenced[i3_partition]);
