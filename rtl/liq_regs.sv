@@ -228,10 +228,9 @@ module liq_regs #(
   // ==========================================================================
 
   // Range read-back
-  // RANGE_n words sit at 0x0100 + 0x20 n. A slot below 0x0100 wraps to a
-  // large index, so it selects no range and reads as zero like slots of
-  // RANGES or more.
-  logic [10:0]       range_index;
+  // RANGE_n words sit at 0x0100 + 0x20 n. Each range compares the slot
+  // with its own address, so a slot below 0x0100 or of RANGES or more
+  // selects no range and reads as zero.
   logic [RANGES-1:0] range_select;
   logic [33:0]       read_base;
   logic [33:0]       read_limit;
@@ -239,15 +238,13 @@ module liq_regs #(
   logic              read_enable;
   logic [31:0]       range_rdata;
 
-  assign range_index = access_addr[15:5] - RANGE_SLOT_FIRST;
-
   always_comb begin
     read_base      = '0;
     read_limit     = '0;
     read_partition = '0;
     read_enable    = 1'b0;
     for (int n = 0; n < RANGES; n++) begin
-      range_select[n] = range_index == 11'(n);
+      range_select[n] = access_addr[15:5] == RANGE_SLOT_FIRST + 11'(n);
       read_base       = read_base | (range_base[n*34 +: 34] & {34{range_select[n]}});
       read_limit      = read_limit | (range_limit[n*34 +: 34] & {34{range_select[n]}});
       read_partition  = read_partition | (range_partition[n*4 +: 4] & {4{range_select[n]}});
