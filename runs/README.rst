@@ -21,4 +21,5 @@ run 04's clock-tree figures are in its record. The layout pictures are written b
    04     16          clock tree      -147.8      -107.6          -10.1 (FF)  not cleared       25,821 (synthesis)
    05     16          global place    -132.2      -81.9           -8.6 (FF)                    25,648 (synthesis)
    06     16          global place    -154.1      -32.2           -9.9 (FF)                    27,174 (synthesis)
+   07     16          global place    -6.9        -0.3            -10.2 (FF)                   26,249 (synthesis)
    =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================
