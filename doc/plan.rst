@@ -32,6 +32,7 @@ from the cycle in which a flit is on ``link_rx_flit``.
    I0     input register at the west edge
    I1     receive-buffer write; range compare of a REQ or SNP header
    I2     range select; decision queued beside the header; receive-buffer read
+          and the read head's decision
    I3     read data registered; fence check; tracker lookup address for RSP
    I4     tracker read, bank mux, entry check and commit; outcome registered
    I5     keep or drop; header restore; write into the class's output queue
@@ -65,8 +66,8 @@ cycle ``t`` is written into its class queue at the end of ``t``.
    O0     issue from the class queues or the error-completion queue
    O1     range compare of a REQ or SNP header
    O2     range select
-   O3     fence check; tracker allocation and tag rewrite
-   O4     link merge: a blocked message becomes bubbles
+   O3     fence check; tracker allocation; tag registered in the tracker
+   O4     link merge: a blocked message becomes bubbles; tag rewrite
    O5     output register; the flit is on the link port in the next cycle
    =====  =====================================================================
 
@@ -168,18 +169,28 @@ write-buffer room, and no write is lost.
 O0 reserves a bank for each REQ header it issues, by round-robin among the
 banks in which both the free entries and the write-buffer room exceed the
 reservations still in flight to O3. At O3
-the header takes the lowest free index of its reserved bank. The tag comes
-from the state flops in that cycle, the state flops are set at the end of
-it, and the entry is posted to the bank's write buffer. Lookups and walk
-reads compare their row with the buffer and take the youngest match.
+the header takes the lowest free index of its reserved bank, and the entry
+is posted to the bank's write buffer. Lookups and walk reads compare their
+row with the buffer and take the youngest match. The tag comes from the
+state flops and is registered in the tracker at the end of O3, and
+``liq_link_tx`` writes it into the header on the way into O5.
+
+The entry's busy flag is set at the end of O3, and its generation and
+unsent flag are cleared there. The bank writes them from its allocation
+register in the next cycle, and a read of the entry in that cycle ORs the
+register in. The generation therefore reaches only a few flops in the
+cycle that reads it.
 
 Each bank holds the index it will give next, as a row number and as a
 one-hot vector, so the tag and the state read behind it start at flops.
 The search for the index after it runs over the free entries with the held
-one left out and does not wait for ``alloc_valid``. After an allocation the
-bank takes the search result, and otherwise the lower of the result and the
-held index. An entry leaves the free set only by allocation, so the held
-index stays free until it is given out.
+one left out and does not wait for ``alloc_valid``. It gives the lowest
+free row both as a number and as a one-hot vector from the same tree.
+After an allocation the bank takes the search result. Otherwise it keeps
+the held index unless a free row lies below it. Each group of 16 rows
+tests that beside the search, against masks of the held row that are
+registered with it. An entry leaves the free set only by allocation, so
+the held index stays free until it is given out.
 
 2.4 Lookup
 ----------
@@ -194,13 +205,20 @@ Each write-buffer slot's row match is registered there as well, from the
 next slot row and the next accessed row, so neither compare lies in the
 I4 read.
 
-The outcome (hit, stale, late) and the entry's transaction ID and requester
-are registered in the tracker at the end of I4, because the lookup takes
-most of the cycle. The flit's valid, class, header, lookup and snoop flags
-are registered into I5 with the flit. At I5 ``liq_mesh_tx`` keeps a
-response that hit and drops one that missed together with its data flits,
-restores the header and writes the class queue. The stale and late
-counters therefore count a response at the end of its I5.
+Each bank registers its hit and late outcome at the end of I4, and the
+tracker gives hit, stale and late at I5 from those flops. The entry's
+transaction ID and requester are registered in the tracker at the end of
+I4 as well, because the lookup takes most of the cycle. The flit's valid,
+class, header, lookup and snoop flags are registered into I5 with the
+flit. At I5 ``liq_mesh_tx`` keeps a response that hit and drops one that
+missed together with its data flits, restores the header and writes the
+class queue. The stale and late counters therefore count a response at
+the end of its I5.
+
+An entry freed by a lookup or the walk joins the bank's free count in the
+cycle after the access, which is when it joins the state flops. The count
+takes it from the commit register and from the state that the access
+read, so the entry check does not feed the count.
 
 Every bank that is read also registers the row as a one-hot vector at I3,
 so the state read at I4 needs no decode.
@@ -236,9 +254,19 @@ and write buffer.
    next index, one-hot     256 or 128   every cycle, clear in reset or with no free entry
    accessed row, one-hot   256 or 128   when the bank is read
    commit bypass select    1            every cycle, cleared by reset
+   allocation bypass       1            every cycle
+   allocation register     3 or 5       when the bank allocates
+   held row masks          48 or 32     every cycle
    write-buffer row match  4            every cycle
+   lookup outcome          2            every cycle, cleared by reset
+   freeing access          2            every cycle, cleared by reset
    unsent count            9 or 8       every cycle, cleared by reset
    ======================  ===========  ===================================================
+
+The allocation register holds the generation and the unsent flag. Each
+tracker also registers the bank and row of its last allocation when
+``alloc_valid`` is high, and the bank that allocated in every cycle. With
+the banks' generations they form the tag.
 
 3. Quarantine sequencer
 =======================
@@ -356,7 +384,7 @@ in the ``clk`` domain; ``rst`` is the synchronized, active-high core reset.
    ``alloc_valid``            in    O3 allocates for the oldest reservation
    ``alloc_unsent``           in    the header is blocked; the entry is marked unsent
    ``alloc_entry[63:0]``      in    entry to post
-   ``alloc_tag[11:0]``        out   the tag, valid in the cycle of ``alloc_valid``
+   ``alloc_tag[11:0]``        out   the tag, valid in the cycle after ``alloc_valid``
    ``lookup_valid``           in    I3: an RSP header for this tracker
    ``lookup_tag[11:0]``       in    I3: its transaction ID
    ``lookup_hit``             out   I5: forward the response

@@ -67,6 +67,30 @@ module liq_tracker #(
     return {any_set[0], index[0]};
   endfunction
 
+  // lowest set bit as a one-hot vector, from the same any-set nodes; all
+  // clear without enable
+  function automatic logic [ROWS-1:0] lowest_onehot(input logic [ROWS-1:0] request,
+                                                    input logic            enable);
+    logic [ROW_BITS:0][ROWS-1:0] any_set;
+    logic [ROW_BITS:0][ROWS-1:0] none_before;
+    any_set    = '0;
+    any_set[0] = request;
+    for (int level = 0; level < ROW_BITS; level++) begin
+      for (int node = 0; node < (ROWS >> (level + 1)); node++) begin
+        any_set[level + 1][node] = any_set[level][2 * node] | any_set[level][2 * node + 1];
+      end
+    end
+    none_before              = '0;
+    none_before[ROW_BITS][0] = enable;
+    for (int level = ROW_BITS; level > 0; level--) begin
+      for (int node = 0; node < (ROWS >> level); node++) begin
+        none_before[level - 1][2 * node]     = none_before[level][node];
+        none_before[level - 1][2 * node + 1] = none_before[level][node] & ~any_set[level - 1][2 * node];
+      end
+    end
+    return none_before[0] & request;
+  endfunction
+
   // first generation at or after the current one that is not owed
   function automatic logic [GEN_BITS-1:0] open_gen(input logic [GEN_BITS-1:0] current,
                                                    input logic [GENS-1:0]     owed);
@@ -116,6 +140,7 @@ module liq_tracker #(
   end
 
   logic                 lookup_q;
+  logic                 outcome_q;
   logic                 walk_q;
   logic [BANKS-1:0]     access_q;
   logic                 clear_q;
@@ -127,15 +152,17 @@ module liq_tracker #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_q <= 1'b0;
-      walk_q   <= 1'b0;
-      access_q <= '0;
-      clear_q  <= 1'b0;
+      lookup_q  <= 1'b0;
+      outcome_q <= 1'b0;
+      walk_q    <= 1'b0;
+      access_q  <= '0;
+      clear_q   <= 1'b0;
     end else begin
-      lookup_q <= lookup_valid;
-      walk_q   <= walk_valid;
-      access_q <= bank_read;
-      clear_q  <= owed_clear;
+      lookup_q  <= lookup_valid;
+      outcome_q <= lookup_q;
+      walk_q    <= walk_valid;
+      access_q  <= bank_read;
+      clear_q   <= owed_clear;
     end
   end
 
@@ -278,7 +305,6 @@ module liq_tracker #(
 
   logic [ROWS-1:0]                  commit_dec;
   logic                             clear_all;
-  logic [BANKS-1:0][GEN_BITS-1:0]   alloc_gen;
   logic [BANKS-1:0][ROW_BITS-1:0]   cand_row;
   logic [BANKS-1:0]                 hit;
   logic [BANKS-1:0]                 late;
@@ -289,6 +315,38 @@ module liq_tracker #(
 
   assign commit_dec = ROWS'(1) << commit_row_q;
   assign clear_all  = owed_clear | rst;
+
+  // Previous allocation
+
+  // The tag leaves from these flops. The banks write the generation and the
+  // unsent flag of an allocated row one cycle after the allocation, from
+  // these and their own copies, so the candidate's state read ends at a few
+  // flops.
+  logic [BANKS-1:0]                 alloc_q;
+  logic                             alloc_clk;
+  logic [BANK_BITS-1:0]             alloc_bank_q;
+  logic [ROW_BITS-1:0]              alloc_row_q;
+  logic [BANKS-1:0][GEN_BITS-1:0]   given_gen;
+  logic [ROWS-1:0]                  alloc_dec;
+
+  always_ff @(posedge clk) begin
+    if (rst) alloc_q <= '0;
+    else     alloc_q <= alloc_here;
+  end
+
+  liq_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_bank_q   <= alloc_bank;
+    alloc_row_q    <= cand_row[alloc_bank];
+  end
+
+  assign alloc_dec = ROWS'(1) << alloc_row_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
@@ -316,25 +374,26 @@ module liq_tracker #(
     logic [ROW_BITS-1:0]  cand_row_q;
     logic                 cand_valid_q;
     logic [ROWS-1:0]      cand_onehot_q;
-    logic [ROWS-1:0]      cand_read;
     logic [GEN_BITS-1:0]  cand_gen;
     logic [GENS-1:0]      cand_owed;
     logic                 cand_pending;
+    logic [GEN_BITS-1:0]  alloc_gen_q;
+    logic                 alloc_unsent_q;
 
-    assign cand_row[bank] = cand_row_q;
-    assign cand_read      = {cand_onehot_q[ROWS-1] | ~cand_valid_q, cand_onehot_q[ROWS-2:0]};
-    assign cand_pending   = commit_valid_q & (cand_row_q == commit_row_q);
+    assign cand_row[bank]  = cand_row_q;
+    assign cand_pending    = commit_valid_q & (cand_row_q == commit_row_q);
+    assign given_gen[bank] = alloc_gen_q;
 
     // The candidate can be the entry of the pending commit, whose state
     // flops are a cycle behind, so its state comes from the commit register.
-    // With no candidate the one-hot copy is clear and the index rests on the
-    // last row, so that row is read on its own for alloc_tag.
+    // The generation is used only when the bank allocates, and so only with
+    // a candidate, which is never the entry allocated in the last cycle.
     always_comb begin
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        cand_gen[bit_index] = |(cand_read & gen_state[bit_index]);
+        cand_gen[bit_index] = |(cand_onehot_q & gen_state[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
-        cand_owed[bit_index] = |(cand_read & owed_state[bit_index]);
+        cand_owed[bit_index] = |(cand_onehot_q & owed_state[bit_index]);
       end
       if (cand_pending) begin
         cand_gen  = commit_gen_q;
@@ -342,8 +401,14 @@ module liq_tracker #(
       end
     end
 
-    assign alloc_gen_now   = open_gen(cand_gen, cand_owed);
-    assign alloc_gen[bank] = alloc_gen_now;
+    assign alloc_gen_now = open_gen(cand_gen, cand_owed);
+
+    always_ff @(posedge clk) begin
+      if (alloc_now) begin
+        alloc_gen_q    <= alloc_gen_now;
+        alloc_unsent_q <= alloc_unsent;
+      end
+    end
 
     always @(posedge clk) begin
       if (!rst) assert (!alloc_now || cand_valid_q);
@@ -541,7 +606,9 @@ module liq_tracker #(
     logic [GEN_BITS-1:0] new_gen;
     logic [GENS-1:0]     new_owed;
     logic                same_entry;
-    logic                gained;
+    logic                alloc_same_q;
+    logic                hit_q;
+    logic                late_q;
 
     // The state flops take the last commit only at the end of this cycle,
     // so an access to that entry reads the commit register instead. The
@@ -549,6 +616,13 @@ module liq_tracker #(
     // bank is read, which is the only time the read is used.
     always_ff @(posedge clk) begin
       access_pending_q <= !rst && access_q[bank] && access_repeat;
+    end
+
+    // An entry allocated in the last cycle reads zero in its generation and
+    // unsent flops until the allocation register is written back, so a read
+    // of it ORs that register in. The match is registered like the one above.
+    always_ff @(posedge clk) begin
+      alloc_same_q <= alloc_now & cand_same;
     end
 
     always @(posedge clk) begin
@@ -559,9 +633,9 @@ module liq_tracker #(
 
     always_comb begin
       sel_busy   = |(access_onehot_q & busy_state);
-      sel_unsent = |(access_onehot_q & unsent_state);
+      sel_unsent = |(access_onehot_q & unsent_state) | (alloc_same_q & alloc_unsent_q);
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        sel_gen[bit_index] = |(access_onehot_q & gen_state[bit_index]);
+        sel_gen[bit_index] = |(access_onehot_q & gen_state[bit_index]) | (alloc_same_q & alloc_gen_q[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
         sel_owed[bit_index] = |(access_onehot_q & owed_state[bit_index]);
@@ -580,8 +654,6 @@ module liq_tracker #(
     assign release_entry = hit_here | walk_here;
     assign same_entry    = alloc_now & (cand_row_q == access_row_q);
 
-    assign hit[bank]         = hit_here;
-    assign late[bank]        = late_here;
     assign walk_free[bank]   = walk_here;
     assign free_unsent[bank] = walk_q & sel_busy & sel_unsent;
 
@@ -595,9 +667,19 @@ module liq_tracker #(
       new_gen    = sel_gen + GEN_BITS'(release_entry);
     end
 
-    assign gained = access_here
-                  & ~(new_busy | (&new_owed))
-                  & (sel_busy | (&sel_owed));
+    // Lookup outcome, registered beside the bank
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hit_q  <= 1'b0;
+        late_q <= 1'b0;
+      end else begin
+        hit_q  <= hit_here;
+        late_q <= late_here;
+      end
+    end
+
+    assign hit[bank]  = hit_q;
+    assign late[bank] = late_q;
 
     // Commit register
 
@@ -620,29 +702,40 @@ module liq_tracker #(
     // Frees reach the counts in the cycle they reach the state flops, so
     // the counts never exceed what the candidate search can see. OWED_CLEAR
     // frees every idle entry, so the idle count is kept as well and copied
-    // in the cycle after the clear.
+    // in the cycle after the clear. A lookup or walk free is taken from the
+    // commit register and the state that the access read. An entry that was
+    // busy or fully owed is never the one allocated in the same cycle, so
+    // the commit holds its new state unchanged.
     logic [COUNT_BITS-1:0] idle_q;
     logic [COUNT_BITS-1:0] free_q;
     logic [COUNT_BITS-1:0] idle_next;
-    logic                  released_q;
-    logic                  gained_q;
+    logic                  was_busy_q;
+    logic                  was_held_q;
+    logic                  released;
+    logic                  gained;
 
-    assign idle_next        = idle_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(released_q);
+    assign released         = was_busy_q & ~commit_busy_q;
+    assign gained           = was_held_q & ~(commit_busy_q | (&commit_owed_q));
+    assign idle_next        = idle_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(released);
     assign free_count[bank] = free_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         idle_q     <= COUNT_BITS'(ROWS);
         free_q     <= COUNT_BITS'(ROWS);
-        released_q <= 1'b0;
-        gained_q   <= 1'b0;
+        was_busy_q <= 1'b0;
+        was_held_q <= 1'b0;
       end else begin
         idle_q     <= idle_next;
         free_q     <= clear_q ? idle_next
-                              : free_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(gained_q);
-        released_q <= access_here & release_entry;
-        gained_q   <= gained;
+                              : free_q - COUNT_BITS'(alloc_now) + COUNT_BITS'(gained);
+        was_busy_q <= access_here & sel_busy;
+        was_held_q <= access_here & (sel_busy | (&sel_owed));
       end
+    end
+
+    always @(posedge clk) begin
+      if (!rst && access_here) assert (!same_entry || !(sel_busy || (&sel_owed)));
     end
 
     // Entry state
@@ -652,6 +745,7 @@ module liq_tracker #(
     logic [GEN_BITS-1:0]           commit_gen;
     logic [GENS-1:0]               commit_owed;
     logic [ROWS-1:0]               alloc_vec;
+    logic [ROWS-1:0]               fill_vec;
     logic [ROWS-1:0]               commit_vec;
     logic [ROWS-1:0]               keep_vec;
     logic [ROWS-1:0]               owed_keep_vec;
@@ -666,19 +760,30 @@ module liq_tracker #(
     assign commit_here  = commit_valid_q & ~rst;
     assign commit_taken = alloc_now & cand_pending;
 
-    // An allocation of the committed entry writes busy, unsent and the
-    // generation. The commit then holds a free entry with busy and unsent
-    // low, so its generation is driven as zero and the two writes merge by
-    // OR. Its owed marks are already committed, so OWED_CLEAR clears them.
+    // An allocation sets busy and clears unsent and the generation, and the
+    // next cycle writes those two from the allocation register by OR. An
+    // allocation of the committed entry finds busy and unsent low in the
+    // commit, so its generation is driven as zero. Its owed marks are
+    // already committed, so OWED_CLEAR clears them.
     assign commit_gen  = commit_taken ? '0 : commit_gen_q;
     assign commit_owed = owed_clear ? '0 : commit_owed_q;
 
     always @(posedge clk) begin
-      if (!rst) assert (!commit_taken || !(commit_busy_q || commit_unsent_q));
+      if (!rst) begin
+        assert (!commit_taken || !(commit_busy_q || commit_unsent_q));
+        assert (!(|(fill_vec & unsent_state)));
+        for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
+          assert (!(|(fill_vec & gen_state[bit_index])));
+        end
+        if (|(fill_vec & commit_vec)) begin
+          assert (commit_gen_q == alloc_gen_q && commit_unsent_q == alloc_unsent_q);
+        end
+      end
     end
 
     always_comb begin
       alloc_vec     = cand_onehot_q & {ROWS{alloc_now}};
+      fill_vec      = alloc_dec & {ROWS{alloc_q[bank] & ~rst}};
       commit_vec    = commit_dec & {ROWS{commit_here}};
       keep_vec      = ~(alloc_vec | commit_vec | {ROWS{rst}});
       owed_keep_vec = ~(commit_vec | {ROWS{clear_all}});
@@ -688,10 +793,10 @@ module liq_tracker #(
                   | (keep_vec & busy_state);
       unsent_held = (commit_vec & {ROWS{commit_unsent_q}})
                   | (keep_vec & unsent_state);
-      unsent_next = (alloc_vec & {ROWS{alloc_unsent}})
+      unsent_next = (fill_vec & {ROWS{alloc_unsent_q}})
                   | unsent_held;
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        gen_next[bit_index] = (alloc_vec & {ROWS{alloc_gen_now[bit_index]}})
+        gen_next[bit_index] = (fill_vec & {ROWS{alloc_gen_q[bit_index]}})
                             | (commit_vec & {ROWS{commit_gen[bit_index]}})
                             | (keep_vec & gen_state[bit_index]);
       end
@@ -716,35 +821,78 @@ module liq_tracker #(
     logic [ROWS-1:0]     other_vec;
     logic                other_found;
     logic [ROW_BITS-1:0] other_row;
+    logic [ROWS-1:0]     other_onehot;
+    logic                lower_free;
     logic                cand_keep;
+    logic                cand_hold;
     logic                cand_found;
     logic [ROW_BITS-1:0] cand_next;
 
     assign other_vec                = free_vec & ~cand_onehot_q;
     assign {other_found, other_row} = lowest_set(other_vec);
-    assign cand_keep                = cand_valid_q & ~alloc_now
-                                    & (~other_found | (cand_row_q < other_row));
-    assign cand_found               = (cand_keep | other_found) & ~rst;
-    assign cand_next                = cand_keep ? cand_row_q : other_row;
+    assign other_onehot             = lowest_onehot(other_vec, ~rst);
 
+    // The candidate is kept while no other free row lies below it. That
+    // test runs beside the search, by group of 16 rows, from masks of the
+    // candidate's row that are registered with it.
+    logic [GROUPS-1:0] group_below_q;
+    logic [GROUPS-1:0] group_above_q;
+    logic [GROUP-1:0]  offset_below_q;
+    logic [GROUPS-1:0] group_below_next;
+    logic [GROUPS-1:0] group_above_next;
+    logic [GROUP-1:0]  offset_below_next;
+    logic [GROUPS-1:0] group_lower;
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_below_next[group] = (ROW_BITS - GROUP_BITS)'(group) < other_row[ROW_BITS-1:GROUP_BITS];
+        group_above_next[group] = (ROW_BITS - GROUP_BITS)'(group) > other_row[ROW_BITS-1:GROUP_BITS];
+      end
+      for (int offset = 0; offset < GROUP; offset++) begin
+        offset_below_next[offset] = GROUP_BITS'(offset) < other_row[GROUP_BITS-1:0];
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_lower[group] = (group_below_q[group] & (|other_vec[group * GROUP +: GROUP]))
+                           | (~group_above_q[group] & (|(other_vec[group * GROUP +: GROUP] & offset_below_q)));
+      end
+    end
+
+    assign lower_free = |group_lower;
+    assign cand_keep  = cand_valid_q & ~alloc_now & ~lower_free;
+    assign cand_hold  = cand_keep & ~rst;
+    assign cand_found = (cand_keep | other_found) & ~rst;
+    assign cand_next  = cand_keep ? cand_row_q : other_row;
+
+    // The one-hot search result is already clear in reset
     always_ff @(posedge clk) begin
-      cand_valid_q  <= cand_found;
-      cand_row_q    <= cand_next;
-      cand_onehot_q <= cand_found ? ROWS'(1) << cand_next : '0;
+      cand_valid_q   <= cand_found;
+      cand_row_q     <= cand_next;
+      cand_onehot_q  <= cand_hold ? cand_onehot_q : other_onehot;
+      group_below_q  <= cand_keep ? group_below_q : group_below_next;
+      group_above_q  <= cand_keep ? group_above_q : group_above_next;
+      offset_below_q <= cand_keep ? offset_below_q : offset_below_next;
     end
 
     always @(posedge clk) begin
       if (!rst) begin
         assert (!cand_valid_q || free_vec[cand_row_q]);
         assert (cand_onehot_q == (cand_valid_q ? ROWS'(1) << cand_row_q : '0));
+        for (int group = 0; group < GROUPS; group++) begin
+          assert (group_below_q[group] == ((ROW_BITS - GROUP_BITS)'(group) < cand_row_q[ROW_BITS-1:GROUP_BITS]));
+          assert (group_above_q[group] == ((ROW_BITS - GROUP_BITS)'(group) > cand_row_q[ROW_BITS-1:GROUP_BITS]));
+        end
+        for (int offset = 0; offset < GROUP; offset++) begin
+          assert (offset_below_q[offset] == (GROUP_BITS'(offset) < cand_row_q[GROUP_BITS-1:0]));
+        end
       end
     end
 
     // Unsent count
 
     // unsent_any reports the held bits, which include the pending commit
-    // and leave out this cycle's allocation. A walk frees an unsent entry
-    // one cycle before its commit, so the count matches the held bits.
+    // and the last cycle's allocation and leave out this cycle's. A walk
+    // frees an unsent entry one cycle before its commit, so the count
+    // matches the held bits.
     logic                  unsent_up;
     logic                  unsent_down;
     logic [COUNT_BITS-1:0] unsent_count_q;
@@ -766,7 +914,7 @@ module liq_tracker #(
     end
 
     always @(posedge clk) begin
-      if (!rst) assert (unsent_live[bank] == |unsent_held);
+      if (!rst) assert (unsent_live[bank] == |unsent_next);
     end
 
     // One clock gate for every 16 entries
@@ -782,7 +930,9 @@ module liq_tracker #(
                           | (commit_here
                              & (commit_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
                           | (alloc_now
-                             & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
+                             & (cand_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)))
+                          | (alloc_q[bank]
+                             & (alloc_row_q[ROW_BITS-1:GROUP_BITS] == (ROW_BITS - GROUP_BITS)'(group)));
 
       liq_clock_gate u_group_gate (
         .clk         (clk),
@@ -833,10 +983,10 @@ module liq_tracker #(
     else     unsent_any_q <= |unsent_live;
   end
 
-  assign alloc_tag    = {alloc_gen[alloc_bank], cand_row[alloc_bank], alloc_bank};
+  assign alloc_tag    = {given_gen[alloc_bank_q], alloc_row_q, alloc_bank_q};
   assign lookup_hit   = |hit;
   assign count_late   = |late;
-  assign count_stale  = lookup_q & ~lookup_hit & ~count_late;
+  assign count_stale  = outcome_q & ~lookup_hit & ~count_late;
   assign lookup_entry = bank_data[lookup_bank_q];
   assign walk_found   = walk_free;
   assign walk_unsent  = free_unsent;

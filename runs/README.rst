@@ -5,20 +5,23 @@ Naseberry-LIQ runs
 Each run that decided something has a record beside this table. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
 uncertainty, with ideal clocks before the clock tree, in ``func`` mode
-from run 03 on. Overflow and DRC
-counts are blank until routing. Slack and hold are after global placement;
-run 04's clock-tree figures are in its record. The layout pictures are written by
+from run 03 on. Slack and hold are after global placement, and the tree
+stages' figures are in the records. Overflow is that of global routing
+(GP: a trial on the placed database), and DRC counts are blank until
+detailed routing. The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
 .. table:: Runs
 
-   =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================
-   Run    RANGES      Stage reached   WNS (ps)    TNS (ns)        Hold (ps)   Overflow  DRC    Area (um2)
-   =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================
-   01     32          global place    -407.3      -4,738          -8.5 (FF)                    27,414 (synthesis)
-   02     16          synthesis                                                                25,296 (synthesis)
-   03     16          global place    -207.1      -194.6          -8.4 (FF)                    25,296 (synthesis)
-   04     16          clock tree      -147.8      -107.6          -10.1 (FF)  not cleared       25,821 (synthesis)
-   05     16          global place    -132.2      -81.9           -8.6 (FF)                    25,648 (synthesis)
-   06     16          global place    -154.1      -32.2           -9.9 (FF)                    27,174 (synthesis)
-   =====  ==========  ==============  ==========  ==============  ==========  ========  =====  ====================
+   =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================
+   Run    RANGES      Stage reached   WNS (ps)    TNS (ns)        Hold (ps)   Overflow      DRC    Area (um2)
+   =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================
+   01     32          global place    -407.3      -4,738          -8.5 (FF)                        27,414 (synthesis)
+   02     16          synthesis                                                                    25,296 (synthesis)
+   03     16          global place    -207.1      -194.6          -8.4 (FF)                        25,296 (synthesis)
+   04     16          clock tree      -147.8      -107.6          -10.1 (FF)  not cleared          25,821 (synthesis)
+   05     16          global place    -132.2      -81.9           -8.6 (FF)                        25,648 (synthesis)
+   06     16          global place    -154.1      -32.2           -9.9 (FF)                        27,174 (synthesis)
+   07     16          clock tree      -198.2      -103.7          -9.2 (FF)   1,334 (GP)           25,648 (synthesis)
+   08     16          global place    -6.9        -0.3            -10.2 (FF)                       26,249 (synthesis)
+   =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================
