@@ -334,7 +334,10 @@ reset, so that synchronous reset reaches the registers behind it.
 Every flop is replaced by its scan twin before placement and stitched into
 one of 16 chains; the ``reg_clk`` flops form a chain of their own. No chain
 ends on a synchronizer's first stage. Chains shift at 100 MHz on both
-clocks with ``scan_en`` high.
+clocks with ``scan_en`` high. The flops behind one clock gate follow each
+other in a chain, so that few shift paths cross between branches of the
+clock tree, and every shift path that is short of hold gets hold buffers
+at its SI pin.
 
 6. Unit boundaries
 ==================
@@ -475,8 +478,11 @@ that writes it.
 ============
 
 The outline is a rectangle of 1.6:1 with its long axis east-west, sized
-for 53% utilization (standard cells, taps and macros over the core). It is
-fixed at RTL freeze from the measured area. With ``RANGES`` = 16 the
+for 53% utilization (standard cells, taps and macros over the core) of the
+finished design. Placement buffers, the clock trees and repair add about
+10% to the synthesized cell area, so the outline is derived from the
+synthesized area plus 10%. It is fixed at RTL freeze from the measured
+area. With ``RANGES`` = 16 the
 synthesized area of 25,296 um2 gives a die of 295.3 x 186.3 um and 52.4%
 at the floorplan; RTL freeze has not been declared.
 
@@ -530,6 +536,12 @@ then gets a clock buffer of its own beside its pins, fed from the tree net
 one level above the nearest leaf buffer, which clocks the SRAM about one
 buffer stage ahead of the registers around it. Clock wires are estimated
 on M5.
+
+The tree builder balances the registers behind each clock gate closely
+but clocks the gates themselves over a wide range. After the tree, each
+early branch (the registers behind one clock gate, or behind one leaf
+buffer of the ungated tree) gets buffers ahead of its gate or leaf buffer
+until its mean arrival reaches that of 85% of the registers.
 
 10. Budgets
 ===========

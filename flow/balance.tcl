@@ -80,28 +80,6 @@ proc ::liq::head_clock_pin {head} {
     return $pin
 }
 
-# A chain of buffers ahead of one clock input
-proc ::liq::insert_delay {head count master} {
-    set block [ord::get_db_block]
-    set pin [::liq::head_clock_pin $head]
-    lassign [$head getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        set name    clock_balance_[incr ::liq::balance_count]
-        set buffer  [odb::dbInst_create $block $master $name]
-        set net     [odb::dbNet_create $block ${name}_net]
-        set feed    [$pin getNet]
-        $net setSigType CLOCK
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $pin disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $pin connect $net
-        set pin [$buffer findITerm A]
-    }
-}
-
-set ::liq::balance_count 0
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set branches [::liq::clock_branches]
 
@@ -158,7 +136,7 @@ for {set round 1} {$round <= $::liq::balance_rounds} {incr round} {
     dict for {head mean} $means {
         set buffers [expr {int(($target - $mean) / $::liq::balance_step_ps)}]
         if {$target - $mean > $::liq::balance_tolerance_ps && $buffers > 0} {
-            ::liq::insert_delay [$block findInst $head] $buffers $balance_master
+            ::liq::insert_chain [::liq::head_clock_pin [$block findInst $head]] $buffers $balance_master clock_balance
             incr delayed $buffers
         }
     }

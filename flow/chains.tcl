@@ -7,6 +7,10 @@
 # ends near the south edge where the scan pins are. Chain 15 holds the
 # reg_clk flops. ASAP7's scan flops have only QN, so each chain inverts at
 # every stage. A synchronizer's first stage never ends a chain.
+#
+# The flops behind one clock gate are kept together in a chain, because a
+# shift between two branches of the tree carries their skew into hold.
+# Stitched by location alone, run 07 had 29,000 hold misses, mostly at SI.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block       [ord::get_db_block]
@@ -79,6 +83,24 @@ proc loop_order {flops} {
     return [concat $up $down]
 }
 
+# The clock gate that drives a flop, or none
+proc clock_group {flop} {
+    set driver [net_driver [pin_net $flop CLK]]
+    if {$driver ne "" && [string match ICG* [master_of $driver]]} {
+        return [$driver getName]
+    }
+    return ""
+}
+
+# Each group in one run, in the order in which the loop first meets it
+proc group_order {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_group $flop] $flop
+    }
+    return [concat {*}[dict values $groups]]
+}
+
 proc new_buffer {name input output location} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -123,9 +145,9 @@ set count [llength $by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last  [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [loop_order [lrange $by_x $first $last]]
+    lappend chains [group_order [loop_order [lrange $by_x $first $last]]]
 }
-lappend chains [loop_order $reg_flops]
+lappend chains [group_order [loop_order $reg_flops]]
 
 set ordered {}
 foreach flops $chains {

@@ -145,11 +145,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup repair takes the worst 2% of the failing endpoints, for at most
-# 400 iterations. The misses left are in the RTL's own paths. Without the
-# bound it ran for almost two hours at this size, about 20 iterations a
-# minute, and never reached hold repair. Hold is repaired in full.
+# 200 iterations (about 20 minutes, the first half of run 07's 40-minute
+# repair, which took most of its gain). The misses left are in the RTL's
+# own paths. The scan hops are then given their hold buffers in batches,
+# and hold repair takes what is left.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 2 \
-    -max_iterations 400 -verbose
+    -max_iterations 200 -verbose
+source $::env(FLOW_DIR)/scan_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 estimate_parasitics -placement

@@ -76,7 +76,7 @@ export PRE_IO_PLACEMENT_TCL    =  $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/place.tcl
 export IO_PLACER_H             =  M4 M6
 export IO_PLACER_V             =  M5 M7
-export PLACE_DENSITY           =  0.58
+export PLACE_DENSITY           =  0.62
 export GPL_TIMING_DRIVEN       =  1
 export GPL_ROUTABILITY_DRIVEN  =  1
 export TNS_END_PERCENT         =  100
@@ -93,7 +93,7 @@ export POST_CTS_TCL            =  $(FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST            =  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS                =  -sink_clustering_enable -repair_clock_nets -balance_levels \
                                   -buf_list {$(CTS_BUF_LIST)}
-export HOLD_SLACK_MARGIN       =  15
+export HOLD_SLACK_MARGIN       =  5
 export SETUP_SLACK_MARGIN      =  0
 
 # ------------------------------------------------------------------------

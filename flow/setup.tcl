@@ -63,3 +63,23 @@ proc ::liq::input_net {inst} {
     }
     return NULL
 }
+
+# A chain of buffers ahead of an input pin, placed at its instance
+proc ::liq::insert_chain {pin count master prefix} {
+    set block [ord::get_db_block]
+    lassign [[$pin getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set name   ${prefix}_[incr ::liq::inserted($prefix)]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net    [odb::dbNet_create $block ${name}_net]
+        set feed   [$pin getNet]
+        $net setSigType [$feed getSigType]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set pin [$buffer findITerm A]
+    }
+}

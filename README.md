@@ -10,20 +10,20 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Placed layout, run 05](runs/run05_placed.png)
+![Layout after the clock-tree stage, run 09](runs/run09_cts.png)
 
-**Status: not signed off.** The design is placed, and its clock tree was
-built but not finished through repair. It is not routed. Placed timing
-misses 941 ps by 132 ps (run 05), and global routing of run 04 did not
-clear its overflow. See "Open" below.
+**Status: not signed off.** The design is placed within 5% of the 941 ps
+period and has been through the clock-tree stage with setup and hold
+repair (run 09). Its global routing took the overflow from 932 to 23
+gcells' worth in twenty extra passes; detailed routing, GDS and the whole
+sign-off run are not done. See "Open" below.
 
 ## Targets and results
 
-Bench figures are from commit `0f26576` (the RTL of the landing commit) (the sign-off tool's bench
-check). Placement figures are from run 05 on commit `90bede7`, functional
-mode, slow corner, before the clock tree. Clock-tree figures are from run
-04 on commit `cc6204a`, the RTL before the last tracker change. The run
-named in each row made the figure.
+Bench figures are from commit `327a327` (the sign-off tool's bench check,
+run on that commit). Placement and clock-tree figures are from run 09 on
+commit `327a327`'s RTL with the flow of this commit, functional mode,
+slow corner. The run named in each row made the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,17 +32,17 @@ named in each row made the figure.
 | Link to mesh latency, uncontended | <= 7 cycles | 7 | bench `test=latency` |
 | Quarantine of 1,024 busy entries | <= 2,400 cycles | 2,058 | bench `test=quarantine` |
 | Healthy share of RSP slots during quarantine | >= 50% | 50.2% | bench `test=quarantine` |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | -132.2 ps worst slack after global placement (5% allows -47) | run 05 |
-| Hold at SS and FF | >= 0 | +8.5 / -8.6 ps after global placement | run 05 |
-| SLVT share of cells | <= 28% | 6.1% | run 05 |
-| Utilization | 53% | 52.5% floorplan (cells and macros), 55.9% placed | run 05 |
-| Outline | 1.6:1, long axis east-west | 297.8 x 187.7 um (1.59:1) | run 05 |
-| Cells | about 50,000 planned, 150,000 for the size check | 141,158 after synthesis, 157,633 placed (`RANGES` = 16) | run 05 |
-| Clock insertion delay and skew, clk, SS | | 450 to 653 ps (mean 551), skew 365 ps, before repair | run 04 |
-| Port registers within 30 ps of the mean arrival | 30 ps | not met: 2,236 of 6,246 outside at SS, worst -101 ps | run 04 |
-| Clock-pin slew at typical | <= 60 ps | not met: 271.5 ps behind `link_tx` clock gates | run 04 |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | -21.3 ps worst slack after global placement (5% allows -47); -33.8 ps after the tree and repair, placement parasitics | run 09 |
+| Hold at SS and FF | >= 0 | +4.1 ps after the tree and repair, placement parasitics | run 09 |
+| SLVT share of cells | <= 28% | 7.1% after the tree | run 09 |
+| Utilization | 53% | 50.3% placed, 54.3% after the tree (cells, taps and macros) | run 09 |
+| Outline | 1.6:1, long axis east-west | 313.3 x 197.4 um die, core 308.9 x 193.1 um (1.60:1) | run 09 |
+| Cells | about 50,000 planned, 150,000 for the size check | 146,630 after synthesis, 154,579 placed, 174,780 after the tree (`RANGES` = 16) | run 09 |
+| Clock insertion delay and skew, clk, SS | | 472 to 650 ps (mean 550) after the tree | run 09 |
+| Port registers within 30 ps of the mean arrival | 30 ps | not met: 292 of 6,246 outside at SS, worst +60 ps | run 09 |
+| Clock-pin slew at typical | <= 60 ps | not met: 278.6 ps behind `mesh_rx` clock gates | run 09 |
 | Scan chains | 16, reg_clk alone | 16 chains shift through in simulation (2,082 to 2,083 flops, 87 on reg_clk) | run 03 netlist |
-| Routing, IR drop, DRC, LVS, GDS layers | see doc/plan.rst | not measured: not routed | none |
+| Routing, IR drop, DRC, LVS, GDS layers | see doc/plan.rst | not measured: not routed to the end | none |
 
 ## Test command
 
@@ -85,50 +85,46 @@ which it installs when missing.
 - Protocol models: both pass; each of six mechanisms, switched off, fails
   as expected (`make model`).
 - RTL of every unit at full size. The bench's twelve runs pass on it,
-  coverage is 100% of lines and branches, and mutants are caught 29 of 30
-  (all) and 18 of 20 (control) (`signoff --only lock,design,bench,coverage,mutants`
-  at commit `90bede7`).
+  coverage is 100% of lines and branches, and one mutant survives
+  (`signoff --only lock,design,bench,coverage,mutants` at commit `327a327`).
+- Placed timing within 5% of the period: -21.3 ps worst slack and
+  -0.8 ns total after global placement at SS (runs/run09.rst).
 - Reduced-stack technology, constraints for both modes, floorplan, pins,
-  power grid (M6 straps 9.6% and M7 15.3% of tracks), scan-flop swap,
-  16 chains stitched by placement and global placement scripts; `signoff --early` passes on the placed database of
-  run 03.
-- Clock-tree construction (`flow/pre_clock.tcl`, `flow/clock.tcl`): the
-  SRAM clock pins come off the tree and get a buffer each beside the
-  macro, fed a level above the nearest leaf, and the SDC is read again
-  with the tree built (run 04). The repair that follows is open.
+  power grid (M6 straps 9.7% and M7 15.6% of tracks), scan-flop swap,
+  16 chains stitched by placement with the flops of each clock gate kept
+  together, and global placement scripts.
+- Clock-tree stage (`flow/pre_clock.tcl`, `flow/balance.tcl`,
+  `flow/clock.tcl`, `flow/scan_hold.tcl`): the SRAM clock pins come off
+  the tree and get a buffer each, early branches are delayed toward the
+  arrival of 85% of the registers, the SDC is read again with the tree
+  built, setup is repaired for at most 200 iterations, the scan hops get
+  hold cells in batches, and hold repair takes the rest (run 09).
 - The project's own checks, each with a negative case: the four-state
   reset check (`make xcheck`), the scan shift simulation through every
   chain (`make scan-shift`, `make scan-shift-negative`), the layout check
   of SLVT share, utilization, pins, clock insertion delay, skew, port
-  registers and clock-pin slew (`make check-layout`), and the GDS layer
-  check (`make check-gds`). `make signoff` runs the flow to GDS, these
-  checks and the whole sign-off run; it has not yet been run to its end
-  (see "Open"), and `check-layout` and `check-gds` have passed no real
-  database yet.
+  registers and clock-pin slew (`make check-layout`, run on run 09's
+  clock-tree database), and the GDS layer check (`make check-gds`).
 - The M7 feed points reach sign-off as power sources through
   `signoff/naseberry_liq.power.toml`, which the floorplan writes and CI
   compares.
 
 ## Open
 
-- Placed timing: -132.2 ps in `func` at SS after global placement, in the
-  request tracker's candidate search (runs/run05.rst). The target is
-  within 5% of the period (-47 ps).
-- Routing, GDS and the whole sign-off run have not been done. Global
-  routing of run 04 started with overflow and had not cleared it after
-  its extra passes; the placer's estimate agrees (runs/run04.rst). Power,
-  IR drop, DRC and LVS follow routing. signoff/pending lists each check.
-- Clock tree: insertion delay at SS runs from 450 to 653 ps, mostly
-  between gated and ungated branches, the clk port registers are not
-  within 30 ps of the mean, and leaf buffers behind `ICGx1` gates see
-  271 ps of slew (60 ps allowed at typical). Setup repair after the tree
-  ran for almost two hours on the worst 2% of endpoints without ending
-  (-40.4 ps when stopped, before hold repair), so the clock-tree stage has
-  not yet written a database; it is now bounded at 400 iterations, a
-  setting not yet run.
-- RTL freeze is not declared, because placed timing and routing still
-  call for RTL changes.
-- Size: 141,158 cells at `RANGES` = 16 against a planned 50,000, under
+- Detailed routing, GDS and the whole sign-off run in both modes have not
+  been done, so power, IR drop, DRC, LVS, antennas and routed timing are
+  not measured; `make signoff` has not been run to its end, and
+  `check-gds` has passed no real GDS yet. signoff/pending lists each
+  check. Run 09's global routing still had an overflow of 23 after twenty
+  extra passes, all beside the receive buffer's north-west macro pairs.
+- Clock tree: 292 of the 6,246 clk port registers lie more than 30 ps
+  from the mean arrival at SS (worst +60 ps), and leaf buffers behind
+  `ICGx1` clock gates see up to 278.6 ps of slew (60 ps allowed at
+  typical). The branches still spread from 507 to 599 ps after balancing,
+  because late branches are not made earlier.
+- RTL freeze is not declared: routed timing has not yet confirmed the
+  RTL.
+- Size: 146,630 cells at `RANGES` = 16 against a planned 50,000, under
   the 150,000 of the size check. The trackers take most of them.
 - Error share with data-bearing healthy responses: the 2,400-cycle bound
   holds with header-only healthy responses only (design review R17; the
@@ -143,10 +139,9 @@ which it installs when missing.
   from a 2:1 select after the class output registers, and `mesh_rx_flit`
   feeds the queue slots directly.
 - The chains have no lockup latches; each chain holds one clock.
+- The scan hold cells (HB4xp67) are outside the cells that synthesis and
+  repair may use; they are placed by the clock stage's own script.
 - CI places without timing or routability feedback, to fit its time; the
   placement figures above come from the full settings.
-- Three mutants survive that no port test can reach: a reservation-depth
-  case that needs four outstanding reservations (the design never has
-  more than three), a candidate flag forced on in a full bank (no
-  reservation is offered there, and the next free entry wins the compare
-  either way), and a clock-gate enable that reloads unchanged values.
+- Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
+  term that the ports do not reach).
