@@ -71,24 +71,24 @@ module liq_tracker #(
   // clear without enable
   function automatic logic [ROWS-1:0] lowest_onehot(input logic [ROWS-1:0] request,
                                                     input logic            enable);
-    logic [ROW_BITS:0][ROWS-1:0] any_set;
-    logic [ROW_BITS:0][ROWS-1:0] none_before;
-    any_set    = '0;
-    any_set[0] = request;
+    logic [(ROW_BITS + 1) * ROWS - 1:0] any_set;
+    logic [(ROW_BITS + 1) * ROWS - 1:0] none_before;
+    any_set            = '0;
+    any_set[ROWS-1:0]  = request;
     for (int level = 0; level < ROW_BITS; level++) begin
       for (int node = 0; node < (ROWS >> (level + 1)); node++) begin
-        any_set[level + 1][node] = any_set[level][2 * node] | any_set[level][2 * node + 1];
+        any_set[(level + 1) * ROWS + node] = any_set[level * ROWS + 2 * node] | any_set[level * ROWS + 2 * node + 1];
       end
     end
-    none_before              = '0;
-    none_before[ROW_BITS][0] = enable;
+    none_before                  = '0;
+    none_before[ROW_BITS * ROWS] = enable;
     for (int level = ROW_BITS; level > 0; level--) begin
       for (int node = 0; node < (ROWS >> level); node++) begin
-        none_before[level - 1][2 * node]     = none_before[level][node];
-        none_before[level - 1][2 * node + 1] = none_before[level][node] & ~any_set[level - 1][2 * node];
+        none_before[(level - 1) * ROWS + 2 * node]     = none_before[level * ROWS + node];
+        none_before[(level - 1) * ROWS + 2 * node + 1] = none_before[level * ROWS + node] & ~any_set[(level - 1) * ROWS + 2 * node];
       end
     end
-    return none_before[0] & request;
+    return none_before[ROWS-1:0] & request;
   endfunction
 
   // first generation at or after the current one that is not owed
