@@ -104,6 +104,12 @@ export MIN_ROUTING_LAYER       =  M2
 export MAX_ROUTING_LAYER       =  M7
 export PRE_GLOBAL_ROUTE_TCL    =  $(FLOW_DIR)/route.tcl
 
+# Run 09's global routing kept an overflow of 17 to 70 beside the receive
+# buffer's macro pairs through thirty extra passes, and then began another
+# thirty. Ten passes are run, and what is left goes to the detailed router.
+export GLOBAL_ROUTE_ARGS       =  -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                  -verbose -allow_congestion
+
 # The tree stage repairs setup and hold. The second repair at global route
 # is left out to bound the run time, and sign-off judges the routed timing
 # on extracted parasitics. The router stops after 20 passes, and whatever

@@ -95,3 +95,22 @@ The port registers outside 30 ps fell from 2,236 (run 04) to 292. The
 slew misses are at leaf buffers behind ``ICGx1`` gates, as in run 04.
 
 .. image:: run09_cts.png
+
+4. Global routing
+=================
+
+With the reserves of run 07, global routing brought the overflow down in
+its extra passes (reports every fifth pass) and then stalled beside the
+receive buffer's north-west pairs, near x = 65 to 70 um and y = 160 to
+181 um, where the backs of the two pairs stand 3 um apart:
+
+.. code-block:: text
+
+   pass        5     10     15     20     25
+   overflow  932     70     17     23     68
+
+After thirty passes the router took the double-spacing rule off a clock
+net (``GRT-0273``) and began another thirty, so the run was stopped. The
+flow now runs ten passes with ``-allow_congestion`` and leaves the rest to
+the detailed router. The next floorplan should widen the gap between the
+receive buffer's pairs.

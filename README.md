@@ -14,9 +14,10 @@ reduced to seven metal layers.
 
 **Status: not signed off.** The design is placed within 5% of the 941 ps
 period and has been through the clock-tree stage with setup and hold
-repair (run 09). Its global routing took the overflow from 932 to 23
-gcells' worth in twenty extra passes; detailed routing, GDS and the whole
-sign-off run are not done. See "Open" below.
+repair (run 09). Its global routing did not clear a small overflow
+beside the receive buffer's macro pairs, and detailed routing was still
+running when these figures were taken; GDS and the whole sign-off run are
+not done. See "Open" below.
 
 ## Targets and results
 
@@ -56,7 +57,8 @@ match nothing, unconstrained endpoints, macros, supplies, floorplan and scan
 targets, with a negative case, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 16 minutes on this machine at commit `22ed6da`.
+empty HOME took 22 minutes on this machine at commit `6776988`, beside
+a routing run.
 
 ## Tools
 
@@ -115,8 +117,10 @@ which it installs when missing.
   been done, so power, IR drop, DRC, LVS, antennas and routed timing are
   not measured; `make signoff` has not been run to its end, and
   `check-gds` has passed no real GDS yet. signoff/pending lists each
-  check. Run 09's global routing still had an overflow of 23 after twenty
-  extra passes, all beside the receive buffer's north-west macro pairs.
+  check. Run 09's global routing still had an overflow of 17 to 70 after
+  thirty extra passes, all beside the receive buffer's north-west macro
+  pairs, whose backs stand only 3 um apart; the flow now stops after ten
+  passes and leaves the rest to the detailed router.
 - Clock tree: 292 of the 6,246 clk port registers lie more than 30 ps
   from the mean arrival at SS (worst +60 ps), and leaf buffers behind
   `ICGx1` clock gates see up to 278.6 ps of slew (60 ps allowed at
