@@ -21,7 +21,7 @@ not done. See "Open" below.
 
 ## Targets and results
 
-Bench figures are from commit `327a327` (the sign-off tool's bench check,
+Bench figures are from commit `6776988` (the sign-off tool's bench check,
 run on that commit). Placement and clock-tree figures are from run 09 on
 commit `327a327`'s RTL with the flow of this commit, functional mode,
 slow corner. The run named in each row made the figure.
