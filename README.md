@@ -15,9 +15,9 @@ reduced to seven metal layers.
 **Status: not signed off.** The design is placed within 5% of the 941 ps
 period and has been through the clock-tree stage with setup and hold
 repair (run 09). Its global routing did not clear a small overflow
-beside the receive buffer's macro pairs, and detailed routing was still
-running when these figures were taken; GDS and the whole sign-off run are
-not done. See "Open" below.
+beside the receive buffer's macro pairs, and its rerun with ten passes
+was still in global routing when these figures were taken; detailed
+routing, GDS and the whole sign-off run are not done. See "Open" below.
 
 ## Targets and results
 
