@@ -42,16 +42,13 @@ for {set round 1} {$round <= $::liq::scan_hold_rounds} {incr round} {
         set worst [expr {min($worst, $slack)}]
         set count [expr {min($::liq::scan_hold_most, int(ceil(($hold_margin - $slack) / $::liq::scan_hold_step_ps)))}]
         set driver [::liq::net_driver [$iterm getNet]]
-        ::liq::insert_chain $iterm $count $hold_master scan_hold
+        set midway {}
         if {$driver ne "NULL"} {
             lassign [$driver getLocation] driver_x driver_y
             lassign [[$iterm getInst] getLocation] sink_x sink_y
-            set cell [::liq::net_driver [$iterm getNet]]
-            for {set index 0} {$index < $count} {incr index} {
-                $cell setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
-                set cell [::liq::net_driver [[$cell findITerm A] getNet]]
-            }
+            set midway [list [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]]
         }
+        ::liq::insert_chain $iterm $count $hold_master scan_hold $midway
         incr added $count
     }
     puts [format "scan hold round %d: %d SI pins under %.1f ps (worst %.1f ps), %d buffers inserted" \

@@ -64,10 +64,14 @@ proc ::liq::input_net {inst} {
     return NULL
 }
 
-# A chain of buffers ahead of an input pin, placed at its instance
-proc ::liq::insert_chain {pin count master prefix} {
+# A chain of buffers ahead of an input pin, placed at its instance unless
+# a location is given
+proc ::liq::insert_chain {pin count master prefix {location {}}} {
     set block [ord::get_db_block]
     lassign [[$pin getInst] getLocation] x y
+    if {[llength $location] == 2} {
+        lassign $location x y
+    }
     for {set index 0} {$index < $count} {incr index} {
         set name   ${prefix}_[incr ::liq::inserted($prefix)]
         set buffer [odb::dbInst_create $block $master $name]
