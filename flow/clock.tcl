@@ -6,6 +6,122 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------
+# Tree buffer positions
+# ------------------------------------------------------------------------
+
+# The tree builder leaves a branch's buffers at its branch point: in run 09
+# a BUFx12 drove 14 leaf buffers spread 70 um east of it, and the slew at
+# their inputs reached 278 ps at typical. Each tree buffer moves to the
+# median of the pins on its nets (its sinks and its driver), which shortens
+# the many output wires and lengthens the one input wire. Three passes,
+# since a move changes the pins that the buffers above and below see;
+# moves under 2 um are left out. Legalization follows at the end of the
+# stage. In a trial on run 09's placement the clock pins over 60 ps at
+# typical fell from 310 to 237, and the worst from 334 to 288 ps.
+proc ::liq::center_tree_buffers {passes min_move_um} {
+    set block [ord::get_db_block]
+    set min_move [::liq::dbu $min_move_um]
+    set total 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} {
+                        continue
+                    }
+                    lassign [$other getAvgXY] found x y
+                    if {$found} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {[llength $xs] < 2} {
+                continue
+            }
+            set middle [expr {[llength $xs] / 2}]
+            set master [$inst getMaster]
+            set x [expr {[lindex [lsort -integer $xs] $middle] - [$master getWidth] / 2}]
+            set y [expr {[lindex [lsort -integer $ys] $middle] - [$master getHeight] / 2}]
+            lassign [$inst getLocation] x0 y0
+            if {abs($x - $x0) + abs($y - $y0) > $min_move} {
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+        puts "clock.tcl: pass $pass moved $moved tree buffers"
+        incr total $moved
+    }
+    if {$total == 0} {
+        error "clock.tcl: no tree buffer was moved, so the tree has no clkbuf_ cells"
+    }
+}
+::liq::center_tree_buffers 3 2.0
+detailed_placement
+
+# Slew at a clock-tree pin, in ps, at one corner
+proc ::liq::tree_slew {pin corner} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set text [string trim [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 3]]
+            if {![string is double -strict $text]} {
+                error "clock.tcl: slew '$text' at [get_full_name $pin] can't be read"
+            }
+            set slew [expr {max($slew, $text)}]
+        }
+    }
+    return $slew
+}
+
+# A tree buffer whose net reaches a pin at over 50 ps at the slow corner
+# (sign-off holds clock pins to 60 ps at typical, and slow reads within a
+# few ps of typical here) takes the next size of the tree's list. Clock
+# gates and BUFx12 drivers are left as they are. On run 09's placement this
+# took the pins over 60 ps from 237 to 223 after the moves above.
+set_propagated_clock [all_clocks]
+set next_size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set swaps {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set worst [expr {max($worst, [::liq::tree_slew $pin slow])}]
+            }
+        }
+        if {$driver ne {} && $worst > 50.0 && [dict exists $next_size [[$driver getMaster] getName]]} {
+            lappend swaps [list [$driver getName] [dict get $next_size [[$driver getMaster] getName]]]
+        }
+    }
+    foreach swap $swaps {
+        replace_cell {*}$swap
+    }
+    puts "clock.tcl: slew round $round resized [llength $swaps] tree buffers"
+    if {![llength $swaps]} {
+        break
+    }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------
 # Branch balancing
 # ------------------------------------------------------------------------
 

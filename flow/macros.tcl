@@ -54,10 +54,13 @@ if {[llength $rx_buffer] != 4 || [llength $tracker] != 4 || [llength $snoop] != 
 # Receive buffer, north-west
 # ------------------------------------------------------------------------
 
+# Run 09's global routing kept its last overflow in the east pair's channel
+# and between the pairs' backs (3 um apart), so the receive buffer gets
+# wider channels and a wider gap between its pairs than the other SRAMs.
 lassign [macro_size fakeregfile_128x64] rx_width rx_height
 set rx_y   [north_y $rx_height]
 set rx_end [place_pair [lrange $rx_buffer 0 1] [snap [expr {$core_x0 + $::liq::strip_um}]] $rx_y $::liq::rx_channel_um]
-set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $back_gap}]] $rx_y $::liq::rx_channel_um]
+set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $::liq::rx_back_um}]] $rx_y $::liq::rx_channel_um]
 
 # ------------------------------------------------------------------------
 # Request tracker, centre, north and south edges

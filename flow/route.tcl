@@ -14,3 +14,41 @@ set_global_routing_layer_adjustment M4    0.10
 set_global_routing_layer_adjustment M5    0.25
 set_global_routing_layer_adjustment M6    0.10
 set_global_routing_layer_adjustment M7    0.25
+
+# The tree's nets carry a non-default rule (double spacing). Where some
+# overflow is left after the passes, the global router drops that rule from
+# one net at a time and runs every pass again: run 09 did so five times in
+# an hour and had not finished. The rule is taken off all nets here, so the
+# router's passes run once; clock slew is judged by sign-off on the routed
+# parasitics. The count is printed, and a net that keeps its rule stops the
+# stage.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        error "route.tcl: [$net getName] still has a non-default rule"
+    }
+}
+puts "route.tcl: non-default rule taken off $ndr_nets nets"
+
+# The global-route step ends with an incremental pass around the power
+# recovery (global_route -start_incremental, then -end_incremental), which
+# sets the congestion allowance again from its own flags and so stops on
+# the overflow that GLOBAL_ROUTE_ARGS let through (run 10's first attempt:
+# 38 left after ten passes, then GRT-0116 at -end_incremental). For this
+# step, the incremental pass gets -allow_congestion as well; the detailed
+# router takes what is left.
+if {[info commands ::liq::global_route_stock] eq ""} {
+    rename ::global_route ::liq::global_route_stock
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        return [uplevel 1 [list ::liq::global_route_stock {*}$args]]
+    }
+}

@@ -5,7 +5,8 @@
 # ORFS sources hooks inside a procedure, so these live in the global scope.
 namespace eval ::liq {
     variable strip_um          12.0
-    variable rx_channel_um     10.0
+    variable rx_channel_um     14.0
+    variable rx_back_um         6.0
     variable tracker_channel_um 12.0
     variable snoop_channel_um  10.0
     variable feed_pitch_um     30.0
