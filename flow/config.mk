@@ -116,3 +116,12 @@ export GLOBAL_ROUTE_ARGS       =  -congestion_iterations 10 -congestion_report_i
 # is left is counted by sign-off.
 export SKIP_INCREMENTAL_REPAIR      =  1
 export DETAILED_ROUTE_END_ITERATION =  20
+
+# The kit has no antenna diode cell (GRT-0246), so antenna repair has
+# nothing to insert, and its command clears the congestion allowance that
+# the global route took (estimate_parasitics then stops with EST-0005, as
+# run 10's second attempt did). Global routing's check_antennas found no
+# violation on run 09's tree database; sign-off's antenna check judges the
+# routed wires.
+export SKIP_ANTENNA_REPAIR          =  1
+export SKIP_ANTENNA_REPAIR_POST_DRT =  1
