@@ -10,7 +10,7 @@ work=${SCAN_SHIFT_WORK:-build/tb/scan_shift}
 odb=build/flow/results/asap7/naseberry_liq/base/6_final.odb
 kit=build/kit/asap7/lib/NLDM
 bad_chain=7
-build_jobs=8
+build_jobs=${SCAN_SHIFT_JOBS:-8}
 
 fail() {
   echo "SCAN FAIL: $*"
@@ -130,6 +130,12 @@ models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv tb/models/fa
 for file in "${models[@]}" tb/scan_shift_tb.sv; do
   [ -f "$file" ] || fail "$file missing"
 done
+
+# Setup repair may swap a clock gate for its SLVT twin, which behaves alike:
+# its model is the LVT one under the SLVT name.
+sed 's/\bICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_SL/g' tb/models/ICGx1_ASAP7_75t_L.sv > "$work/ICGx1_ASAP7_75t_SL.sv"
+grep -q "^module ICGx1_ASAP7_75t_SL" "$work/ICGx1_ASAP7_75t_SL.sv" || fail "could not write the SLVT clock-gate model"
+models+=("$work/ICGx1_ASAP7_75t_SL.sv")
 
 # Cells without a function (the clock gate, taps, fillers) are skipped by
 # -ignore_miss_func. The clock gate comes from tb/models instead.

@@ -1,0 +1,134 @@
+================================================
+Run 11: tree buffers centred, wider pin channels
+================================================
+
+Run 11 took the RTL of commit ``6776988`` through the flow of commit
+``21c9be2``: synthesis, floorplan, placement, the clock-tree stage and
+global routing. Its detailed routing was stopped in its first pass,
+because run 10's detailed router, beside it, needed 31 GB of the
+machine's 47 and the two together left 1 GB free. The placement and tree
+stages ran on six threads. Its global-route database is kept for the
+next session; it has not been routed.
+
+1. Changes
+==========
+
+- The receive buffer's pin channels are 14 um wide (10 before), and its
+  two pairs stand 6 um back to back (3 before), where run 09's global
+  routing kept its last overflow (``flow/macros.tcl``, ``flow/setup.tcl``).
+- After the tree is built, each ``clkbuf_`` cell moves to the median of
+  the pins on its nets (three passes), and a BUFx4 or BUFx8 whose net
+  reaches a pin at over 50 ps at SS takes the next size
+  (``flow/clock.tcl``). In run 09 a BUFx12 had driven 14 leaf buffers
+  spread up to 70 um east of it.
+- The tree's non-default rule comes off every net before global routing,
+  and the global-route step allows the left-over congestion in its
+  incremental pass too (``flow/route.tcl``); antenna repair is skipped,
+  since the kit has no diode cell (``flow/config.mk``). Run 10 records
+  why.
+
+A trial of the tree options on run 09's placement, reading clock-pin slew
+at typical with placement parasitics and M5 clock wires, came before the
+change:
+
+.. code-block:: text
+
+   stock options                           pins over 60 ps 310, worst 334.1 ps
+   clusters of 12 within 20 um, buffers
+   every 30 um                             pins over 60 ps 242, worst 444.8 ps
+   stock options, buffers centred          pins over 60 ps 237, worst 288.0 ps
+   clusters of 12 within 20 um, centred    pins over 60 ps 222, worst 293.8 ps
+   stock options, centred, resized         pins over 60 ps 223, worst 288.0 ps
+
+The stock options with centring and resizing went into the flow. Smaller
+clusters alone did not pay: the misses that stay are on nets that a BUFx12
+or a clock gate drives, which the resizing leaves alone.
+
+2. Placement
+============
+
+Synthesis gave the same 146,630 cells and 26,249 um2 as run 09's RTL.
+
+.. code-block:: text
+
+   worst slack max -92.65
+   tns max -3817.64
+   worst slack min -10.10
+   reg_port.read_hold[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  906.60  999.25  -92.65 (VIOLATED)
+   req_tracker.u_tracker.g_bank[2].g_group[15].g_gen[0].gen_q[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  890.23  918.80  -28.57 (VIOLATED)
+
+153,578 cells, 50.1% utilization, 7.3% SLVT. The worst path is the
+register port's read path, bounded by the SDC's 941 ps ``set_max_delay``
+from ``reg_clk`` to ``clk``: the address register's QN drives 20 fF with
+265 ps of slew before the decode. Within ``clk`` the worst is -28.6 ps
+(run 09: -21.3 ps). The placement is not within 5% of the period on the
+read path; the tree stage's setup repair took it back (below).
+
+3. Clock trees and repair
+=========================
+
+.. code-block:: text
+
+   clock.tcl: pass 0 moved 4690 tree buffers
+   clock.tcl: pass 1 moved 1516 tree buffers
+   clock.tcl: pass 2 moved 239 tree buffers
+   clock.tcl: slew round 0 resized 84 tree buffers
+   clock balance round 1: 664 branches, target 482.5 ps, branch means 367.3 to 542.3 ps
+   clock balance round 3: 664 branches, target 482.5 ps, branch means 460.4 to 542.3 ps
+   worst slack max -161.3
+   worst slack min -147.3
+   scan hold round 1: 509 SI pins under 5.0 ps (worst -93.5 ps), 559 buffers inserted
+   [INFO RSZ-0032] Inserted 8979 hold buffers.
+   worst slack max -28.2
+   worst slack min 4.7
+
+The stage took 15 minutes. ``make check-layout`` on its database:
+
+.. code-block:: text
+
+   check_layout: 174121 standard cells, 7.2% SLVT by count
+   check_layout: utilization 0.542 (cells 27418.8, taps 224.2, macros 4654.8 over core 59639.7 um2)
+       clock    corner     pins      min     mean      max     skew
+       clk      slow      34226    427.0    491.2    655.0    362.3
+       clk      fast      34226    264.6    317.5    455.0    213.3
+       reg_clk  slow         87    216.3    277.7    348.0    134.4
+       reg_clk  fast         87    132.6    169.8    222.4     87.2
+   FAIL 403 of 6246 clk port registers at slow lie over 30 ps from their mean 477.5 ps (worst mesh_tx.queue[2].count[1]$_SDFF_PN0_/CLK +117.0 ps)
+   FAIL 127 of 6246 clk port registers at fast lie over 30 ps from their mean 305.6 ps (worst sequencer.g_circle[9].count_q[1]$_SDFF_PP0_/CLK +69.3 ps)
+   FAIL worst clock-pin slew at typical 255.7 ps, over 60 ps
+
+Against run 09, the mean insertion delay fell from 550.1 to 491.2 ps and
+the worst clock-pin slew from 278.6 to 255.7 ps, but the port registers
+spread more (403 outside 30 ps against 292; worst +117.0 against
++60.0 ps), since the latest branches (up to 655 ps) are not made earlier
+and now stand further from a lower mean. The scan shift simulation passed
+on this database's netlist (16 chains, 4,662 cycles), after the script
+learned the SLVT clock gate that setup repair had placed twice.
+
+.. image:: run11_cts.png
+
+4. Global routing
+=================
+
+Pin access took 15 minutes and the ten passes 18 (six threads); the
+non-default rule came off 453 nets.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1271447        846343           66.57%             2 /  0 /  3
+   M3             1820326       1149539           63.15%             0 /  0 /  0
+   M4             1707405       1158395           67.85%             1 /  0 / 26
+   M5             1509379        625280           41.43%             0 /  0 /  0
+   M6             1400873        749121           53.48%             1 /  0 / 11
+   M7             1007295         68318            6.78%             0 /  0 /  0
+   Total          8716725       4596996           52.74%             4 /  0 / 40
+   [INFO GRT-0018] Total wirelength: 3108929 um
+
+The total overflow of 40 is no lower than run 10's 38 on run 09's
+floorplan, but it moved: the final congestion report lists 12 overflowing
+places in 20 um squares at x = 60 to 100 um over the whole height (run 10:
+19), and 3 of them beside the receive buffer (run 10: 8, at x = 60 to
+80 um, y = 160 to 180 um). The column west of the centre, between the
+receive buffer and the tracker's south pair, is where the horizontal
+layers fill first.
