@@ -483,8 +483,9 @@ finished design. Placement buffers, the clock trees and repair add about
 10% to the synthesized cell area, so the outline is derived from the
 synthesized area plus 10%. It is fixed at RTL freeze from the measured
 area. With ``RANGES`` = 16 the
-synthesized area of 25,296 um2 gives a die of 295.3 x 186.3 um and 52.4%
-at the floorplan; RTL freeze has not been declared.
+synthesized area of 26,249 um2 gives a die of 313.3 x 197.4 um, 50.3%
+after placement and 54.3% routed (run 10); RTL freeze has not been
+declared, since the routed setup miss lies in the tracker search.
 
 .. table:: Regions
 

@@ -132,3 +132,25 @@ places in 20 um squares at x = 60 to 100 um over the whole height (run 10:
 80 um, y = 160 to 180 um). The column west of the centre, between the
 receive buffer and the tracker's south pair, is where the horizontal
 layers fill first.
+
+5. Clock slew: what is left
+===========================
+
+A further trial on run 09's placement, after this run, listed the clock
+pins still over 100 ps at typical once the tree buffers were centred and
+resized. They fall into three kinds:
+
+- clock-gate outputs: an ``ICGx1`` drives the root buffer of its branch
+  (``link_tx.o4_gate``, ``reg_port.bundle_gate``, ``range_table``
+  entries), 160 to 230 ps at the root buffer's input;
+- far registers on a leaf: ``mesh_tx.i5_flit`` bits behind a BUFx12 on a
+  two-pin leaf net still read 284 ps, so the wire, not the load, sets it;
+- wide branch nets: a BUFx8 or BUFx12 driving 13 to 26 leaf buffers
+  spread over tens of microns (``rx_buffer.out_clk``, ``link_tx.o5_clk``),
+  140 to 180 ps.
+
+Copying an overloaded BUFx12 and giving the copy half of the sinks brought
+the pins over 60 ps from 223 to 153, but the copies load the net above
+them, which for the first kind is the clock gate itself, so it made the
+worst pins no better (283.8 ps). It did not go into the flow. The clock
+gates need a larger size, and the far registers a buffer near them.

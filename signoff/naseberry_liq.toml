@@ -46,6 +46,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
 
+# ---------------------------------------------------------------- allowed
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte addresses of 32-bit registers, whose bits [1:0] are ignored (Naseberry-LIQ interface specification, section 9.1 Handshake)"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
