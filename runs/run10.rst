@@ -153,10 +153,20 @@ again with the ``[[allow]]`` entry for ``reg_addr[1:0]``.
    figures: bench_inbound_gbps=272.05 bench_outbound_gbps=272.05 bench_uncontended_latency_cycles=7
             bench_quarantine_cycles=2058 bench_healthy_response_pct=50.2 (function group)
 
-The power check's instance table sums to 76.4 mW (60.6 internal, 14.0
-switching, 1.7 leakage). The routing check (in tiles, two threads each)
-and the timing group's clock, SDC, constraint and exception checks had not
-finished when this record was written.
+The layout group's figures, and its routing check, which found exactly
+the detailed router's six violations:
+
+.. code-block:: text
+
+   OPEN  routing      6 of 9 items passed, 4455 s
+     fail rules/Lef58EolKeepOut/M2: 3 ... _096356_ and net23960 at 9.558 186.372 um, ...
+     fail rules/Lef58SpacingEndOfLine/M2: 1 ... _096356_ and net23960 at 9.558 186.381 um
+     fail rules/Metal_Spacing/M3: 2 ... VSS and _043835_ at 88.912 7.560 um, VSS and _089825_ at 7.912 183.600 um
+   figures: die_area_um2=61827 core_area_um2=59640 cell_area_um2=27505 wire_length_um=2.637e+06 power_mw=92.754
+
+The timing group's clock, SDC, constraint and exception checks had not
+finished when this record was written (the clock audit at SS alone had
+run for over 25 minutes).
 
 The worst hold path shows the cause of the hold misses: its capture clock
 runs from ``clkbuf_2_1_0_link_tx.o4_clk`` (a BUFx12 on 85 fF) through a

@@ -53,7 +53,8 @@ row made the figure.
 | Clock insertion delay and skew, clk, SS | | 472 to 650 ps (mean 550) with placement parasitics; run 11: 427 to 655 ps (mean 491) | run 09, run 11 |
 | Port registers within 30 ps of the mean arrival | 30 ps | not met: 292 of 6,246 outside at SS, worst +60 ps (run 11: 403, +117 ps) | run 09, run 11 |
 | Clock-pin slew at typical | <= 60 ps | not met: 278.6 ps (run 11: 255.7 ps), placement parasitics | run 09, run 11 |
-| Detailed routing | no violation | 6 left after 20 passes (M2 end-of-line, M3 spacing) | run 10 |
+| Detailed routing | no violation | 6 left after 20 passes (M2 end-of-line, M3 spacing to VSS), the same 6 in sign-off's routing check | run 10 |
+| Power at the workload | | 92.8 mW (sign-off's figure; SRAMs as stated in the power settings) | run 10 |
 | DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool) | run 10 |
 | Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist (2,280 to 2,281 flops, 87 on reg_clk), 4,662 cycles | run 10 (`scripts/scan_shift.sh`) |
 | GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 10 (`make check-gds`) |
@@ -70,8 +71,8 @@ match nothing, unconstrained endpoints, macros, supplies, floorplan and scan
 targets, with a negative case, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 22 minutes on this machine at commit `6776988`, beside
-a routing run.
+empty HOME took 18 minutes on this machine at commit `1396426`, beside
+two sign-off checks still running.
 
 ## Tools
 
@@ -165,13 +166,15 @@ which it installs when missing.
   registers outside 30 ps; the slew that is left sits behind `ICGx1`
   gates, on far leaf registers and on wide branch nets (runs/run11.rst).
 - Detailed routing left 6 violations (M2 end-of-line and keep-out, M3
-  spacing); run 11's placement is routed globally only (overflow 40), its
+  spacing to VSS), which sign-off's routing check finds as well; run 11's placement is routed globally only (overflow 40), its
   detailed routing was stopped for memory.
 - No whole sign-off run with `--record` yet: run 10 ran every check, but
   in six groups with `--only`, so runs/signoff.csv is not written and the
   goals check (which needs the bench's figures in the same run) errs when
-  run in its group alone. The routing check of run 10 had not finished
-  when this was written.
+  run in its group alone. The timing group's clock, SDC, constraint and
+  exception checks on the routed layout had not finished when this was
+  written (the early run in CI passes the last three on the placed
+  database).
 - RTL freeze is not declared: the routed setup miss sits in the tracker
   search, and it is not yet known whether repair after routing closes it
   or the RTL must change again.
