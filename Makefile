@@ -131,16 +131,17 @@ ci-flow:
 # Finished layout. LAYOUT_ODB may name the clock-tree database instead.
 LAYOUT_ODB ?= $(RESULTS)/6_final.odb
 LAYOUT_GDS ?= $(RESULTS)/6_final.gds
+LAYOUT_SPEF ?= $(if $(filter %6_final.odb,$(LAYOUT_ODB)),$(RESULTS)/6_final.spef)
 
 check-layout:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
-	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SETTINGS=$(CURDIR)/flow/config.mk
+	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(CURDIR)/flow/config.mk
 
 # A clock-path transition limit of 5 ps must be caught by the slew check.
 check-layout-negative:
 	mkdir -p $(WORK_HOME)
 	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_negative \
-	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SETTINGS=$(CURDIR)/flow/config.mk \
+	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(CURDIR)/flow/config.mk \
 	    CHECK_SDC=$(CURDIR)/tests/cases/clock_slew_limit.sdc \
 	    > $(WORK_HOME)/check_layout_negative.log 2>&1; then \
 	    echo "check_layout passed a 5 ps clock-path transition limit"; exit 1; \
@@ -233,5 +234,5 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	exit $$status

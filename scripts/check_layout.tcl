@@ -4,8 +4,9 @@
 
 # Usage: make check-layout [LAYOUT_ODB=6_final.odb], which runs this under
 # the ORFS 'run' target with CHECK_ODB and CHECK_SETTINGS. CHECK_SDC
-# replaces the SDC. Any finding, or a value that can't be read, fails the
-# run.
+# replaces the SDC. CHECK_SPEF names extracted parasitics, which a routed
+# database needs; an unrouted one is timed with placement estimates. Any
+# finding, or a value that can't be read, fails the run.
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : ""}]
 if {![info exists ::env(SCRIPTS_DIR)] || $odb_file eq "" || ![file exists $odb_file] || ![llength $settings]} {
@@ -64,7 +65,33 @@ foreach corner {slow fast} {
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is timed with its extracted parasitics at every corner,
+# since the placement estimate leaves out the routes' detours and vias.
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$spef_file ne ""} {
+    if {![file exists $spef_file]} {
+        puts "FAIL parasitics $spef_file are missing"
+        exit 1
+    }
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef_file
+    }
+    puts "check_layout: parasitics extracted ($spef_file)"
+} elseif {$routed} {
+    puts "FAIL the database is routed, and no extracted parasitics were given (CHECK_SPEF)"
+    exit 1
+} else {
+    estimate_parasitics -placement
+    puts "check_layout: parasitics estimated from placement"
+}
 
 set block [ord::get_db_block]
 set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
