@@ -64,11 +64,16 @@ cts:
 	$(STAGE) prepare cts
 	$(ORFS) cts; status=$$?; $(STAGE) record cts; exit $$status
 
+# The routing stages run on a pinned thread count, so that a rebuild
+# repeats the run (run 11's detailed routing: 12 threads, 85 minutes,
+# 33 GB at its peak).
+ROUTE_CORES := 12
+
 route:
 	$(STAGE) prepare route
-	$(ORFS) route; status=$$?; $(STAGE) record route; exit $$status
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route; status=$$?; $(STAGE) record route; exit $$status
 
-gds:
+gds: eco
 	$(STAGE) prepare finish
 	$(ORFS) finish; status=$$?; $(STAGE) record finish; exit $$status
 
@@ -200,8 +205,20 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(WORK_HOME)/layout.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl
 
-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_EDITS=$(abspath $(ECO_EDITS))
+# One ECO round on the routed database (flow/eco.tcl): extraction, repair
+# of slew, setup and hold on the extracted parasitics (ECO_EDITS), and
+# detailed routing of the nets that changed. It writes 5_4_eco.odb and the
+# 5_route.odb that the finish stage reads. Its router runs on ECO_CORES.
+ECO_INPUT  := 5_3_fillcell.odb
+ECO_EDITS  := $(CURDIR)/flow/eco_timing.tcl
+ECO_CORES  := 6
+export ECO_INPUT ECO_EDITS
+
+eco: route
+	$(STAGE) prepare eco
+	if [ -f $(RESULTS)/5_4_eco.odb ]; then exit 0; fi; \
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	status=$$?; $(STAGE) record eco; exit $$status
 
 .PHONY: clean-flow
 clean-flow:

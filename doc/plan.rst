@@ -482,10 +482,20 @@ for 53% utilization (standard cells, taps and macros over the core) of the
 finished design. Placement buffers, the clock trees and repair add about
 10% to the synthesized cell area, so the outline is derived from the
 synthesized area plus 10%. It is fixed at RTL freeze from the measured
-area. With ``RANGES`` = 16 the
-synthesized area of 26,249 um2 gives a die of 313.3 x 197.4 um, 50.3%
-after placement and 54.3% routed (run 10); RTL freeze has not been
-declared, since the routed setup miss lies in the tracker search.
+area.
+
+RTL freeze is declared at commit ``6776988``, with ``RANGES`` = 16. The
+floorplan database of run 11, built from that RTL, measures 146,630
+synthesized cells with their scan flops in 24,209 um2, 7,689 tap and end
+cells in 224 um2 and the ten SRAMs in 4,655 um2: 29,088 um2 in all. At
+53% with 10% growth of the cell area this gives a core of 59,640 um2,
+308.934 x 193.050 um at 1.60:1 on the site and row grid, and a die of
+313.254 x 197.370 um with its 2.16 um margin. Placement reached 50.3% and
+routing 54.3% (run 10). The routed setup miss in the tracker search
+(offset to one-hot candidate) is left to the ECO stage's repair on
+extracted parasitics, which took that path out of the worst by sizing
+alone (runs 10 and 12). A later RTL change needs a reason from a report,
+a review or a failing test.
 
 .. table:: Regions
 

@@ -2,54 +2,141 @@
 # eco.tcl    One ECO round on the routed database
 # ------------------------------------------------------------------------
 
-# Usage: make eco ECO_EDITS=eco/NAME.tcl (ORFS run target)
-# The edits file changes the netlist with ordinary commands. The round
-# keeps unchanged cells where they are, and reroutes only the nets whose
-# pins changed or moved.
+# Usage: make eco (ORFS run target). The round reads the detailed router's
+# database (ECO_INPUT, 5_3_fillcell.odb), extracts it with the platform's
+# RC rules, and times it with the extracted parasitics at the slow and the
+# fast corner. The edits file (ECO_EDITS, flow/eco_timing.tcl by default)
+# then changes the netlist with ordinary commands. Unchanged cells stay
+# where they are; only the nets whose pins changed or moved are rerouted.
+# The result is written as 5_4_eco.odb and as 5_route.odb, which the finish
+# stage reads. Every figure quoted from this stage is in reports/eco.rpt.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+
+set results $::env(RESULTS_DIR)
+set report  $::env(REPORTS_DIR)/eco.rpt
+set log     [open $report w]
+proc note {text} {
+    puts $::log $text
+    flush $::log
+    puts "eco: $text"
+}
+
+read_db $results/$::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# The tree is built: the SDC's port budgets refer to the mean arrival, and
+# the clocks propagate. The scan enable is free here, as in the tree
+# stage, so that shift paths keep their hold repair; its setup at the
+# functional period is left out (it is timed at 10 ns in shift mode).
+set ::clock_tree_built 1
 read_sdc $::env(NASEBERRY_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The technology LEF gives the cuts no resistance; the extractor takes
+# them from the layers, so the platform's via values (kOhm) are set there
+# in ohms.
+set setrc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $setrc] \n] {
+    if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> cut kohm]} {
+        set layer [[ord::get_db_tech] findLayer $cut]
+        if {$layer ne "NULL"} {
+            $layer setResistance [expr {$kohm * 1000.0}]
+        }
+    }
+}
+close $setrc
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {tag} {
+    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    set start [clock seconds]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    note "$tag: extracted and read in [expr {[clock seconds] - $start}] s"
+}
+
+proc eco_figures {tag} {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    set tns   [sta::total_negative_slack_cmd max]
+    set slew  [sta::max_slew_violation_count]
+    set cap   [sta::max_capacitance_violation_count]
+    note [format "%s: setup %.1f ps (TNS %.1f ns), hold %.1f ps, slew pins %d, capacitance pins %d" \
+        $tag [expr {$setup * 1e12}] [expr {$tns * 1e9}] [expr {$hold * 1e12}] $slew $cap]
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_paths_$tag.rpt
+    report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_paths_$tag.rpt
+}
+
+eco_extract before
+eco_figures before
+
 # Snapshot of every cell's place and every net's pins
-set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]
+}
 set before {}
 foreach net [$block getNets] {
-    dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]}]]
+    dict set before [$net getName] [net_pins $net]
 }
+set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+set cells_before [llength [$block getInsts]]
 
 remove_fillers
+source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
+set start [clock seconds]
 source $::env(ECO_EDITS)
+note "edits ($::env(ECO_EDITS)): [expr {[clock seconds] - $start}] s"
 detailed_placement
-foreach inst [$block getInsts] {
+foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement
 
-# Rewire the nets whose pins changed
+# Rewire the nets whose pins changed or moved
+set rewired 0
 foreach net [$block getNets] {
-    set pins [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]}]]
-    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        incr rewired
     }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+note "cells [expr {[llength [$block getInsts]] - $cells_before}] added (fillers out), $rewired nets to reroute"
+global_route -end_incremental -allow_congestion
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+note "detailed routing [expr {[clock seconds] - $start}] s"
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
-write_verilog $::env(RESULTS_DIR)/6_1_eco.v
+eco_extract after
+eco_figures after
+close $log
+
+orfs_write_db $results/5_4_eco.odb
+write_sdc -no_timestamp $results/5_4_eco.sdc
+file copy -force $results/5_4_eco.odb $results/5_route.odb
+file copy -force $results/5_4_eco.sdc $results/5_route.sdc

@@ -176,3 +176,66 @@ same wide branch nets set the clock-pin slew (run 11 moves the tree
 buffers toward their sinks). The setup miss is 260 ps worse than the tree
 stage's estimate with placement parasitics; no timing repair ran after
 global routing (``SKIP_INCREMENTAL_REPAIR``).
+
+6. Static IR drop: where it comes from
+======================================
+
+Read after the run from the layout group's ``ir`` output (the solver's
+voltage at every supply pin and its current in every grid segment, VDD).
+The worst drop, binned in 20 um squares, lies in two corners of the north
+edge, and nowhere else over 2.2%:
+
+.. code-block:: text
+
+   x (um)      0    20    40    60    80   ...   240   260   280   300
+   y 180-197  6.5   7.6   7.3   7.4   3.5  ...   2.2   4.5   4.9   4.0   (% of 0.7 V)
+   y 160-180  8.1   7.7   7.0   7.5   3.0  ...   3.0   3.4   3.7   3.8
+   y 140-160  5.3   5.7   5.5   4.4   1.9  ...   1.7   2.0   2.7   2.9
+   y 120-140  2.0   2.2   1.9   1.7   1.0  ...   1.2   1.4   1.9   2.0
+
+The north-west square holds the receive buffer's four SRAMs
+(``fakeregfile_128x64``, 8.36 x 33.6 um each, x = 14 to 71 um); the
+north-east one the snoop tracker's pair. The worst pins are the receive
+buffer SRAMs' own (``slice[0]`` 57.0 mV, ``slice[1]`` 53.9 mV,
+``slice[3]`` 52.8 mV). The grid over them is thin: an SRAM of that width
+is crossed by a single M5 strap of each net (0.12 um wide, 5.4 um pitch),
+which joins its M4 supply pins with one V4 cut each, and by no M7 strap;
+a 16.7 um tracker SRAM gets three M5 and two M7 straps. The feed points
+beside them carry the most current of the sixty: 10.0 mA at (43.8,
+167.2) um and 7.3 mA at (13.8, 167.2) um, against 2.2 mA on average, and
+the lattice of feed points stops at y = 167.2 um, 28 um below the core's
+north edge (15 um at the south edge). The next floorplan needs denser M5
+straps in the SRAMs' own grid and more cuts to their pins; the drop has
+not been measured with such a grid.
+
+7. Routed timing with the extracted parasitics, after the run
+=============================================================
+
+A trial read run 10's final database in OpenROAD with sign-off's
+extracted parasitics (the same file at the slow and the fast corner), the
+flow's SDC, propagated clocks and the tree stage's ``scan_en`` exception.
+It gave sign-off's figures exactly: setup -293.4 ps at SS, hold -132.5 ps
+at FF. Then it repaired on those parasitics, with no rerouting:
+
+.. code-block:: text
+
+   repair_design          258 buffers, 127 resized; slew and capacitance
+                          violators 1,784 -> 385 lines; setup -293.4 -> -244.6 ps
+   repair_timing -setup   iteration    WNS (ps)   TNS (ns)
+                              0        -244.6     -154.2
+                            100        -101.5      -84.8
+                            200         -74.1      -60.2
+                            300         -58.4      -46.7
+                            400         -49.4      -34.8
+                            500         -46.9      -28.1     (13 minutes; stopped there)
+   repair_timing -hold    1,517 endpoints; -132.5 -> -68.3 ps after 10 moves, then
+                          no better on link_tx.o4_snoop; total -19.0 -> -12.5 ns
+                          after 160 moves (8 s a move; stopped there)
+
+The nets that the repair changed had no extracted parasitics (wire-load
+fallback, EST-0027), so these figures are estimates until the changed
+nets are routed and extracted. By move 500 the setup repair had resized
+453 cells, swapped 38 pin pairs and inserted 7 buffers, and changed no
+logic; the tracker search was no longer the worst path (a snoop tracker
+path was). This trial led to the ECO stage
+(``flow/eco.tcl``, ``flow/eco_timing.tcl``).
