@@ -76,10 +76,17 @@ proc eco_figures {tag} {
 eco_extract before
 eco_figures before
 
-# Snapshot of every cell's place and every net's pins
+# The fill cells (spacers and decaps) come out before the other cells are
+# locked; filler_placement puts them back at the end.
+remove_fillers
+
+# Snapshot of every net's pins, with their cells' masters and places: a
+# net is rerouted when any of them changes, since a resized cell's pin
+# shapes differ too.
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+        set inst [$iterm getInst]
+        list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
     }]
 }
 set before {}
@@ -90,22 +97,47 @@ set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [list [$inst getName] [[$inst getMaster] getName]]
     }
 }
 set cells_before [llength [$block getInsts]]
 
-remove_fillers
 source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
 set start [clock seconds]
 source $::env(ECO_EDITS)
 note "edits ($::env(ECO_EDITS)): [expr {[clock seconds] - $start}] s"
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+
+# New and resized cells are legalized around the unchanged ones, which
+# stay locked. A resized cell is unlocked first: locked, it would overlap
+# its neighbours where it grew, which stopped run 12's first attempts
+# (DPL-0036). Should legalization still fail within 60 um and 20 um, every
+# cell is unlocked, so that the placer may shift them as little as it needs.
+set resized 0
+# Cells are looked up by name, since the repair may have removed some.
+foreach entry $locked {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
         $inst setPlacementStatus PLACED
+        incr resized
     }
+}
+note "resized cells unlocked for legalization: $resized"
+proc unlock_all {} {
+    foreach entry $::locked {
+        set inst [[ord::get_db_block] findInst [lindex $entry 0]]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+if {[catch {detailed_placement -max_displacement {60 20}} message]} {
+    note "legalization around locked cells failed ($message); old cells unlocked"
+    unlock_all
+    detailed_placement
+} else {
+    unlock_all
 }
 check_placement
 

@@ -171,3 +171,115 @@ The detailed router ran from the kept global-route database
 
 Pin access took 10 minutes and the ten passes 75, with a peak of 33.1 GB.
 None of run 10's six violations came back.
+
+7. Finish, own checks and the whole sign-off
+============================================
+
+``make signoff`` ran at commit ``505f0a7``, from a checkout of that commit
+whose build folder held this run's databases. Its finish stage wrote the
+fill, the extracted parasitics and the GDS; then came the project's own
+checks and ``signoff run signoff/naseberry_liq.toml -j 8 --record``, the
+whole sign-off in one run, in ``func`` and ``shift`` at SS, TT and FF.
+This is a single flat level, so its own timing is the flat timing.
+
+The project's own checks (``make -k own-checks``):
+
+.. code-block:: text
+
+   check_layout: parasitics extracted (.../6_final.spef)
+   check_layout: 174121 standard cells, 7.2% SLVT by count
+   check_layout: utilization 0.542 (cells 27418.8, taps 224.2, macros 4654.8 over core 59639.7 um2)
+       clock    corner     pins      min     mean      max     skew
+       clk      slow      34226    415.7    478.1    693.9    360.9
+       clk      fast      34226    247.6    287.5    485.2    237.3
+       reg_clk  slow         87    212.0    271.9    340.8    138.5
+       reg_clk  fast         87    122.1    154.5    208.4     89.8
+   FAIL 100 of 6246 clk port registers at slow lie over 30 ps from their mean 477.6 ps (worst mesh_tx.queue[2].count[1]$_SDFF_PN0_/CLK +105.5 ps)
+   FAIL 55 of 6246 clk port registers at fast lie over 30 ps from their mean 284.8 ps (worst ...gen_q[6]$_DFF_P_/CLK +81.7 ps)
+   FAIL worst clock-pin slew at typical 360.2 ps, over 60 ps   (clkbuf_leaf_0_mesh_rx.out_clk/A)
+   check-layout-negative: a 5 ps clock-path limit fails, as it must
+   check_gds: PASS; check-gds-negative: one M8 shape fails, as it must
+   SCAN PASS: 16 chains, 4662 cycles
+   scan-shift-negative: chain 7 broken at mesh_rx.out_flit[34], and chain 7 alone fails
+   XCHECK PASS 330 cycles; the negative case fails, as it must
+
+The sign-off run, in the tool's own lines (items cut to their figures):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed; note: compared only with scan_en = 0
+   PASS  crossings    5 of 5 items passed
+   PASS  mutants      2 of 2 items passed; one survivor (ready_taken, as before)
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed; note: asap7 has no LVS deck: metal and vias traced to the cells' pins
+   OPEN  electrical   1 of 13 items passed
+     fail slew/func/SS: 1966 pins over; worst _167728_/B2 0.7058 ns (at most 0.32)
+     fail capacitance/func/SS: 3 pins over; worst _204037_/Y 30.59 fF (at most 23.04)
+     (TT: 765 slew pins; FF: 691; shift mode the same)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        28 of 36 items passed
+     fail setup/func/SS: -0.39784 ns, req_tracker.u_tracker.g_bank[2].cand_onehot_q[191]$_DFFE_PN_/QN to
+          req_tracker.u_tracker.g_bank[2].cand_row_q[5]$_DFFE_PN_/D; 5504 of 69578 endpoints miss, by 396.4 ns in all
+     fail setup/func/TT: -0.11756 ns; 96 of 69578 endpoints miss
+     fail hold/func/SS: -0.063958 ns, snp_tracker...owed_q[13]$_DFF_P_/QN to rx_buffer.out_flit[233]$_DFF_P_/SI; 335 endpoints
+     fail hold/func/TT: -0.071614 ns, link_tx.o4_flit[30]$_DFF_P_/QN to link_tx.o5_flit[30]$_DFF_P_/D; 419 endpoints
+     fail hold/func/FF: -0.089721 ns, the same path; 938 of 69574 endpoints miss, by 10.56 ns in all
+     (shift mode: the same hold figures; no setup miss)
+   PASS  corners      11 of 11 items passed
+   PASS  drc          3 of 3 items passed; note: the deck ran on 128 of the die's 640 windows
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  clocks       11 of 16 items passed
+     fail port_skew/func/SS/clk: 0.1014 ns (at most 0.04705), mesh_tx.queue[2].count[1]$_SDFF_PN0_/CLK; 57 of 6260 port registers over
+     fail port_skew/func/TT/clk: 0.078989 ns; 12 over.  fail port_skew/func/FF/clk: 0.075706 ns; 2 over
+     fail slew/func/TT: 299.15 ps (at most 60), link_tx.o2_flit[188]$_DFF_P_/CLK; 85 of 34299 pins over (shift the same)
+   PASS  sdc          21 of 21 items passed
+   OPEN  ir           0 of 2 items passed
+     fail drop/VDD: 7.7751 % (at most 3), 54.4 mV at rx_buffer.slice[0].sram.macro (18.328, 178.512)
+     fail drop/VSS: 7.8003 % (at most 3), 54.6 mV at rx_buffer.slice[0].sram.macro (18.328, 178.128)
+   PASS  macros       15 of 15 items passed
+   FAIL  routing      7 of 8 items passed
+     fail pending/*: nothing fails under the pending row naseberry_liq:routing: remove the row
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed
+     fail pending/*: nothing fails under the pending row naseberry_liq:record: remove the row
+     note: 19 figures were written to runs/signoff.csv, not compared
+   figures: bench_inbound_gbps=272.05 bench_outbound_gbps=272.05 bench_uncontended_latency_cycles=7
+            bench_quarantine_cycles=2058 bench_healthy_response_pct=50.2 bench_mesh_share_healthy_pct=74.2
+            synth_cells=1.4662e+05 die_area_um2=61827 core_area_um2=59640 cell_area_um2=27419
+            wire_length_um=2.6819e+06 power_mw=92.699 period_ns=0.941 setup_slack_ns=-0.39784 hold_slack_ns=-0.089721
+   SIGNOFF FAIL naseberry_liq (not signed off): 23 passed; failed: routing, record; open: ir, slack, clocks,
+                electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run took 2 h 10 min for the sign-off part (the routing check alone
+7,822 s from the run's start, in tiles), after 6 minutes of finish and
+20 of own checks. The two failed checks fail only on pending rows that
+the commit still carried (routing: no violation is left; record: the run
+wrote it); both rows are gone now. What is open is listed in
+signoff/pending with its figure.
+
+Against run 10 (run 09's placement and tree): the routing is clean where
+run 10 left six violations; hold is better (-89.7 ps against -132.5 ps at
+FF, 938 endpoints against 1,004) and output setup now passes; setup at SS
+is worse (-397.8 ps against -293.4 ps, 5,504 endpoints against 4,337), on
+the same tracker search; the drop is a little lower (7.78% against
+8.15%). With extracted parasitics, ``make check-layout`` finds fewer port
+registers outside 30 ps (100 against 403 in its placement estimate) but a
+worse clock-pin slew (360.2 ps against 255.7 ps).
+
+.. image:: run11_final.png

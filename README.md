@@ -10,54 +10,55 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 10](runs/run10_final.png)
+![Routed layout, run 11](runs/run11_final.png)
 
-**Status: not signed off.** Run 10 took the design to GDS for the first
-time: run 09's clock-tree database, routed with six violations left by the
-detailed router, then every sign-off check, run in six groups side by
-side. Logic, layout and deck checks pass: the bench and coverage,
-mutants, gate simulation of both netlists, equivalence, RTL match,
-structure, crossings, placement, macros, power grid, antennas, power, DRC
-(on the tool's sample of 128 of 640 windows) and LVS. Open: routed setup
-(-293 ps) and hold (-133 ps), slew on 1,767 data pins, static IR drop
-(8.2% against 3%), clock-pin slew and port-register skew. See "Open"
-below.
+**Status: not signed off.** RTL freeze is declared at commit `6776988`
+(`RANGES` = 16). Run 11 took that RTL through the whole flow to GDS
+with no detailed-routing violation, and `make signoff` at commit
+`505f0a7` ran the project's own checks and the whole sign-off, in both
+modes at every corner, with `--record` (runs/run11.rst). Logic, layout
+and deck checks pass: bench, coverage, mutants, gate simulation,
+equivalence, RTL match, structure, crossings, size, placement, macros,
+power grid, power, DRC (on the tool's sample of windows), LVS, corners
+and parasitics. Open: routed setup (-397.8 ps) and hold (-89.7 ps), slew
+on 1,966 data pins, static IR drop, clock-pin slew and port-register
+skew. An ECO stage that repairs slew, setup and hold on the extracted
+parasitics now sits between routing and finish; it has not yet run to
+the end (run 12, on run 11's routed database).
+See "Open" below.
 
 ## Targets and results
 
-Bench figures are from the sign-off tool's bench check in run 10's
-function group (commit `327a327`'s RTL, equal to this commit's by the
-proof recorded with commit `6776988`). Routed figures are from run 10:
-run 09's placement and tree (commit `2147e66`'s flow) routed with the
-routing settings of commit `21c9be2`, and judged by `signoff` at commit
-`21c9be2`'s configuration with the `[[allow]]` entry for `reg_addr[1:0]`
-added for the structure check. Placement and tree figures are from run 09,
-or run 11 where named (this commit's RTL and flow). The run named in each
-row made the figure.
+Figures are from run 11, the RTL of commit `6776988` (the frozen RTL)
+through the flow of commit `21c9be2` to GDS, judged by `make signoff` at
+commit `505f0a7` (the whole sign-off in one run, with `--record`:
+runs/signoff.csv) unless the row names another run. Routed timing is
+before the ECO stage, which came after. The run named in each row made
+the figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Inbound throughput | >= 272 Gb/s | 272.05 Gb/s | run 10, bench `test=workload` |
-| Outbound throughput | >= 272 Gb/s | 272.05 Gb/s | run 10, bench `test=workload` |
-| Link to mesh latency, uncontended | <= 7 cycles | 7 | run 10, bench `test=latency` |
-| Quarantine of 1,024 busy entries | <= 2,400 cycles | 2,058 | run 10, bench `test=quarantine` |
-| Healthy share of RSP slots during quarantine | >= 50% | 50.2% | run 10, bench `test=quarantine` |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -293.4 ps routed, extracted (4,337 endpoints); -21.3 ps after global placement (5% allows -47), -33.8 ps after the tree with placement parasitics | run 10, run 09 |
-| Hold at SS, TT and FF | >= 0 | not met: -107.1 / -121.9 / -132.5 ps routed (399 / 588 / 1,004 endpoints) | run 10 |
-| Slew, capacitance | Liberty | not met: 1,767 pins over 320 ps at SS (worst 695 ps); one pin 2 fF over | run 10 |
-| Static IR drop | <= 3% | not met: 8.15% VDD, 8.19% VSS at the north-west receive-buffer SRAM | run 10 |
-| SLVT share of cells | <= 28% | 7.1% | run 10 (`make check-layout`) |
-| Utilization | 53% | 54.3% routed (cells, taps and macros over the core) | run 10 (`make check-layout`) |
-| Outline | 1.6:1, long axis east-west | 313.3 x 197.4 um die, core 308.9 x 193.1 um (1.60:1) | run 09 |
-| Cells | about 50,000 planned, 150,000 for the size check | 146,630 after synthesis (size check passes), 174,780 routed without fillers (`RANGES` = 16) | run 10 |
-| Clock insertion delay and skew, clk, SS | | 472 to 650 ps (mean 550) with placement parasitics; run 11: 427 to 655 ps (mean 491) | run 09, run 11 |
-| Port registers within 30 ps of the mean arrival | 30 ps | not met: 292 of 6,246 outside at SS, worst +60 ps (run 11: 403, +117 ps) | run 09, run 11 |
-| Clock-pin slew at typical | <= 60 ps | not met: 278.6 ps (run 11: 255.7 ps), placement parasitics | run 09, run 11 |
-| Detailed routing | no violation | 6 left after 20 passes (M2 end-of-line, M3 spacing to VSS), the same 6 in sign-off's routing check | run 10 |
-| Power at the workload | | 92.8 mW (sign-off's figure; SRAMs as stated in the power settings) | run 10 |
-| DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool) | run 10 |
-| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist (2,280 to 2,281 flops, 87 on reg_clk), 4,662 cycles | run 10 (`scripts/scan_shift.sh`) |
-| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 10 (`make check-gds`) |
+| Inbound throughput | >= 272 Gb/s | 272.05 Gb/s | run 11, bench `test=workload` |
+| Outbound throughput | >= 272 Gb/s | 272.05 Gb/s | run 11, bench `test=workload` |
+| Link to mesh latency, uncontended | <= 7 cycles | 7 | run 11, bench `test=latency` |
+| Quarantine of 1,024 busy entries | <= 2,400 cycles | 2,058 | run 11, bench `test=quarantine` |
+| Healthy share of RSP slots during quarantine | >= 50% | 50.2% | run 11, bench `test=quarantine` |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -397.8 ps routed, extracted (5,504 endpoints, -396 ns), before the ECO stage | run 11, run 12 |
+| Hold at SS, TT and FF | >= 0 | not met: -64.0 / -71.6 / -89.7 ps routed (335 / 419 / 938 endpoints) | run 11 |
+| Slew, capacitance | Liberty | not met: 1,966 pins over 320 ps at SS (worst 706 ps); 3 pins over their capacitance limit | run 11 |
+| Static IR drop | <= 3% | not met: 7.78% VDD, 7.80% VSS at the north-west receive-buffer SRAM | run 11 |
+| SLVT share of cells | <= 28% | 7.2% | run 11 (`make check-layout`) |
+| Utilization | 53% | 54.2% routed (cells, taps and macros over the core) | run 11 (`make check-layout`) |
+| Outline | 1.6:1, long axis east-west | 313.3 x 197.4 um die, core 308.9 x 193.1 um (1.60:1) | run 11 |
+| Cells | about 50,000 planned, 150,000 for the size check | 146,630 after synthesis (size check passes), 174,121 routed without fillers (`RANGES` = 16) | run 11 |
+| Clock insertion delay and skew, clk, SS | | 415.7 to 693.9 ps (mean 478.1), extracted | run 11 (`make check-layout`) |
+| Port registers within 30 ps of the mean arrival | 30 ps | not met: 100 of 6,246 outside at SS, worst +105.5 ps (sign-off's port skew: 101.4 ps against 47.05 ps) | run 11 |
+| Clock-pin slew at typical | <= 60 ps | not met: 360.2 ps at a tree buffer input, 299.2 ps at a register clock pin (sign-off), extracted | run 11 |
+| Detailed routing | no violation | 0 left after 10 passes; sign-off's routing check finds none | run 11 |
+| Power at the workload | | 92.7 mW (sign-off's figure; SRAMs as stated in the power settings) | run 11 |
+| DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool) | run 11 |
+| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist (2,280 to 2,281 flops, 87 on reg_clk), 4,662 cycles | run 11 (`make scan-shift`) |
+| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 11 (`make check-gds`) |
 
 ## Test command
 
@@ -138,46 +139,53 @@ which it installs when missing.
 - On the routed layout the project's own checks ran: `make check-gds`
   passes, and the scan shift simulation passes through all 16 chains of
   the final netlist.
+- RTL freeze at commit `6776988` (`RANGES` = 16): 146,630 synthesized
+  cells in 24,209 um2, 7,689 tap and end cells in 224 um2 and ten SRAMs in
+  4,655 um2; at 53% with 10% growth of the cell area, a core of
+  308.934 x 193.050 um (1.60:1) and a die of 313.254 x 197.370 um
+  (doc/plan.rst, section 8). A later RTL change needs a reason from a
+  report, a review or a failing test.
+- A whole `make signoff` (run 11, at commit `505f0a7`): GDS, the project's
+  own checks and the whole sign-off in both modes at every corner, with
+  its record in runs/signoff.csv. Every miss is a row of signoff/pending
+  with its figure. Passing there: lock, design, bench, coverage, mutants,
+  gate simulation, size, equivalence, RTL match, structure, crossings,
+  placement, macros, grid, power, DRC on the sampled windows, LVS (metal
+  traced), corners, parasitics, SDC, constraints, exceptions, routing and goals;
+  antennas are not applicable (the kit has no antenna rules).
+- `make check-layout` times a routed database with its extracted
+  parasitics (`6_final.spef`) and fails on a routed database without
+  them.
+- ECO stage (`flow/eco.tcl`, `flow/eco_timing.tcl`, `make eco`, run by
+  `make gds`): extraction of the routed database with the platform's
+  rules and via resistances, repair of slew, setup and hold on those
+  parasitics, legalization of the new and resized cells around the locked
+  rest, rerouting of the changed nets, and extraction again; every figure
+  goes to `reports/eco.rpt`.
 
 ## Open
 
-- Routed timing (run 10, extracted, no repair after global routing):
-  setup -293.4 ps at SS in `func`, on the tracker search
-  (`offset_below_q` to `cand_onehot_q`), 4,337 endpoints; output setup
-  -37.7 ps; hold -107 to -133 ps at every corner in both modes, worst
-  between the `link_tx` O3 and O4 registers, whose capture clock passes a
-  BUFx12 net with 85 fF and a 157 ps leaf stage. The tree stage had
-  estimated -33.8 ps and +4.1 ps with placement parasitics, so the flow's
-  estimate misses the routed figures by far; the next step is timing
-  repair on global-route parasitics and an ECO stage on the routed
-  database.
-- Slew: 1,767 data pins over Liberty's 320 ps at SS (worst 695 ps, tracker
-  `posted[36]` D pins) and one pin 2 fF over its capacitance limit.
-- Static IR drop 8.15% on VDD and 8.19% on VSS against 3%, worst at the
-  receive buffer's north-west SRAM (`rx_buffer.slice[0]`), in the
-  north-west corner of the core. The cause is not yet read.
-- Clock tree: 292 of the 6,246 clk port registers lie more than 30 ps
-  from the mean arrival at SS (worst +60 ps), and clock pins see up to
-  278.6 ps of slew at typical (60 ps allowed), all with placement
-  parasitics (`make check-layout` does not read extracted parasitics; the
-  timing group's own clock check had not finished when this was written).
-  Run 11 (this commit's flow) centres and resizes the tree buffers: mean
-  insertion 491 ps (550 before), worst slew 255.7 ps, but 403 port
-  registers outside 30 ps; the slew that is left sits behind `ICGx1`
-  gates, on far leaf registers and on wide branch nets (runs/run11.rst).
-- Detailed routing left 6 violations (M2 end-of-line and keep-out, M3
-  spacing to VSS), which sign-off's routing check finds as well; run 11's placement is routed globally only (overflow 40), its
-  detailed routing was stopped for memory.
-- No whole sign-off run with `--record` yet: run 10 ran every check, but
-  in six groups with `--only`, so runs/signoff.csv is not written and the
-  goals check (which needs the bench's figures in the same run) errs when
-  run in its group alone. The timing group's clock, SDC, constraint and
-  exception checks on the routed layout had not finished when this was
-  written (the early run in CI passes the last three on the placed
-  database).
-- RTL freeze is not declared: the routed setup miss sits in the tracker
-  search, and it is not yet known whether repair after routing closes it
-  or the RTL must change again.
+- Routed timing, run 11 before the ECO stage (extracted): setup -397.8 ps
+  at SS in `func` on the tracker search (`cand_onehot_q` to
+  `cand_row_q`), 5,504 endpoints, and -117.6 ps at TT; hold -64.0 /
+  -71.6 / -89.7 ps at SS / TT / FF in both modes, worst between the
+  `link_tx` O4 and O5 registers, behind the clock gates' long branch nets.
+- Slew: 1,966 data pins over Liberty's 320 ps at SS (worst 706 ps) and 3
+  pins over their capacitance limit (run 11, before the ECO stage).
+- Static IR drop 7.78% on VDD and 7.80% on VSS against 3%, worst at the
+  receive buffer's north-west SRAM (`rx_buffer.slice[0]`). Read on run
+  10's solution (runs/run10.rst, section 6): a receive-buffer SRAM, 8.4 um
+  wide, is crossed by one M5 strap of each net and by no M7 strap, and the
+  feed points beside it carry the most current; the SRAMs' own grid needs
+  denser M5 straps and more cuts. Not yet tried.
+- Clock tree (run 11, extracted): clk port registers up to 101.4 ps from
+  the mean arrival at SS (sign-off: 57 of 6,260 over its 47.05 ps; the
+  project's 30 ps target: 100 outside), and clock-pin slew up to 299.2 ps
+  at a register and 360.2 ps at a tree buffer input at typical (60 ps
+  allowed). The slew sits behind `ICGx1` gates, on far leaf registers and
+  on wide branch nets (runs/run11.rst); the same branch nets set the hold
+  misses (run 10's worst: a BUFx12 net of 13 leaf buffers whose extracted
+  resistors add up to 7.6 kOhm; runs/run10.rst).
 - Size: 146,630 cells at `RANGES` = 16 against a planned 50,000, under
   the 150,000 of the size check. The trackers take most of them.
 - Error share with data-bearing healthy responses: the 2,400-cycle bound
