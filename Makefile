@@ -73,7 +73,7 @@ route:
 	$(STAGE) prepare route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route; status=$$?; $(STAGE) record route; exit $$status
 
-gds: eco
+gds:
 	$(STAGE) prepare finish
 	$(ORFS) finish; status=$$?; $(STAGE) record finish; exit $$status
 
@@ -207,18 +207,17 @@ picture:
 
 # One ECO round on the routed database (flow/eco.tcl): extraction, repair
 # of slew, setup and hold on the extracted parasitics (ECO_EDITS), and
-# detailed routing of the nets that changed. It writes 5_4_eco.odb and the
-# 5_route.odb that the finish stage reads. Its router runs on ECO_CORES.
+# detailed routing of the nets that changed, written as 5_4_eco.odb. It is
+# not yet part of make gds: its first run (run 12) ran out of memory at
+# 48 GB in its detailed routing, which shares the session with the
+# parasitics of both corners. Its router runs on ECO_CORES.
 ECO_INPUT  := 5_3_fillcell.odb
 ECO_EDITS  := $(CURDIR)/flow/eco_timing.tcl
 ECO_CORES  := 6
 export ECO_INPUT ECO_EDITS
 
-eco: route
-	$(STAGE) prepare eco
-	if [ -f $(RESULTS)/5_4_eco.odb ]; then exit 0; fi; \
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	status=$$?; $(STAGE) record eco; exit $$status
+eco:
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 .PHONY: clean-flow
 clean-flow:

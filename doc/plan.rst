@@ -493,8 +493,9 @@ cells in 224 um2 and the ten SRAMs in 4,655 um2: 29,088 um2 in all. At
 313.254 x 197.370 um with its 2.16 um margin. Placement reached 50.3% and
 routing 54.3% (run 10). The routed setup miss in the tracker search
 (offset to one-hot candidate) is left to the ECO stage's repair on
-extracted parasitics, which took that path out of the worst by sizing
-alone (runs 10 and 12). A later RTL change needs a reason from a report,
+extracted parasitics, which took that path out of the worst by resizing,
+Vt swaps and a few buffers, without a change of logic (runs 10 and 12,
+estimated before rerouting). A later RTL change needs a reason from a report,
 a review or a failing test.
 
 .. table:: Regions

@@ -8,8 +8,10 @@
 # fast corner. The edits file (ECO_EDITS, flow/eco_timing.tcl by default)
 # then changes the netlist with ordinary commands. Unchanged cells stay
 # where they are; only the nets whose pins changed or moved are rerouted.
-# The result is written as 5_4_eco.odb and as 5_route.odb, which the finish
-# stage reads. Every figure quoted from this stage is in reports/eco.rpt.
+# The result is written as 5_4_eco.odb. Every figure quoted from this
+# stage is in reports/eco.rpt. Run 12's detailed routing here ran out of
+# memory at 48 GB: the router needs a session of its own, without the two
+# corners' parasitics, before this stage can join make gds.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -170,5 +172,3 @@ close $log
 
 orfs_write_db $results/5_4_eco.odb
 write_sdc -no_timestamp $results/5_4_eco.sdc
-file copy -force $results/5_4_eco.odb $results/5_route.odb
-file copy -force $results/5_4_eco.sdc $results/5_route.sdc

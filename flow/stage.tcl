@@ -44,9 +44,6 @@ set stages {
     route     {flow/config.mk:Routing flow/route.tcl}
               {5_*}
               5_route.odb
-    eco       {flow/eco.tcl flow/eco_timing.tcl ECO_INPUT ECO_EDITS}
-              {5_4_*}
-              5_4_eco.odb
     finish    {}
               {6_*}
               6_final.odb

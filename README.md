@@ -22,9 +22,10 @@ equivalence, RTL match, structure, crossings, size, placement, macros,
 power grid, power, DRC (on the tool's sample of windows), LVS, corners
 and parasitics. Open: routed setup (-397.8 ps) and hold (-89.7 ps), slew
 on 1,966 data pins, static IR drop, clock-pin slew and port-register
-skew. An ECO stage that repairs slew, setup and hold on the extracted
-parasitics now sits between routing and finish; it has not yet run to
-the end (run 12, on run 11's routed database).
+skew. An ECO stage repairs slew, setup and hold on the extracted
+parasitics of the routed database (run 12: setup -397.8 to -128.3 ps and
+hold -89.7 to -23.0 ps in the resizer's estimate), but its detailed
+routing ran out of memory, so it is not yet part of `make gds`.
 See "Open" below.
 
 ## Targets and results
@@ -43,7 +44,7 @@ the figure.
 | Link to mesh latency, uncontended | <= 7 cycles | 7 | run 11, bench `test=latency` |
 | Quarantine of 1,024 busy entries | <= 2,400 cycles | 2,058 | run 11, bench `test=quarantine` |
 | Healthy share of RSP slots during quarantine | >= 50% | 50.2% | run 11, bench `test=quarantine` |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -397.8 ps routed, extracted (5,504 endpoints, -396 ns), before the ECO stage | run 11, run 12 |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -397.8 ps routed, extracted (5,504 endpoints, -396 ns), before the ECO stage | run 11 |
 | Hold at SS, TT and FF | >= 0 | not met: -64.0 / -71.6 / -89.7 ps routed (335 / 419 / 938 endpoints) | run 11 |
 | Slew, capacitance | Liberty | not met: 1,966 pins over 320 ps at SS (worst 706 ps); 3 pins over their capacitance limit | run 11 |
 | Static IR drop | <= 3% | not met: 7.78% VDD, 7.80% VSS at the north-west receive-buffer SRAM | run 11 |
@@ -156,12 +157,6 @@ which it installs when missing.
 - `make check-layout` times a routed database with its extracted
   parasitics (`6_final.spef`) and fails on a routed database without
   them.
-- ECO stage (`flow/eco.tcl`, `flow/eco_timing.tcl`, `make eco`, run by
-  `make gds`): extraction of the routed database with the platform's
-  rules and via resistances, repair of slew, setup and hold on those
-  parasitics, legalization of the new and resized cells around the locked
-  rest, rerouting of the changed nets, and extraction again; every figure
-  goes to `reports/eco.rpt`.
 
 ## Open
 
@@ -170,6 +165,16 @@ which it installs when missing.
   `cand_row_q`), 5,504 endpoints, and -117.6 ps at TT; hold -64.0 /
   -71.6 / -89.7 ps at SS / TT / FF in both modes, worst between the
   `link_tx` O4 and O5 registers, behind the clock gates' long branch nets.
+- ECO stage (`flow/eco.tcl`, `flow/eco_timing.tcl`, `make eco`): it
+  extracts the routed database with the platform's rules and via
+  resistances, repairs slew, setup and hold on those parasitics, and
+  legalizes the new and resized cells around the locked rest. On run 11's
+  database (run 12, runs/run12.rst) the repair took setup from -397.8 to
+  -128.3 ps (TNS -397.6 to -7.1 ns) and hold from -89.7 to -23.0 ps, as
+  the resizer estimates them, with 1,761 hold buffers and 1,463 cells
+  moved to SLVT. Its detailed routing, in the same session, ran out of
+  memory at 48 GB, so no routed figure exists and the stage is not part of
+  `make gds`; the routing must move to a session of its own.
 - Slew: 1,966 data pins over Liberty's 320 ps at SS (worst 706 ps) and 3
   pins over their capacitance limit (run 11, before the ECO stage).
 - Static IR drop 7.78% on VDD and 7.80% on VSS against 3%, worst at the
