@@ -83,7 +83,13 @@ proc input_text {inputs} {
         if {[regexp {^(.+):(\w+)$} $input -> path title]} {
             append text "$input [text_hash [section_text $path $title]]\n"
         } elseif {[regexp {^[A-Z_]+$} $input]} {
-            set value [expr {[info exists ::env($input)] ? $::env($input) : ""}]
+            # An unset name would change every hash from its stage on, and
+            # prepare would then delete those stages' results: the Makefile
+            # always sets these, so a call without one is refused.
+            if {![info exists ::env($input)] || $::env($input) eq ""} {
+                error "stage.tcl: $input is not set; run the stages through make"
+            }
+            set value $::env($input)
             append text "$input=$value\n"
             if {$input eq "RTL_FILES"} {
                 foreach path $value {
