@@ -19,8 +19,8 @@ with no detailed-routing violation, and `make signoff` at commit
 modes at every corner, with `--record` (runs/run11.rst). Logic, layout
 and deck checks pass: bench, coverage, mutants, gate simulation,
 equivalence, RTL match, structure, crossings, size, placement, macros,
-power grid, power, DRC (on the tool's sample of windows), LVS, corners
-and parasitics. Open: routed setup (-397.8 ps) and hold (-89.7 ps), slew
+power grid, power, DRC (on the tool's sample of windows), LVS, corners,
+parasitics, SDC, constraints, exceptions, routing and goals. Open: routed setup (-397.8 ps) and hold (-89.7 ps), slew
 on 1,966 data pins, static IR drop, clock-pin slew and port-register
 skew. An ECO stage repairs slew, setup and hold on the extracted
 parasitics of the routed database (run 12: setup -397.8 to -128.3 ps and
@@ -73,8 +73,8 @@ match nothing, unconstrained endpoints, macros, supplies, floorplan and scan
 targets, with a negative case, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 18 minutes on this machine at commit `1396426`, beside
-two sign-off checks still running.
+empty HOME took 18 minutes on this machine at commit `629cddc`, with
+nothing else running.
 
 ## Tools
 
@@ -121,8 +121,9 @@ which it installs when missing.
   reset check (`make xcheck`), the scan shift simulation through every
   chain (`make scan-shift`, `make scan-shift-negative`), the layout check
   of SLVT share, utilization, pins, clock insertion delay, skew, port
-  registers and clock-pin slew (`make check-layout`, run on run 09's
-  clock-tree database), and the GDS layer check (`make check-gds`).
+  registers and clock-pin slew (`make check-layout`, on run 11's routed
+  database with its extracted parasitics), and the GDS layer check
+  (`make check-gds`).
 - The M7 feed points reach sign-off as power sources through
   `signoff/naseberry_liq.power.toml`, which the floorplan writes and CI
   compares.
@@ -137,9 +138,11 @@ which it installs when missing.
   DRC on the sampled windows, LVS (metal traced to cell pins: the kit has
   no LVS deck), corners and parasitics. This is a single flat level, so
   its own timing is the flat timing.
-- On the routed layout the project's own checks ran: `make check-gds`
-  passes, and the scan shift simulation passes through all 16 chains of
-  the final netlist.
+- On run 11's routed layout the project's own checks ran in `make
+  signoff`: `make check-gds` passes, the scan shift simulation passes
+  through all 16 chains of the final netlist, the four-state check
+  passes, and every negative case fails as it must; `make check-layout`
+  fails on port-register skew and clock-pin slew (see "Open").
 - RTL freeze at commit `6776988` (`RANGES` = 16): 146,630 synthesized
   cells in 24,209 um2, 7,689 tap and end cells in 224 um2 and ten SRAMs in
   4,655 um2; at 53% with 10% growth of the cell area, a core of
