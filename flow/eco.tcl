@@ -71,7 +71,7 @@ proc eco_figures {tag} {
     set cap   [sta::max_capacitance_violation_count]
     note [format "%s: setup %.1f ps (TNS %.1f ns), hold %.1f ps, slew pins %d, capacitance pins %d" \
         $tag [expr {$setup * 1e12}] [expr {$tns * 1e9}] [expr {$hold * 1e12}] $slew $cap]
-    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_paths_$tag.rpt
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_paths_$tag.rpt
     report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/eco_paths_$tag.rpt
 }
 
