@@ -83,9 +83,25 @@ place_pair [lrange $tracker 2 3] $tracker_x $core_y0 $::liq::tracker_channel_um
 # Snoop tracker, north-east
 # ------------------------------------------------------------------------
 
+# Each snoop SRAM is centred on a feed-point column, one pitch from the
+# other, on the east-most pair of columns that leaves mesh_corner_um
+# between the pair and the east strip. Run 16 had the pair against the
+# strip: the mesh output queues then packed at 85 to 98% south of it, and
+# the north-east corner held 21,000 of global routing's 34,415 overflow.
 lassign [macro_size fakeram7_128x64] snoop_width snoop_height
-set snoop_x [snap [expr {$core_x1 - $::liq::strip_um - 2 * $snoop_width - $::liq::snoop_channel_um}]]
-place_pair $snoop $snoop_x [north_y $snoop_height] $::liq::snoop_channel_um
+set snoop_limit [expr {$core_x1 - $::liq::strip_um - $::liq::mesh_corner_um}]
+set snoop_x {}
+foreach column [::liq::feed_columns] {
+    set west_x [snap [expr {$column - $snoop_width / 2}]]
+    if {$column + $::liq::feed_pitch_um + $snoop_width / 2 <= $snoop_limit} {
+        set snoop_x $west_x
+    }
+}
+if {$snoop_x eq ""} {
+    error "macros.tcl: no feed column pair leaves $::liq::mesh_corner_um um east of the snoop tracker"
+}
+set snoop_channel [expr {$::liq::feed_pitch_um - $snoop_width}]
+place_pair $snoop $snoop_x [north_y $snoop_height] $snoop_channel
 
 if {$rx_end + $back_gap > $tracker_x || $tracker_end + $back_gap > $snoop_x} {
     error "macros.tcl: the north edge is too short for the SRAMs"

@@ -145,4 +145,20 @@ lassign [::liq::core_box] core_x0 core_y0 core_x1 core_y1
 pack_strip west_strip [port_registers link_*] $core_x0 [expr {$core_x0 + $::liq::strip_um}]
 pack_strip east_strip [port_registers mesh_*] $core_x1 [expr {$core_x1 - $::liq::strip_um}]
 
+# The mesh queues and output logic load the east strip's 781 port registers
+# and packed at 85 to 98% in the 30 um west of it in run 16's global
+# placement (the placer's overflow target lets a tenth of the cell area sit
+# above the target density), which left no room for the tree stage's hold
+# and leaf buffers and made global routing's worst congestion. A partial
+# blockage holds that band to east_band_density percent of its sites
+# during global placement only; place.tcl removes it.
+set band [odb::dbBlockage_create [ord::get_db_block] \
+    [::liq::dbu [expr {$core_x1 - $::liq::strip_um - $::liq::east_band_um}]] [::liq::dbu $core_y0] \
+    [::liq::dbu [expr {$core_x1 - $::liq::strip_um}]] [::liq::dbu $core_y1]]
+$band setSoft
+$band setMaxDensity $::liq::east_band_density
+puts [format "regions.tcl: east band %.3f to %.3f um held to %.0f%% during global placement" \
+    [expr {$core_x1 - $::liq::strip_um - $::liq::east_band_um}] [expr {$core_x1 - $::liq::strip_um}] \
+    $::liq::east_band_density]
+
 source $::env(FLOW_DIR)/scan_enable.tcl
