@@ -80,10 +80,42 @@ proc port_registers {pattern} {
                 if {$flop ne "NULL" && [is_flop $flop]} {
                     dict lappend found $bterm {*}[expr {[is_buffer $driver] ? {} : $driver}] $flop
                 }
+            } else {
+                set cells [output_mux $driver 0]
+                if {[llength $cells] > 1} {
+                    dict lappend found $bterm {*}$cells
+                }
             }
         }
     }
     return $found
+}
+
+# An output driven by a small mux of registers (mesh_tx_flit selects one of
+# two held flits, mesh_tx_rsp_flit gates the healthy flit) keeps the mux and
+# its data registers at the pin. Only gates and flops that drive nothing
+# else are taken, so the shared select stays with the placer.
+proc output_mux {gate depth} {
+    set cells [list $gate]
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net    [$iterm getNet]
+        set source [::liq::net_driver $net]
+        if {$source eq "NULL" || [llength [net_sinks $net]] > 2} {
+            continue
+        }
+        if {[is_flop $source]} {
+            lappend cells $source
+        } elseif {$depth == 0 && [llength [net_sinks $net]] == 1 && ![[$source getMaster] isBlock]} {
+            set inner [output_mux $source 1]
+            if {[llength $inner] > 1} {
+                lappend cells {*}$inner
+            }
+        }
+    }
+    return $cells
 }
 
 proc row_orient {y} {
