@@ -90,8 +90,9 @@ export IO_PLACER_H             =  M4 M6
 export IO_PLACER_V             =  M5 M7
 # Run 16's pin placer gathered the 519 mesh_tx pins into 47 um of the
 # east edge's north half, 11 pins per um on M4 and M6, where global
-# routing overflowed most. At 0.34 um a layer they fill about 93 um.
-export PLACE_PINS_ARGS         =  -min_distance 0.34
+# routing overflowed most. At 0.29 um a layer (six M4 and five M6 tracks)
+# they fill most of the half.
+export PLACE_PINS_ARGS         =  -min_distance 0.29
 export PLACE_DENSITY           =  0.62
 export GPL_TIMING_DRIVEN       =  1
 export GPL_ROUTABILITY_DRIVEN  =  1
