@@ -24,7 +24,7 @@ proc eco_timing_setup {} {
     read_sdc $::env(NASEBERRY_SDC)
     set_propagated_clock [all_clocks]
     set_false_path -setup -from [get_ports scan_en]
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
 
     # The technology LEF gives the cuts no resistance. The extractor takes
     # them from the layers, so the platform's via values (kOhm) are set
