@@ -147,10 +147,8 @@ set target {}
 for {set round 1} {$round <= $::liq::balance_rounds} {incr round} {
     estimate_parasitics -placement
 
-    # The path iterator doesn't bring arrivals up to date, the skew report does
-    sta::redirect_string_begin
-    report_clock_skew -scenes slow -digits 1
-    sta::redirect_string_end
+    # The path iterator doesn't bring arrivals up to date
+    sta::find_timing -full_update
 
     # Branch means from a few registers each, since a branch is tight
     set means {}

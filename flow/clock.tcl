@@ -228,10 +228,10 @@ namespace eval ::liq {
 set port_registers [::liq::port_registers]
 set port_leaves {}
 set port_split 0
+# The skew report crashed here in run 17 (signal 11 in
+# ClkSkew::srcLatency), so arrivals are brought up to date directly.
 estimate_parasitics -placement
-sta::redirect_string_begin
-report_clock_skew -scenes slow -digits 1
-sta::redirect_string_end
+sta::find_timing -full_update
 set leaf_nets {}
 dict for {name unused} $port_registers {
     set inst [$block findInst $name]
@@ -294,9 +294,7 @@ set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_target {}
 for {set round 1} {$round <= $::liq::port_rounds} {incr round} {
     estimate_parasitics -placement
-    sta::redirect_string_begin
-    report_clock_skew -scenes slow -digits 1
-    sta::redirect_string_end
+    sta::find_timing -full_update
 
     if {$port_target eq {}} {
         set times {}
@@ -538,4 +536,3 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_clock_skew
