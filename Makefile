@@ -291,7 +291,7 @@ scan-shift-negative:
 xcheck:
 	scripts/xcheck.sh
 	! scripts/xcheck.sh --bad > build/xcheck_bad.log 2>&1
-	grep -q "XCHECK FAIL" build/xcheck_bad.log
+	grep -q "^XCHECK FAIL [0-9]* outputs with X" build/xcheck_bad.log
 
 own-checks: check-layout check-layout-negative check-gds check-gds-negative \
             scan-shift scan-shift-negative xcheck handoff-check handoff-check-negative

@@ -19,6 +19,7 @@ module naseberry_liq #(
   output logic [2:0]   mesh_tx_valid,
   output logic [255:0] mesh_tx_flit,
   output logic [255:0] mesh_tx_rsp_flit,
+  output logic         mesh_tx_rsp_head,
   input  logic [15:0]  ras_fence,
   output logic [15:0]  ras_done,
   input  logic         reg_req,
@@ -50,6 +51,7 @@ module naseberry_liq #(
   assign mesh_tx_valid    = '0;
   assign mesh_tx_flit     = '0;
   assign mesh_tx_rsp_flit = '0;
+  assign mesh_tx_rsp_head = 1'b0;
   assign ras_done         = '0;
   assign reg_ack          = 1'b0;
   assign reg_rdata        = '0;
