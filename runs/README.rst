@@ -5,8 +5,9 @@ Naseberry-LIQ runs
 Each run that decided something has a record beside this table. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
 uncertainty, with ideal clocks before the clock tree, in ``func`` mode
-from run 03 on. Slack and hold are after global placement, and the tree
-stages' figures are in the records. Overflow is that of global routing
+from run 03 on. Slack and hold are after global placement up to run 15,
+and on global-route parasitics from run 16 on; the tree stages' figures
+are in the records. Overflow is that of global routing
 (GP: a trial on the placed database), and DRC counts are blank until
 detailed routing. The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
@@ -32,4 +33,5 @@ detailed routing. The layout pictures are written by
    14     16          clock tree      -64.9                       +1.5 (FF)                        26,249 (synthesis)
    15     16          IR probe                                                                     26,249 (synthesis)
    16     16          global route    -521.7      -371            -121.4      34,415               24,311 (floorplan)
+   17     16          global route    -316.1      -508            -121.0      12,815               24,311 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================
