@@ -70,49 +70,38 @@ set rx_end [place_pair [lrange $rx_buffer 0 1] [snap [expr {$core_x0 + $::liq::s
 set rx_end [place_pair [lrange $rx_buffer 2 3] [snap [expr {$rx_end + $rx_step}]] $rx_y $rx_step]
 
 # ------------------------------------------------------------------------
-# Request tracker and snoop tracker
+# Request tracker, centre, north and south edges
 # ------------------------------------------------------------------------
 
-# Every tracker and snoop SRAM is centred on a feed-point column, one pitch
-# from its partner, so that its grid is fed from above. The request
-# tracker's north pair takes the first column pair past the receive buffer.
-# The snoop pair takes the east-most pair that leaves mesh_corner_um to the
-# east strip (run 16 had it against the strip, and the north-east corner
-# held 21,000 of 34,415 global-route overflow). The south tracker pair
-# stands under the snoop pair, not under the north pair: with both tracker
-# pairs in one column, every east-west wire between them had 101 um of the
-# core's height with all layers, and run 17 left 9,000 of its 12,815
-# overflow there and over the north pair (M6 only).
-proc column_pair {columns width after} {
-    foreach column $columns {
-        if {$column - $width / 2 >= $after} {
-            return [snap [expr {$column - $width / 2}]]
-        }
-    }
-    error "macros.tcl: no feed column pair starts east of $after um"
-}
-
 lassign [macro_size fakeram_256x64] tracker_width tracker_height
-lassign [macro_size fakeram7_128x64] snoop_width snoop_height
-set columns [::liq::feed_columns]
+set pair_width  [expr {2 * $tracker_width + $::liq::tracker_channel_um}]
+set tracker_x   [snap [expr {($core_x0 + $core_x1 - $pair_width) / 2}]]
+set tracker_end [place_pair [lrange $tracker 0 1] $tracker_x [north_y $tracker_height] $::liq::tracker_channel_um]
+place_pair [lrange $tracker 2 3] $tracker_x $core_y0 $::liq::tracker_channel_um
 
+# ------------------------------------------------------------------------
+# Snoop tracker, north-east
+# ------------------------------------------------------------------------
+
+# Each snoop SRAM is centred on a feed-point column, one pitch from the
+# other, on the east-most pair of columns that leaves mesh_corner_um
+# between the pair and the east strip. Run 16 had the pair against the
+# strip: the mesh output queues then packed at 85 to 98% south of it, and
+# the north-east corner held 21,000 of global routing's 34,415 overflow.
+lassign [macro_size fakeram7_128x64] snoop_width snoop_height
 set snoop_limit [expr {$core_x1 - $::liq::strip_um - $::liq::mesh_corner_um}]
 set snoop_x {}
-foreach column $columns {
+foreach column [::liq::feed_columns] {
+    set west_x [snap [expr {$column - $snoop_width / 2}]]
     if {$column + $::liq::feed_pitch_um + $snoop_width / 2 <= $snoop_limit} {
-        set snoop_x [snap [expr {$column - $snoop_width / 2}]]
+        set snoop_x $west_x
     }
 }
 if {$snoop_x eq ""} {
     error "macros.tcl: no feed column pair leaves $::liq::mesh_corner_um um east of the snoop tracker"
 }
-
-set tracker_x [column_pair $columns $tracker_width [expr {$rx_end + $::liq::macro_gap_um}]]
-set tracker_end [place_pair [lrange $tracker 0 1] $tracker_x [north_y $tracker_height] \
-    [expr {$::liq::feed_pitch_um - $tracker_width}]]
-set south_x [snap [expr {$snoop_x + ($snoop_width - $tracker_width) / 2}]]
-place_pair [lrange $tracker 2 3] $south_x $core_y0 [expr {$::liq::feed_pitch_um - $tracker_width}]
-place_pair $snoop $snoop_x [north_y $snoop_height] [expr {$::liq::feed_pitch_um - $snoop_width}]
+set snoop_channel [expr {$::liq::feed_pitch_um - $snoop_width}]
+place_pair $snoop $snoop_x [north_y $snoop_height] $snoop_channel
 
 if {$rx_end + $back_gap > $tracker_x || $tracker_end + $back_gap > $snoop_x} {
     error "macros.tcl: the north edge is too short for the SRAMs"

@@ -6,7 +6,7 @@
 namespace eval ::liq {
     variable strip_um          12.0
     variable rx_channel_um     14.0
-    variable macro_gap_um      10.0
+    variable tracker_channel_um 12.0
     variable mesh_corner_um    40.0
     variable east_band_um      30.0
     variable east_band_density 70.0
