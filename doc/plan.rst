@@ -525,9 +525,11 @@ place, 23,309 um2 without them.
    centre, north and south edges      request tracker, two banks at each edge, each pair
                                       face to face; sequencer between them
    centre band                        range table and both filters
-   north-east, at the north edge      snoop tracker pair
-   east strip, 12 um                  mesh queues and output registers; ``mesh_tx`` pins
-                                      in the north half, ``mesh_rx`` in the south half
+   north-east, at the north edge      snoop tracker pair, each SRAM on a feed column,
+                                      at least 40 um west of the east strip
+   east strip, 12 um                  mesh output registers with their output muxes;
+                                      ``mesh_tx`` pins in the north half, ``mesh_rx``
+                                      in the south half; the mesh queues beside it
    south edge, outside the trackers   RAS, register port, clocks, resets and scan pins
    =================================  ===================================================
 
@@ -538,7 +540,11 @@ of at least 10 um between facing pairs and room for the hold cells that
 the macros' inputs need.
 
 Pins are on M4 and M6 on the west (520 pins) and east (781 pins) edges, and
-on M5 and M7 on the south edge (152 pins).
+on M5 and M7 on the south edge (152 pins), at least 0.29 um apart on each
+layer, so that each interface spreads over its half of the edge. During
+global placement the 30 um west of the east strip is held to 70% of its
+sites, because the mesh queues otherwise pack beside the strip above 85%
+and leave no room for the clock tree's buffers.
 
 9. Power, routing and clocks
 ============================

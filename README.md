@@ -17,21 +17,24 @@ reduced to seven metal layers.
 between the flits of a healthy RSP message with the new output
 `mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
 free-entry search in two registered stages (run 11's worst routed path).
-The bench, coverage and mutants pass on that RTL. Run 16 takes it through
-the closure flow: the outline fixed at 53% starting utilization, wire
-estimates fitted to extraction (run 13), the new clock-tree stage (run
-14), the power grid for the drop map (run 15) and the ECO stage in
-sessions of their own. Run 16 reached global routing in this
-checkout, with 34,415 overflow; its figures below are estimates at
-placement, at the tree stage and at global routing, not routed in detail. The last whole sign-off is run 11's, on the RTL of
-commit `6776988` (`make signoff` at commit `505f0a7`); its figures stand
-where no newer run has measured. See "Open".
+The bench, coverage and mutants pass on that RTL. Runs 16 to 18 take it
+through the closure flow: the outline fixed at 53% starting utilization,
+wire estimates fitted to extraction (run 13), the new clock-tree stage
+(run 14), the power grid for the drop map (run 15) and the ECO stage in
+sessions of their own. The best of them, run 17, reached global routing
+with 12,815 overflow, all horizontal and in the request tracker's column,
+so no run on this RTL has been routed in detail. Its figures below are
+estimates at placement, at the tree stage and at global routing. The
+last whole sign-off is run 11's, on the RTL of commit `6776988` (`make
+signoff` at commit `505f0a7`); its figures stand where no newer run has
+measured. See "Open".
 
 ## Targets and results
 
 Each row names the run and commit that made its figure. "Run 16" is the
 RTL of commit `b6e407d` through the flow of commit `90e06d0` (floorplan
-and placement); "RTL at b6e407d" is `signoff run --only
+and placement); "run 17" is the same RTL through the flow of commit
+`452ee5b` to global routing; "RTL at b6e407d" is `signoff run --only
 lock,design,bench,coverage,mutants` on that RTL.
 
 | Target | Limit | Measured | Run |
@@ -45,12 +48,12 @@ lock,design,bench,coverage,mutants` on that RTL.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at b6e407d |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 296.784 x 185.490 um, 52.99% starting; die 301.104 x 189.810 um, 57,153 um2 | run 16 (`make check-floorplan`) |
 | Cells | about 150,000 planned, 300,000 for the size check | 143,422 at the floorplan (synthesis buffers out), 24,311 um2 | run 16 |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -183.4 ps at placement (tracker state read), TNS -292 ns; after the tree stage's repair -219.3 ps in the stage's report, -103.4 ps in `make clock-report` (`func` mode); -521.7 ps at global route with 34,415 overflow | run 16 |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -168.8 ps at placement (scan output, then the receive buffer and the tracker), TNS -23.7 ns; -147.5 ps after the tree stage's repair; -316.1 ps at global route (sequencer head and tracker state, across the congested tracker column) with 12,815 overflow | run 17 (`make report-timing`) |
 | Static IR drop | <= 3% | 1.87% VDD, 1.90% VSS on the placed layout, flow's own analysis (it read 0.36 and 0.43 points above sign-off on run 11); routed sign-off: 7.78% / 7.80% on run 11's old grid | run 16 (`make ir-drop`), run 11 |
-| Hold at SS, TT and FF | >= 0 | -9.6 / -5.0 / -11.3 ps at the tree stage, placement parasitics, 8,848 hold buffers; routed: -64.0 / -71.6 / -89.7 ps | run 16 (`make clock-report`); run 11 routed |
+| Hold at SS, TT and FF | >= 0 | +1.6 ps after the tree stage (slow and fast corners, placement parasitics), 7,584 hold buffers; -121.0 ps at FF at global route (`link_tx.o2_flit`, its clock 151 ps late behind long-wire buffers); routed: -64.0 / -71.6 / -89.7 ps | run 17; run 11 routed |
 | Slew, capacitance | Liberty | not met on run 11's routed layout: 1,966 pins over 320 ps at SS; 3 capacitance pins | run 11 |
-| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | worst +58.7 / +46.3 / +40.0 ps at SS / TT / FF at the tree stage (3 over 47.05 ps, 353 over 30 ps at SS); routed: 101.4 ps at SS | run 16 (`make clock-report`); run 11 routed |
-| Clock-pin slew at typical | <= 60 ps | 57.8 ps worst at registers, 36.8 ps at gates at the tree stage (19 tree-buffer inputs over 60 ps, worst 70.1); routed: 299.2 ps | run 16 (`make clock-report`); run 11 routed |
+| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | worst +49.5 / +37.0 / +34.1 ps at SS / TT / FF on the tree before repair (33 over 47.05 ps, 72 over 30 ps at SS; run 16: 3 and 353); routed: 101.4 ps at SS | run 17 (`make clock-report`); run 11 routed |
+| Clock-pin slew at typical | <= 60 ps | 51.0 ps worst at registers, 36.9 ps at gates on the tree before repair (15 tree-buffer inputs over 60 ps, worst 64.5); routed: 299.2 ps | run 17 (`make clock-report`); run 11 routed |
 | Power at the workload | | 92.7 mW (sign-off's figure; SRAMs as stated in the power settings) | run 11 |
 | DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool) | run 11 |
 | Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,662 cycles | run 11 (`make scan-shift`) |
@@ -156,25 +159,41 @@ which it installs when missing.
 
 ## Open
 
-- Run 16 has no routed layout yet. Its first tree stage stopped in
-  legalization after hold repair (175 cells of the crowded east strip,
-  DPL-0036); the second legalized within a wider window but pulled a clock
-  gate's balance buffers apart, which left -199.1 ps of hold. The stage
-  now holds the tree's cells while the data cells take the wider window,
-  and the third attempt ended with hold within 12 ps at every corner
-  (estimate). Its global routing ended with 34,415 overflow (M2 to M6 at
-  64 to 80%), -521.7 ps of setup and -121.4 ps of hold on global-route
-  parasitics, so detailed routing was not started (Run 16: frozen RTL
-  through the closure flow). The congestion map and the layer
-  adjustments of the smaller core come next.
-- Setup: with the fitted wire estimates, run 16 reads -183.4 ps at
-  placement and -218.9 ps after the tree stage's repair (200 iterations),
-  on the tracker's state read (`access_onehot_q` to `commit_owed_q` and the
-  generation and unsent flops), a 256-row one-hot read across a bank, and
-  -456.8 ps before repair at the enables of the tracker's group clock gates,
-  which the tree stage now moves to their registers. The tracker search no
-  longer appears among the worst paths. The next change is in the RTL:
-  the state read in two stages by group of 16 rows, as the search now is.
+- No run on the frozen RTL has a routed layout. Run 16's global routing
+  left 34,415 overflow, 21,000 of it in the north-east corner, where the
+  mesh queues had packed at 85 to 98% beside the snoop SRAMs and the 519
+  `mesh_tx` pins had gathered into 47 um. Run 17 moved the snoop pair 40
+  um or more west of the east strip, held the east band to 70% during
+  global placement, packed the mesh output muxes with their registers in
+  the strip and spread the pins: the corner and all vertical overflow are
+  gone, and 12,815 overflow is left, all horizontal, in the x range of the
+  request tracker's pairs (over the north pair on M6 alone, between the
+  pairs and over the south pair), where the trackers' own nets cross
+  (Run 17: the north-east corner opened for the mesh). Run 18 staggered
+  the tracker pairs and ended with 50,451 overflow, so it was withdrawn
+  (Run 18: staggered tracker pairs and a split read). The tracker's
+  column is the next floorplan and placement question; detailed routing
+  waits for it.
+- Setup: run 17 reads -168.8 ps at placement (TNS -23.7 ns, run 16: -292
+  ns), -147.5 ps after the tree stage's repair and -316.1 ps at global
+  route, where the worst paths cross the congested column (the
+  sequencer's head select drives 47.7 fF of wire, and its launching
+  register's clock is 156 ps late). The tracker's state read
+  (`access_onehot_q` to `commit_owed_q`, -183.4 ps in run 16) reads -200
+  ps at run 18's placement. A split of that read by group of 16 rows,
+  with the group read moved to I3, passed the bench, coverage, mutants,
+  xcheck and the formal proof, but its I3 half read -283.5 ps at
+  placement (run 18b), since I3 starts at the receive buffer's read data;
+  it was withdrawn.
+- Hold at global route: -121.0 ps at FF on `link_tx.o2_flit` in run 17
+  (-121.4 ps in run 16), whose clock arrives 151 ps after the launching
+  `mesh_rx.out_flit` register's behind three long-wire buffers on the
+  `link_tx.o2` leaf trunk. The flow skips repair at global route
+  (`SKIP_INCREMENTAL_REPAIR`), which the next routable run must turn on.
+- Port registers: packing the mesh output muxes and their data registers
+  in the east strip raised the registers over 47.05 ps at SS from 3 (run
+  16) to 33 (run 17) on the tree before repair, worst
+  `mesh_tx.error_flit[65]` at +49.5 ps.
 - Hold, slew, port-register spread and clock-pin slew: met on run 11's
   placement by run 14's tree stage in estimate only; the routed figures
   are run 11's (see the table and signoff/pending).
@@ -190,7 +209,7 @@ which it installs when missing.
   handoff-check` fails on them, and each output gets one clock-to-output,
   the latest.
 - signoff/pending still lists run 11's misses (slack, electrical, ir,
-  clocks); a whole sign-off of run 16 has not run.
+  clocks); no whole sign-off has run on the frozen RTL.
 - Release 1.0 is not made: it needs a whole `make signoff` of the final
   run.
 - Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
