@@ -11,8 +11,9 @@ source $::env(FLOW_DIR)/setup.tcl
 # and failed (DPL-0036) on the cells already placed in the strips.
 # Port buffers were inserted after the registers were packed, so each moves
 # next to its register.
-# The east band's partial blockage (regions.tcl) served global placement
-# only; the macro channels' blockages (maximum density 0) stay.
+# The partial blockages of the east band and the tracker band
+# (regions.tcl) served global placement only; the macro channels'
+# blockages (maximum density 0) stay.
 set bands 0
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
@@ -20,8 +21,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         incr bands
     }
 }
-if {$bands != 1} {
-    error "place.tcl: expected one partial blockage from global placement, found $bands"
+if {$bands != 2} {
+    error "place.tcl: expected two partial blockages from global placement, found $bands"
 }
 
 set strip_registers {}

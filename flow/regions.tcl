@@ -193,4 +193,21 @@ puts [format "regions.tcl: east band %.3f to %.3f um held to %.0f%% during globa
     [expr {$core_x1 - $::liq::strip_um - $::liq::east_band_um}] [expr {$core_x1 - $::liq::strip_um}] \
     $::liq::east_band_density]
 
+# Run 17's global routing left 12,815 overflow, all horizontal, in the x
+# range of the request tracker's pairs, where the trackers' own nets
+# cross. The band between the pairs, 10 um wider than them on each side,
+# is held to tracker_band_density percent of its sites during global
+# placement, so that their logic spreads toward the emptier regions.
+set tracker_boxes [lmap inst [::liq::instances_of fakeram_256x64] {$inst getBBox}]
+set pair_west  [expr {[::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {$box xMin}]]] - 10.0}]
+set pair_east  [expr {[::liq::um [tcl::mathfunc::max {*}[lmap box $tracker_boxes {$box xMax}]]] + 10.0}]
+set pair_south [::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {expr {[$box yMin] == [::liq::dbu $core_y0] ? [$box yMax] : [::liq::dbu $core_y1]}}]]]
+set pair_north [::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {expr {[$box yMin] == [::liq::dbu $core_y0] ? [::liq::dbu $core_y1] : [$box yMin]}}]]]
+set band [odb::dbBlockage_create [ord::get_db_block] [::liq::dbu $pair_west] [::liq::dbu $pair_south] \
+    [::liq::dbu $pair_east] [::liq::dbu $pair_north]]
+$band setSoft
+$band setMaxDensity $::liq::tracker_band_density
+puts [format "regions.tcl: tracker band %.3f to %.3f um, %.3f to %.3f um held to %.0f%% during global placement" \
+    $pair_west $pair_east $pair_south $pair_north $::liq::tracker_band_density]
+
 source $::env(FLOW_DIR)/scan_enable.tcl

@@ -10,6 +10,7 @@ namespace eval ::liq {
     variable mesh_corner_um    40.0
     variable east_band_um      30.0
     variable east_band_density 70.0
+    variable tracker_band_density 70.0
     variable feed_pitch_um     30.0
 }
 
