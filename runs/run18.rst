@@ -47,6 +47,9 @@ stands (commit ``c66db0f``).
    hold buffers                7,584        7,487
    skew at SS (ps)             277.7        365.8
    overflow                    12,815       50,451
+   global-route WNS (ps)       -316.1       -295.5
+   global-route TNS (ns)       -507.6       -83.8
+   global-route hold (ps)      -121.0       -96.5
    wirelength (um)             3,477,672    3,490,466
    ==========================  ===========  ===========
 
