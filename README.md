@@ -72,7 +72,8 @@ the outline's starting utilization and die area with three negative
 cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 17.5 minutes on this machine at commit `cf73517`.
+empty HOME took 16.3 minutes on this machine at commit `13b52ea`
+(later commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
