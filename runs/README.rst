@@ -35,4 +35,5 @@ detailed routing. The layout pictures are written by
    16     16          global route    -521.7      -371            -121.4      34,415               24,311 (floorplan)
    17     16          global route    -316.1      -508            -121.0      12,815               24,311 (floorplan)
    18     16          global route    -295.5      -84             -96.5       50,451               24,311 (floorplan)
+   19     16          global route    -487.0      -299            -68.2       1,801                24,311 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

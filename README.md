@@ -21,10 +21,12 @@ The bench, coverage and mutants pass on that RTL. Runs 16 to 18 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
-sessions of their own. The best of them, run 17, reached global routing
-with 12,815 overflow, all horizontal and in the request tracker's column,
-so no run on this RTL has been routed in detail. Its figures below are
-estimates at placement, at the tree stage and at global routing. The
+sessions of their own. Run 17 reached global routing with 12,815
+overflow, all horizontal and in the request tracker's column; run 19,
+with that column held to 70% during global placement, with 1,801, but
+with worse setup on route parasitics. No run on this RTL has been routed
+in detail. The figures below are run 17's estimates at placement, at the
+tree stage and at global routing, with run 19's where it measured. The
 last whole sign-off is run 11's, on the RTL of commit `6776988` (`make
 signoff` at commit `505f0a7`); its figures stand where no newer run has
 measured. See "Open".
@@ -48,7 +50,7 @@ lock,design,bench,coverage,mutants` on that RTL.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at b6e407d |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 296.784 x 185.490 um, 52.99% starting; die 301.104 x 189.810 um, 57,153 um2 | run 16 (`make check-floorplan`) |
 | Cells | about 150,000 planned, 300,000 for the size check | 143,422 at the floorplan (synthesis buffers out), 24,311 um2 | run 16 |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -168.8 ps at placement (scan output, then the receive buffer and the tracker), TNS -23.7 ns; -147.5 ps after the tree stage's repair; -316.1 ps at global route (sequencer head and tracker state, across the congested tracker column) with 12,815 overflow | run 17 (`make report-timing`) |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -168.8 ps at placement (scan output, then the receive buffer and the tracker), TNS -23.7 ns; -147.5 ps after the tree stage's repair; -316.1 ps at global route (sequencer head and tracker state, across the congested tracker column) with 12,815 overflow; run 19: -487.0 ps at global route with 1,801 overflow | run 17, run 19 (`make report-timing`) |
 | Static IR drop | <= 3% | 1.87% VDD, 1.90% VSS on the placed layout, flow's own analysis (it read 0.36 and 0.43 points above sign-off on run 11); routed sign-off: 7.78% / 7.80% on run 11's old grid | run 16 (`make ir-drop`), run 11 |
 | Hold at SS, TT and FF | >= 0 | +1.6 ps after the tree stage (slow and fast corners, placement parasitics), 7,584 hold buffers; -121.0 ps at FF at global route (`link_tx.o2_flit`, its clock 151 ps late behind long-wire buffers); routed: -64.0 / -71.6 / -89.7 ps | run 17; run 11 routed |
 | Slew, capacitance | Liberty | not met on run 11's routed layout: 1,966 pins over 320 ps at SS; 3 capacitance pins | run 11 |
@@ -172,9 +174,15 @@ which it installs when missing.
   pairs and over the south pair), where the trackers' own nets cross
   (Run 17: the north-east corner opened for the mesh). Run 18 staggered
   the tracker pairs and ended with 50,451 overflow, so it was withdrawn
-  (Run 18: staggered tracker pairs and a split read). The tracker's
-  column is the next floorplan and placement question; detailed routing
-  waits for it.
+  (Run 18: staggered tracker pairs and a split read). Run 19 held
+  the band between the tracker pairs to 70% during global placement and
+  left 1,801 overflow, about 1,500 of it in the north-west corner (the
+  `link_rx` port registers, their hold buffers and the first
+  receive-buffer slice), but its setup on route parasitics read -487.0 ps
+  (TNS -298.6 ns) at a snoop-tracker candidate register driving 74.5 fF
+  at a 334 ps slew, sized at placement and not repaired since (Run 19:
+  the band between the tracker pairs). Repair at global routing and the
+  north-west corner come next; detailed routing waits for them.
 - Setup: run 17 reads -168.8 ps at placement (TNS -23.7 ns, run 16: -292
   ns), -147.5 ps after the tree stage's repair and -316.1 ps at global
   route, where the worst paths cross the congested column (the
