@@ -17,7 +17,7 @@ reduced to seven metal layers.
 between the flits of a healthy RSP message with the new output
 `mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
 free-entry search in two registered stages (run 11's worst routed path).
-The bench, coverage and mutants pass on that RTL. Runs 16 to 18 take it
+The bench, coverage and mutants pass on that RTL. Runs 16 to 19 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
