@@ -46,10 +46,15 @@ to 100 um).
    Total    7909422  4997388     63.18%      11 /  6 /  1801
    [INFO GRT-0018] Total wirelength: 3407153 um
 
-The tracker's column is clear. Of the 1,801 overflow left, about 1,500
-lie in the north-west corner (x = 0 to 40 um, y = 140 to 190 um), where
-the ``link_rx`` port registers, their hold buffers and the first
-receive-buffer slice meet.
+The tracker's column is clear. Of the 1,801 overflow left, 1,508 lie in
+the north-west corner (x = 0 to 40 um, y = 140 to 190 um), 1,013 of them
+in gcells of capacity 8, that is over receive-buffer slice 0 (x = 14.1 to
+22.5 um) where only M6 runs east-west. Their nets are ``link_rx_flit``
+and ``link_rx.write_flit``: the slice stands against the west strip, so
+the input pins and port registers beside it (y = 154 to 188 um) can reach
+the rest of the core only over it. Keeping the ``link_rx`` pins below the
+slices, or a channel between the strip and slice 0, is the next change
+there.
 
 .. table:: Runs 17 and 19
 
