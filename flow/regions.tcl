@@ -198,11 +198,21 @@ puts [format "regions.tcl: east band %.3f to %.3f um held to %.0f%% during globa
 # cross. The band between the pairs, 10 um wider than them on each side,
 # is held to tracker_band_density percent of its sites during global
 # placement, so that their logic spreads toward the emptier regions.
-set tracker_boxes [lmap inst [::liq::instances_of fakeram_256x64] {$inst getBBox}]
+set south_pair {}
+set north_pair {}
+foreach inst [::liq::instances_of fakeram_256x64] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [::liq::dbu $core_y0]} {
+        lappend south_pair $box
+    } else {
+        lappend north_pair $box
+    }
+}
+set tracker_boxes [concat $south_pair $north_pair]
 set pair_west  [expr {[::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {$box xMin}]]] - 10.0}]
 set pair_east  [expr {[::liq::um [tcl::mathfunc::max {*}[lmap box $tracker_boxes {$box xMax}]]] + 10.0}]
-set pair_south [::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {expr {[$box yMin] == [::liq::dbu $core_y0] ? [$box yMax] : [::liq::dbu $core_y1]}}]]]
-set pair_north [::liq::um [tcl::mathfunc::min {*}[lmap box $tracker_boxes {expr {[$box yMin] == [::liq::dbu $core_y0] ? [::liq::dbu $core_y1] : [$box yMin]}}]]]
+set pair_south [::liq::um [tcl::mathfunc::max {*}[lmap box $south_pair {$box yMax}]]]
+set pair_north [::liq::um [tcl::mathfunc::min {*}[lmap box $north_pair {$box yMin}]]]
 set band [odb::dbBlockage_create [ord::get_db_block] [::liq::dbu $pair_west] [::liq::dbu $pair_south] \
     [::liq::dbu $pair_east] [::liq::dbu $pair_north]]
 $band setSoft

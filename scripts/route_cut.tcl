@@ -4,6 +4,7 @@
 
 # Usage: CUT_ODB=... CUT_X=um CUT_Y0=um CUT_Y1=um openroad -no_init -exit scripts/route_cut.tcl
 # A repair buffer's net counts for the unit that drives its chain.
+source [file dirname [info script]]/../flow/setup.tcl
 read_db $::env(CUT_ODB)
 set block [ord::get_db_block]
 set cut_x  [expr {round($::env(CUT_X) * 1000)}]
@@ -11,23 +12,17 @@ set cut_y0 [expr {round($::env(CUT_Y0) * 1000)}]
 set cut_y1 [expr {round($::env(CUT_Y1) * 1000)}]
 
 proc driver_name {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getName]
-        }
+    set driver [::liq::net_driver $net]
+    if {$driver ne "NULL"} {
+        return [$driver getName]
     }
     return [expr {[llength [$net getBTerms]] ? "PORT" : ""}]
 }
 
 proc chain_source {block name} {
     for {set hops 0} {$hops < 30 && [regexp {^(place|wire|max_length|rebuffer|split)} $name]} {incr hops} {
-        set source ""
-        foreach iterm [[$block findInst $name] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [driver_name [$iterm getNet]]
-            }
-        }
-        if {$source eq ""} {
+        set feed [::liq::input_net [$block findInst $name]]
+        if {$feed eq "NULL" || [set source [driver_name $feed]] eq ""} {
             break
         }
         set name $source
