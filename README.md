@@ -74,7 +74,7 @@ the outline's starting utilization and die area with three negative
 cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 16.3 minutes on this machine at commit `13b52ea`
+empty HOME took 15.5 minutes on this machine at commit `7774f3a`
 (later commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
