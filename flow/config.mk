@@ -131,11 +131,13 @@ export PRE_GLOBAL_ROUTE_TCL    =  $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS       =  -congestion_iterations 10 -congestion_report_iter_step 5 \
                                   -verbose -allow_congestion
 
-# The tree stage repairs setup and hold. The second repair at global route
-# is left out to bound the run time, and sign-off judges the routed timing
-# on extracted parasitics. The router stops after 20 passes, and whatever
-# is left is counted by sign-off.
-export SKIP_INCREMENTAL_REPAIR      =  1
+# The tree stage repairs setup and hold on placement estimates; global
+# routing repairs slew, capacitance, setup and hold again on route
+# parasitics. Run 19 skipped that second repair: its worst path at global
+# route (-487 ps) started at a snoop-tracker register that drove 74.5 fF
+# at a 334 ps slew, a net sized at placement and routed longer. The router
+# stops after 20 passes, and whatever is left is counted by sign-off.
+export SKIP_INCREMENTAL_REPAIR      =  0
 export DETAILED_ROUTE_END_ITERATION =  20
 
 # The kit has no antenna diode cell (GRT-0246), so antenna repair has

@@ -20,8 +20,22 @@ set pair_west [::liq::um [tcl::mathfunc::min {*}[lmap box $south_macros {$box xM
 set pair_east [::liq::um [tcl::mathfunc::max {*}[lmap box $south_macros {$box xMax}]]]
 set clearance 4.0
 
+# The receive buffer's SRAMs stand against the west strip at the north
+# edge, and only M6 crosses them east to west. Run 19 had the link_rx pins
+# up to the die's top, so the port registers beside the SRAMs reached the
+# core over them alone: 1,508 of global routing's 1,801 overflow lay over
+# the west-most SRAM. The link_rx pins stay below the SRAMs.
+set rx_south $die_top
+foreach inst [::liq::instances_of fakeregfile_128x64] {
+    set rx_south [expr {min($rx_south, [::liq::um [[$inst getBBox] yMin]])}]
+}
+set rx_top [expr {$rx_south - $clearance}]
+if {$rx_top <= $die_middle} {
+    error "pins.tcl: the receive buffer leaves no room for link_rx pins in the north half"
+}
+
 # West edge, link
-set_io_pin_constraint -region left:$die_middle-$die_top -pin_names {link_rx_valid link_rx_flit* link_rx_credit*}
+set_io_pin_constraint -region left:$die_middle-$rx_top  -pin_names {link_rx_valid link_rx_flit* link_rx_credit*}
 set_io_pin_constraint -region left:0-$die_middle        -pin_names {link_tx_valid link_tx_flit* link_tx_credit*}
 
 # East edge, mesh
