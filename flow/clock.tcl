@@ -407,6 +407,7 @@ if {[llength $taps] == 0} {
 set near_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set far_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_pins {}
+set sram_taps {}
 set buffer_count 0
 foreach entry $::liq::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
@@ -463,7 +464,56 @@ dict for {inst_name pin_names} $sram_pins {
     foreach pin_name $pin_names {
         [$inst findITerm $pin_name] connect $out_net
     }
+    lappend sram_taps [list $near $inst [lindex $pin_names 0]]
     puts [format "clock tap: %s %s from %s, wire %.1f um" $inst_name $pin_names [$feed getName] [::liq::um $distance]]
+}
+
+# The two buffers and their wires take 90 to 110 ps, so that a feed two
+# levels above a tap clocked the SRAMs 30 to 58 ps after the registers'
+# mean arrival on run 20's placement (20 to 75 ps at global route on run
+# 19, where the receive buffer's read data into the tracker's row clock
+# gates became the worst path). Each near buffer then climbs the ungated
+# tree, one non-inverting buffer a round, until its SRAM is clocked
+# sram_lead_ps before the mean arrival that the port leaves were brought
+# to, or it reaches the root.
+namespace eval ::liq {
+    variable sram_lead_ps      40.0
+    variable sram_tolerance_ps 10.0
+    variable sram_rounds       6
+}
+for {set round 1} {$round <= $::liq::sram_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing -full_update
+    set sram_target [expr {$port_target - $::liq::sram_lead_ps}]
+    set climbed 0
+    set offsets {}
+    foreach tap $sram_taps {
+        lassign $tap near inst pin_name
+        set time [::liq::clk_arrival [sta::find_pin [$inst getName]/$pin_name]]
+        if {$time eq {}} {
+            error "clock.tcl: [$inst getName]/$pin_name sees no clk arrival"
+        }
+        set offset [expr {$time - $sram_target}]
+        lappend offsets $offset
+        if {$offset <= $::liq::sram_tolerance_ps} {
+            continue
+        }
+        set driver [::liq::net_driver [[$near findITerm A] getNet]]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set up [::liq::input_net $driver]
+        [$near findITerm A] disconnect
+        [$near findITerm A] connect $up
+        lassign [$driver getLocation] near_x near_y
+        ::liq::place_at $near $near_x $near_y
+        incr climbed
+    }
+    puts [format "sram clock round %d: target %.1f ps, offsets %.1f to %.1f ps, %d near buffers climbed" \
+        $round $sram_target [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $climbed]
+    if {!$climbed} {
+        break
+    }
 }
 global_connect
 detailed_placement
