@@ -473,11 +473,14 @@ dict for {inst_name pin_names} $sram_pins {
 # mean arrival on run 20's placement (20 to 75 ps at global route on run
 # 19, where the receive buffer's read data into the tracker's row clock
 # gates became the worst path). Each near buffer then climbs the ungated
-# tree, one non-inverting buffer a round, until its SRAM is clocked
-# sram_lead_ps before the mean arrival that the port leaves were brought
-# to, or it reaches the root.
+# tree, one non-inverting buffer a round, until its SRAM is clocked no
+# later than sram_lead_ps before the mean arrival that the port leaves
+# were brought to, or it reaches the root. The SRAMs' own input paths set
+# the lead: on run 19's global route, before repair, their setup slack was
+# -18 to +51 ps and their hold slack -68 to +3 ps, so that an earlier
+# clock trades the first for the second, and the lead is none.
 namespace eval ::liq {
-    variable sram_lead_ps      40.0
+    variable sram_lead_ps       0.0
     variable sram_tolerance_ps 10.0
     variable sram_rounds       6
 }
