@@ -519,9 +519,10 @@ place, 23,309 um2 without them.
    Region                             Contents
    =================================  ===================================================
    west strip, 12 um                  link input and output registers, credit logic;
-                                      ``link_rx`` pins in the north half, ``link_tx`` in
-                                      the south half
-   north-west, at the north edge      receive buffer, two face-to-face pairs of slices
+                                      ``link_rx`` pins in the north half below the
+                                      receive buffer, ``link_tx`` in the south half
+   north-west, at the north edge      receive buffer, two face-to-face pairs of slices;
+                                      the strip's pocket beside them is kept empty
    centre, north and south edges      request tracker, two banks at each edge, each pair
                                       face to face; sequencer between them
    centre band                        range table and both filters
@@ -541,10 +542,12 @@ the macros' inputs need.
 
 Pins are on M4 and M6 on the west (520 pins) and east (781 pins) edges, and
 on M5 and M7 on the south edge (152 pins), at least 0.29 um apart on each
-layer, so that each interface spreads over its half of the edge. During
-global placement the 30 um west of the east strip is held to 70% of its
-sites, because the mesh queues otherwise pack beside the strip above 85%
-and leave no room for the clock tree's buffers.
+layer, so that each interface spreads over its half of the edge; the
+``link_rx`` pins stay 4 um below the receive buffer's SRAMs, since only M6
+crosses those SRAMs east to west. During global placement the 30 um west
+of the east strip is held to 70% of its sites, because the mesh queues
+otherwise pack beside the strip above 85% and leave no room for the clock
+tree's buffers.
 
 9. Power, routing and clocks
 ============================
@@ -565,16 +568,19 @@ to 28% of cells.
 
 The SRAM clock pins are taken off ``clk`` before the tree is built, so
 that the tree builder balances registers and clock gates only. Each SRAM
-then gets a clock buffer of its own beside its pins, fed from the tree net
-one level above the nearest leaf buffer, which clocks the SRAM about one
-buffer stage ahead of the registers around it. Clock wires are estimated
-on M5.
+then gets two clock buffers of its own, one beside its pins and one beside
+the driver of the ungated tree net that feeds it. The feed starts two
+levels above the nearest leaf buffer and climbs the tree, one buffer at a
+time, until the SRAM is clocked no later than the registers' mean arrival.
+Clocking it earlier would ease its 50 ps input hold and give its read data
+time, but its own input paths have little setup slack to give. Clock wires
+are estimated on M5.
 
 The tree builder balances the registers behind each clock gate closely
 but clocks the gates themselves over a wide range. After the tree, each
 early branch (the registers behind one clock gate, or behind one leaf
 buffer of the ungated tree) gets buffers ahead of its gate or leaf buffer
-until its mean arrival reaches that of 85% of the registers.
+until its mean arrival reaches that of 95% of the registers.
 
 10. Budgets
 ===========
