@@ -36,4 +36,7 @@ detailed routing. The layout pictures are written by
    17     16          global route    -316.1      -508            -121.0      12,815               24,311 (floorplan)
    18     16          global route    -295.5      -84             -96.5       50,451               24,311 (floorplan)
    19     16          global route    -487.0      -299            -68.2       1,801                24,311 (floorplan)
+   20     16          global route    -228.9      -32.2           -59.8       812                  24,311 (floorplan)
+   21     16          clock tree                                                                   24,311 (floorplan)
+   22     16          global route                                            1,521                24,311 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

@@ -1,0 +1,118 @@
+===================================================
+Run 20: link_rx pins below the SRAMs, route repair
+===================================================
+
+Run 20 took the RTL frozen at commit ``b6e407d`` through the flow of
+commit ``c0f7189`` to global routing. It is run 19 with two changes:
+
+- The ``link_rx`` pins stay in the north half of the west edge but 4 um
+  below the receive buffer's SRAMs (y = 95.1 to 149.9 um; run 19 ran
+  them up to the die's top). Run 19 left 1,508 of its 1,801 global-route
+  overflow over the west-most SRAM, on the wires of the port registers
+  beside it, which only M6 could carry east.
+- Global routing repairs slew, capacitance, setup and hold on route
+  parasitics (``SKIP_INCREMENTAL_REPAIR`` = 0). Run 19's worst path at
+  global route (-487.0 ps) started at a snoop-tracker register that drove
+  74.5 fF at a 334 ps slew, a net sized at placement and routed longer. A
+  trial of that repair on run 19's database, in a session of its own,
+  took the worst slack to -75.9 ps and hold to +5.0 ps in 63 minutes.
+
+All figures are estimates at the slow corner unless a corner is named.
+
+1. Placement and tree stage
+===========================
+
+.. code-block:: text
+
+   make report-timing (func, SS, 3_3_place_gp)
+   worst slack max -164.13
+   tns max -17281.93
+   scan_out[14] (output)                                             -164.13
+   req_tracker.u_tracker.g_bank[1].cand_row_q[3]$_DFFE_PP_/D        -154.39
+
+   tree stage: -205.3 ps before repair, -88.0 ps after setup repair
+   (661 endpoints left), 7,759 hold buffers, then -265.3 ps and hold
+   +3.9 ps after legalization
+
+.. image:: run20_placed.png
+
+2. Global routing
+=================
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2       1147107   801454     69.87%       3 /  0 /   147
+   M3       1673274  1173191     70.11%       0 /  4 /    15
+   M4       1568691  1147213     73.13%       4 /  0 /   291
+   M5       1372112   777086     56.63%       1 /  4 /    48
+   M6       1252143   814425     65.04%       4 /  0 /   302
+   M7        895634   180439     20.15%       0 /  1 /     9
+   Total    7908961  4893808     61.88%      12 /  9 /   812
+   [INFO GRT-0018] Total wirelength: 3341223 um
+
+The overflow fell from 1,801 to 812. Its congestion report (the last
+pass, 1,065 gcell overflows) puts 564 in the north-west corner (x below
+20 um, y above 140 um), still on ``link_rx.write_flit`` and
+``link_rx_flit`` nets: the placer filled the strip's pocket beside the
+west-most SRAM, and the receive buffer's write data runs from the port
+registers up into the SRAM channels. 278 lie west of the south tracker
+pair (x = 40 to 80 um, y below 60 um). Run 22 keeps the pocket empty.
+
+Repair on route parasitics:
+
+.. code-block:: text
+
+   repair_design: 330 slew and 1 capacitance violations, 500 buffers in
+   330 nets, 80 cells resized (760 s)
+   repair_timing, setup: 2,060 endpoints; final -61.4 ps at
+   sequencer.g_queue[0].used_q[1], 417 buffers removed, 1,359 cells
+   resized, 84 buffers inserted
+   repair_timing, hold: 1,979 endpoints, worst -98.5 ps (scan inputs)
+   repair_timing, hold: 1,979 endpoints, worst -98.5 ps at first; final
+   -60.0 ps at a scan input (RSZ-0064: not all repaired), 2 hours 10
+   minutes of the stage's 3 hours 24 minutes
+
+.. code-block:: text
+
+   make report-timing (func, SS and FF, 5_1_grt, route parasitics)
+   worst slack max -228.86
+   tns max -32162.23
+   worst slack min -59.84
+   link_rx.write_flit[128]$_DFF_P_/D                                  -228.86
+   link_rx.write_flit[65]$_DFF_P_/D                                   -212.62
+   req_tracker.u_tracker.g_bank[2].access_onehot_q[109]$_DFF_P_/SI    -59.84 (hold, FF)
+
+The setup repair ended at -61.4 ps in the flow's own constraints, but in
+``func`` mode the worst paths are ``link_rx`` inputs to their port
+registers behind nine or ten buffers, eight or nine of them hold
+buffers, which the stage's legalization had spread along the west strip:
+
+.. code-block:: text
+
+   input external delay (reference at 613.1 ps)                 1225.1
+   link_rx_flit[128] (in)                                       1239.3
+   hold55582 ... hold52797 (9 BUFx2) and input304               1673.4
+   link_rx.write_flit[128]$_DFF_P_/D                             1676.5
+   clock at the register                              565.2     1478.2
+   slack                                                         -228.9
+
+The tree stage's hold repair put them there. On run 21's tree (the same
+placement) such a path had 159.1 ps of hold slack at FF with its
+buffers. For its setup check at SS the register's clock came 38.6 ps
+before the budgets' reference arrival; for its hold check at FF, with
+the early and late derates on the branches that the two do not share,
+56.7 ps after it. A BUFx2 that gives 17 to 36 ps of hold at FF costs 50
+to 75 ps at SS, so each picosecond of hold at FF costs about three of
+setup. Why the repair put in far more than the check asks is the next
+thing to trace.
+
+The worst hold path is a scan hop inside one request-tracker bank, from
+a state register clocked at 301.2 ps at FF to ``access_onehot_q[109]``
+at 428.6 ps, behind the bank's row clock gate, whose 256 registers hang
+on a deeper branch than the rest.
+
+3. Detailed routing
+===================
+
+Detailed routing was started on this database (12 threads, 20 passes).

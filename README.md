@@ -17,26 +17,26 @@ reduced to seven metal layers.
 between the flits of a healthy RSP message with the new output
 `mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
 free-entry search in two registered stages (run 11's worst routed path).
-The bench, coverage and mutants pass on that RTL. Runs 16 to 19 take it
+The bench, coverage and mutants pass on that RTL. Runs 16 to 22 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
 sessions of their own. Run 17 reached global routing with 12,815
-overflow, all horizontal and in the request tracker's column; run 19,
-with that column held to 70% during global placement, with 1,801, but
-with worse setup on route parasitics. No run on this RTL has been routed
-in detail. The figures below are run 17's estimates at placement, at the
-tree stage and at global routing, with run 19's where it measured. The
-last whole sign-off is run 11's, on the RTL of commit `6776988` (`make
-signoff` at commit `505f0a7`); its figures stand where no newer run has
-measured. See "Open".
+overflow, run 19 with 1,801 and run 20, with the `link_rx` pins below
+the receive buffer and repair on route parasitics, with 812 and -228.9 ps
+of setup. No run on this RTL has been routed in detail. The figures
+below are run 17's and run 20's estimates at placement, at the tree
+stage and at global routing. The last whole sign-off is run 11's, on the
+RTL of commit `6776988` (`make signoff` at commit `505f0a7`); its
+figures stand where no newer run has measured. See "Open".
 
 ## Targets and results
 
 Each row names the run and commit that made its figure. "Run 16" is the
 RTL of commit `b6e407d` through the flow of commit `90e06d0` (floorplan
 and placement); "run 17" is the same RTL through the flow of commit
-`452ee5b` to global routing; "RTL at b6e407d" is `signoff run --only
+`452ee5b` to global routing, "run 20" through that of commit `c0f7189`;
+"RTL at b6e407d" is `signoff run --only
 lock,design,bench,coverage,mutants` on that RTL.
 
 | Target | Limit | Measured | Run |
@@ -50,9 +50,9 @@ lock,design,bench,coverage,mutants` on that RTL.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at b6e407d |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 296.784 x 185.490 um, 52.99% starting; die 301.104 x 189.810 um, 57,153 um2 | run 16 (`make check-floorplan`) |
 | Cells | about 150,000 planned, 300,000 for the size check | 143,422 at the floorplan (synthesis buffers out), 24,311 um2 | run 16 |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -168.8 ps at placement (scan output, then the receive buffer and the tracker), TNS -23.7 ns; -147.5 ps after the tree stage's repair; -316.1 ps at global route (sequencer head and tracker state, across the congested tracker column) with 12,815 overflow; run 19: -487.0 ps at global route with 1,801 overflow | run 17, run 19 (`make report-timing`) |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -164.1 ps at placement (scan output, then the tracker), TNS -17.3 ns; -228.9 ps at global route after the repair on route parasitics (TNS -32.2 ns), on `link_rx` inputs behind eight or nine hold buffers each, with 812 overflow | run 20 (`make report-timing`) |
 | Static IR drop | <= 3% | 1.87% VDD, 1.90% VSS on the placed layout, flow's own analysis (it read 0.36 and 0.43 points above sign-off on run 11); routed sign-off: 7.78% / 7.80% on run 11's old grid | run 16 (`make ir-drop`), run 11 |
-| Hold at SS, TT and FF | >= 0 | +1.6 ps after the tree stage (slow and fast corners, placement parasitics), 7,584 hold buffers; -121.0 ps at FF at global route (`link_tx.o2_flit`, its clock 151 ps late behind long-wire buffers); routed: -64.0 / -71.6 / -89.7 ps | run 17; run 11 routed |
+| Hold at SS, TT and FF | >= 0 | +3.9 ps after the tree stage (slow and fast corners, placement parasitics), 7,759 hold buffers; -59.8 ps at FF at global route after its repair (a scan hop in a tracker bank, into the row clock gate's late branch); routed: -64.0 / -71.6 / -89.7 ps | run 20; run 11 routed |
 | Slew, capacitance | Liberty | not met on run 11's routed layout: 1,966 pins over 320 ps at SS; 3 capacitance pins | run 11 |
 | Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | worst +49.5 / +37.0 / +34.1 ps at SS / TT / FF on the tree before repair (33 over 47.05 ps, 72 over 30 ps at SS; run 16: 3 and 353); routed: 101.4 ps at SS | run 17 (`make clock-report`); run 11 routed |
 | Clock-pin slew at typical | <= 60 ps | 51.0 ps worst at registers, 36.9 ps at gates on the tree before repair (15 tree-buffer inputs over 60 ps, worst 64.5); routed: 299.2 ps | run 17 (`make clock-report`); run 11 routed |
@@ -162,47 +162,49 @@ which it installs when missing.
 
 ## Open
 
-- No run on the frozen RTL has a routed layout. Run 16's global routing
-  left 34,415 overflow, 21,000 of it in the north-east corner, where the
-  mesh queues had packed at 85 to 98% beside the snoop SRAMs and the 519
-  `mesh_tx` pins had gathered into 47 um. Run 17 moved the snoop pair 40
-  um or more west of the east strip, held the east band to 70% during
-  global placement, packed the mesh output muxes with their registers in
-  the strip and spread the pins: the corner and all vertical overflow are
-  gone, and 12,815 overflow is left, all horizontal, in the x range of the
-  request tracker's pairs (over the north pair on M6 alone, between the
-  pairs and over the south pair), where the trackers' own nets cross
-  (Run 17: the north-east corner opened for the mesh). Run 18 staggered
-  the tracker pairs and ended with 50,451 overflow, so it was withdrawn
-  (Run 18: staggered tracker pairs and a split read). Run 19 held
-  the band between the tracker pairs to 70% during global placement and
-  left 1,801 overflow, about 1,500 of it in the north-west corner (the
-  `link_rx` port registers, their hold buffers and the first
-  receive-buffer slice), but its setup on route parasitics read -487.0 ps
-  (TNS -298.6 ns) at a snoop-tracker candidate register driving 74.5 fF
-  at a 334 ps slew, sized at placement and not repaired since (Run 19:
-  the band between the tracker pairs). Repair at global routing and the
-  north-west corner come next; detailed routing waits for them.
-- Setup: run 17 reads -168.8 ps at placement (TNS -23.7 ns, run 16: -292
-  ns), -147.5 ps after the tree stage's repair and -316.1 ps at global
-  route, where the worst paths cross the congested column (the
-  sequencer's head select drives 47.7 fF of wire, and its launching
-  register's clock is 156 ps late). The tracker's state read
-  (`access_onehot_q` to `commit_owed_q`, -183.4 ps in run 16) reads -200
-  ps at run 18's placement. A split of that read by group of 16 rows,
-  with the group read moved to I3, passed the bench, coverage, mutants,
-  xcheck and the formal proof, but its I3 half read -283.5 ps at
-  placement (run 18b), since I3 starts at the receive buffer's read data;
-  it was withdrawn.
-- Hold at global route: -121.0 ps at FF on `link_tx.o2_flit` in run 17
-  (-121.4 ps in run 16), whose clock arrives 151 ps after the launching
-  `mesh_rx.out_flit` register's behind three long-wire buffers on the
-  `link_tx.o2` leaf trunk. The flow skips repair at global route
-  (`SKIP_INCREMENTAL_REPAIR`), which the next routable run must turn on.
+- No run on the frozen RTL has a routed layout. Runs 16 to 19 brought
+  global-route overflow from 34,415 to 1,801 (the snoop pair and the mesh
+  outputs moved in run 17, the band between the tracker pairs held to 70%
+  during global placement in run 19; records runs/run16.rst to
+  runs/run19.rst). Run 20 kept the `link_rx` pins below the receive
+  buffer's SRAMs and repaired on route parasitics at global routing: 812
+  overflow, 564 of it still in the north-west corner, where the placer had
+  filled the strip's pocket beside the west-most SRAM. Run 22 kept that
+  pocket empty, and the corner cleared, but its placement moved and left
+  1,521 overflow east of the tracker pairs, on the tracker's nets and the
+  receive buffer's read data that crosses under the north pair; it was
+  stopped before its repair ended (Run 22: the strip's pocket kept
+  empty, SRAM clocks). Run 20's detailed routing was started; its result
+  is not part of these figures.
+- Setup at global route on run 20 (`func`, SS): -228.9 ps, TNS -32.2 ns.
+  The worst paths are `link_rx` inputs to their port registers behind
+  eight or nine hold buffers each that the tree stage's hold repair
+  inserted: the register's clock comes 38.6 ps before the budget's
+  reference for setup at SS and 56.7 ps after it for hold at FF, once the
+  derates on the unshared branches count, and each picosecond of hold
+  bought at FF costs about three at SS. Why the repair inserted far more
+  than the checks ask is not traced. Next come the request tracker's row
+  clock gates, whose enables start at the receive buffer's read data and
+  whose clocks come about 200 ps before the registers' (-61.4 ps after
+  the repair in the flow's own constraints). The tracker's state read
+  (`access_onehot_q` to `commit_owed_q`) split by group was withdrawn
+  (run 18b).
+- The global-route repair is slow in the flow: run 20's took 2 hours 35
+  minutes, two hours of it in hold repair (1,979 endpoints, mostly scan
+  hops), against 63 minutes for the same repair of run 19's database in a
+  session of its own.
+- Hold at global route: -59.8 ps at FF in run 20 after its repair, on a
+  scan hop into `access_onehot_q`, the registers behind a tracker bank's
+  row clock gate, clocked 127 ps after the hop's launching register.
+- SRAM clocks: each SRAM's feed now climbs the tree to the registers'
+  mean arrival (run 21: the setup left after the tree stage's repair fell
+  from -88.0 to -76.9 ps, the hold buffers from 7,759 to 5,568); judged at
+  the tree stage only.
 - Port registers: packing the mesh output muxes and their data registers
   in the east strip raised the registers over 47.05 ps at SS from 3 (run
   16) to 33 (run 17) on the tree before repair, worst
-  `mesh_tx.error_flit[65]` at +49.5 ps.
+  `mesh_tx.error_flit[65]` at +49.5 ps. The tree stage leaves 55 to 65
+  port leaves late by up to 33 to 43 ps at placement (runs 21 and 22).
 - Hold, slew, port-register spread and clock-pin slew: met on run 11's
   placement by run 14's tree stage in estimate only; the routed figures
   are run 11's (see the table and signoff/pending).
