@@ -97,15 +97,20 @@ buffers, which the stage's legalization had spread along the west strip:
    clock at the register                              565.2     1478.2
    slack                                                         -228.9
 
-The tree stage's hold repair put them there. On run 21's tree (the same
-placement) such a path had 159.1 ps of hold slack at FF with its
-buffers. For its setup check at SS the register's clock came 38.6 ps
-before the budgets' reference arrival; for its hold check at FF, with
-the early and late derates on the branches that the two do not share,
-56.7 ps after it. A BUFx2 that gives 17 to 36 ps of hold at FF costs 50
-to 75 ps at SS, so each picosecond of hold at FF costs about three of
-setup. Why the repair put in far more than the check asks is the next
-thing to trace.
+The tree stage's hold repair put them there. Timed on run 21's tree
+before its repair (the same placement, ``4_1_cts_tree.odb`` with the
+stage's constraints), ``link_rx.write_flit[150]`` misses hold by 80.1 ps
+at SS and 55.3 ps at FF with only its input buffer: the budgets' minimum
+input delay of 0 counts from the reference register's early arrival
+(487.1 ps at SS), and the port register's late arrival is 576.3 ps, since
+the early and late derates apply to the branches that the two do not
+share. A BUFx2 beside its register gives about 20 ps of hold delay at SS
+and 10 ps at FF, so the repair needs six or seven of them. Legalized
+apart along the crowded strip, each then drives up to 16.5 fF of wire
+and costs 26 to 74 ps of setup at SS (the path above). After the repair the same path has
+159.1 ps of hold slack at FF and 288.0 ps at SS. Delay cells of larger
+delay (the HB cells, barred with the other ``*xp*`` cells) and hold
+buffers kept beside their registers are the changes this asks for.
 
 The worst hold path is a scan hop inside one request-tracker bank, from
 a state register clocked at 301.2 ps at FF to ``access_onehot_q[109]``

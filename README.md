@@ -179,11 +179,14 @@ which it installs when missing.
 - Setup at global route on run 20 (`func`, SS): -228.9 ps, TNS -32.2 ns.
   The worst paths are `link_rx` inputs to their port registers behind
   eight or nine hold buffers each that the tree stage's hold repair
-  inserted: the register's clock comes 38.6 ps before the budget's
-  reference for setup at SS and 56.7 ps after it for hold at FF, once the
-  derates on the unshared branches count, and each picosecond of hold
-  bought at FF costs about three at SS. Why the repair inserted far more
-  than the checks ask is not traced. Next come the request tracker's row
+  inserted. Before that repair the path misses hold by 80.1 ps at SS and
+  55.3 ps at FF (the budget's minimum input delay of 0 counts from the
+  reference register's early arrival, the port register's from its late
+  one); a BUFx2 at its register gives 10 to 20 ps of hold delay, and
+  legalized apart along the crowded strip each costs 26 to 74 ps of setup
+  (run 20's record). Larger delay cells (the HB cells, barred with the
+  other `*xp*` cells) and hold buffers kept by their registers come next.
+  Then come the request tracker's row
   clock gates, whose enables start at the receive buffer's read data and
   whose clocks come about 200 ps before the registers' (-61.4 ps after
   the repair in the flow's own constraints). The tracker's state read
