@@ -112,6 +112,32 @@ and costs 26 to 74 ps of setup at SS (the path above). After the repair the same
 delay (the HB cells, barred with the other ``*xp*`` cells) and hold
 buffers kept beside their registers are the changes this asks for.
 
+Past the ``link_rx`` inputs, the misses spread over many groups. The
+worst endpoint of each group, from the 3,000 worst endpoints (an
+analysis session on this database, ``func`` mode, route parasitics):
+
+.. code-block:: text
+
+   slack (ps)  endpoints  group
+     -228.9      242      link_rx.write_flit[*]
+     -144.4       11      req_tracker.u_tracker.g_bank[*].unsent_count_q[*]
+     -138.2        4      sequencer.g_queue[*].used_q[*]
+     -136.0       17      mesh_rx.queue[*].slot[*].gate.icg (enable)
+     -125.6        4      sequencer.g_queue[*].tail_q[*]
+     -105.2        3      link_tx.credit_in[*]
+     -102.3       15      req_tracker.u_tracker.g_bank[*].g_group[*].u_group_gate.icg (enable)
+      -95.3        5      sequencer.g_queue[*].valid_q[*]
+      -93.6        3      req_tracker.u_tracker.g_bank[*].commit_gen_q[*]
+      -89.1        1      mesh_tx.healthy_gate.icg (enable)
+      -84.5       12      sequencer.ras_done[*]
+      -54.5       97      req_tracker.u_tracker.g_bank[*].g_group[*].g_gen[*].gen_q[*]
+      -53.9        2      req_tracker.u_tracker.g_bank[*].u_row_gate.icg (enable)
+      -38.9       57      req_tracker.u_tracker.g_bank[*].access_onehot_q[*]
+
+The 41 worst groups hold 686 endpoints. The clock gates' enables miss
+because each gate is clocked some 200 ps before its registers (403.3
+against 625.2 ps on run 19's global route).
+
 The worst hold path is a scan hop inside one request-tracker bank, from
 a state register clocked at 301.2 ps at FF to ``access_onehot_q[109]``
 at 428.6 ps, behind the bank's row clock gate, whose 256 registers hang

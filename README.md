@@ -186,10 +186,12 @@ which it installs when missing.
   legalized apart along the crowded strip each costs 26 to 74 ps of setup
   (run 20's record). Larger delay cells (the HB cells, barred with the
   other `*xp*` cells) and hold buffers kept by their registers come next.
-  Then come the request tracker's row
-  clock gates, whose enables start at the receive buffer's read data and
-  whose clocks come about 200 ps before the registers' (-61.4 ps after
-  the repair in the flow's own constraints). The tracker's state read
+  Then come (run 20's record, by endpoint group): the request tracker's
+  unsent counts (-144.4 ps), the sequencer's queue state (-138.2 ps), the
+  clock gates' enables in the mesh receive queues (-136.0 ps), the request
+  tracker's groups (-102.3 ps) and rows (-53.9 ps) and the mesh output
+  (-89.1 ps), since a gate is clocked some 200 ps before its registers,
+  and `link_tx.credit_in` (-105.2 ps). The tracker's state read
   (`access_onehot_q` to `commit_owed_q`) split by group was withdrawn
   (run 18b).
 - The global-route repair is slow in the flow: run 20's took 2 hours 35
