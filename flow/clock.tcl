@@ -468,7 +468,7 @@ dict for {inst_name pin_names} $sram_pins {
     puts [format "clock tap: %s %s from %s, wire %.1f um" $inst_name $pin_names [$feed getName] [::liq::um $distance]]
 }
 
-# The two buffers and their wires take 90 to 110 ps, so that a feed two
+# The two buffers and their wires take 84 to 108 ps, so that a feed two
 # levels above a tap clocked the SRAMs 30 to 58 ps after the registers'
 # mean arrival on run 20's placement (20 to 75 ps at global route on run
 # 19, where the receive buffer's read data into the tracker's row clock

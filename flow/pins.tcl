@@ -23,8 +23,9 @@ set clearance 4.0
 # The receive buffer's SRAMs stand against the west strip at the north
 # edge, and only M6 crosses them east to west. Run 19 had the link_rx pins
 # up to the die's top, so the port registers beside the SRAMs reached the
-# core over them alone: 1,508 of global routing's 1,801 overflow lay over
-# the west-most SRAM. The link_rx pins stay below the SRAMs.
+# core over them alone: 1,508 of global routing's 1,801 overflow lay in
+# the north-west corner, 1,013 of it over the west-most SRAM. The link_rx
+# pins stay below the SRAMs.
 set rx_south $die_top
 foreach inst [::liq::instances_of fakeregfile_128x64] {
     set rx_south [expr {min($rx_south, [::liq::um [[$inst getBBox] yMin]])}]

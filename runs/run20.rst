@@ -8,8 +8,9 @@ commit ``c0f7189`` to global routing. It is run 19 with two changes:
 - The ``link_rx`` pins stay in the north half of the west edge but 4 um
   below the receive buffer's SRAMs (y = 95.1 to 149.9 um; run 19 ran
   them up to the die's top). Run 19 left 1,508 of its 1,801 global-route
-  overflow over the west-most SRAM, on the wires of the port registers
-  beside it, which only M6 could carry east.
+  overflow in the north-west corner, 1,013 of it over the west-most SRAM,
+  on the wires of the port registers beside it, which only M6 could carry
+  east.
 - Global routing repairs slew, capacitance, setup and hold on route
   parasitics (``SKIP_INCREMENTAL_REPAIR`` = 0). Run 19's worst path at
   global route (-487.0 ps) started at a snoop-tracker register that drove

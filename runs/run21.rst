@@ -17,7 +17,7 @@ Each SRAM gets two clock buffers: one beside the driver of the tree net
 that feeds it, one beside its clock pins. The feed was fixed at two levels
 above the nearest leaf buffer, on the assumption that this clocks the
 SRAM a stage ahead of the registers around it. It did not: on run 20's
-tree the two buffers and their wires took 65 to 105 ps, and the SRAMs
+tree the two buffers and their wires took 84 to 108 ps, and the SRAMs
 were clocked 30 to 58 ps after the registers' mean (534.4 ps). On run
 19's global route they were 20 to 75 ps after it (625.2 ps), and the
 worst path after the global-route repair of that database (a trial in a

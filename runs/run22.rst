@@ -9,7 +9,8 @@ global-route repair. It is run 20 with two changes:
 - The pocket of the west strip beside the receive buffer's west-most SRAM
   (x = 2.2 to 14.1 um, y = 154.0 to 187.7 um) gets a soft blockage of
   full density, which keeps the placer out, like the SRAM channels'. Run
-  20 left 564 of its global-route overflow there. A hard blockage was
+  20 had 564 of the 1,065 gcell overflows of its congestion report
+  there. A hard blockage was
   tried first: it holds the rows' end cells, and the placement check
   failed (DPL-0004, 250 end cells).
 - The SRAM clock feeds climb the ungated tree to the registers' mean

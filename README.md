@@ -74,7 +74,7 @@ the outline's starting utilization and die area with three negative
 cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 15.5 minutes on this machine at commit `7774f3a`
+empty HOME took 16.8 minutes on this machine at commit `1735024`
 (later commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
@@ -168,8 +168,9 @@ which it installs when missing.
   during global placement in run 19; records runs/run16.rst to
   runs/run19.rst). Run 20 kept the `link_rx` pins below the receive
   buffer's SRAMs and repaired on route parasitics at global routing: 812
-  overflow, 564 of it still in the north-west corner, where the placer had
-  filled the strip's pocket beside the west-most SRAM. Run 22 kept that
+  overflow, with 564 of the 1,065 gcell overflows of its congestion report
+  still in the north-west corner, where the placer had filled the strip's
+  pocket beside the west-most SRAM. Run 22 kept that
   pocket empty, and the corner cleared, but its placement moved and left
   1,521 overflow east of the tracker pairs, on the tracker's nets and the
   receive buffer's read data that crosses under the north pair; it was
