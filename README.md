@@ -74,8 +74,9 @@ the outline's starting utilization and die area with three negative
 cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
-empty HOME took 16.8 minutes on this machine at commit `1735024`
-(later commits change documents only).
+empty HOME took 16.8 minutes on this machine at commit `1735024`, and
+21.5 minutes at commit `c1f3cf1` beside a detailed-routing run (later
+commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
