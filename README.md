@@ -198,9 +198,9 @@ which it installs when missing.
   (`access_onehot_q` to `commit_owed_q`) split by group was withdrawn
   (run 18b).
 - The global-route repair is slow in the flow: run 20's took 2 hours 35
-  minutes, two hours of it in hold repair (1,979 endpoints, mostly scan
-  hops), against 63 minutes for the same repair of run 19's database in a
-  session of its own.
+  minutes, two hours of it in hold repair (1,979 endpoints), against 63
+  minutes for the same repair commands on run 19's database in a session
+  of its own.
 - Hold at global route: -59.8 ps at FF in run 20 after its repair, on a
   scan hop into `access_onehot_q`, the registers behind a tracker bank's
   row clock gate, clocked 127 ps after the hop's launching register.
