@@ -148,23 +148,24 @@ on a deeper branch than the rest.
 ===================
 
 Detailed routing was started on this database (12 threads, at most 20
-passes) and stopped during its third pass, so that the session's
-results could land within its time; no routed database was kept. Its passes against run 11's (the last
-run routed in detail, 40 overflow at global route, 48.8% starting
-utilization):
+passes) and stopped at the start of its fourth pass, so that the
+session's results could land within its time; no routed database was
+kept. Its passes against run 11's (the last run routed in detail, 40
+overflow at global route, 48.8% starting utilization):
 
 .. code-block:: text
 
    pass   run 20 violations   time     run 11 violations   time
    0      247,613             23.7 min 150,447             20.3 min
    1      123,163             30.6 min  45,807             20.3 min
-   2      stopped                       41,883             19.1 min
-   3                                     3,529             10.0 min
+   2      127,795             23.8 min  41,883             19.1 min
+   3      stopped                        3,529             10.0 min
 
    pin access 6.6 min; peak memory 35.1 GB
 
-After two passes run 20 had 2.7 times run 11's violations. Pass 1
-shared the machine with a CI run for 20 minutes. Overflow and density
-both count against it (812 overflow against 40, and the outline at 53%
-starting utilization against 48.8%); which counts more was not
-separated.
+After two passes run 20 had 2.7 times run 11's violations, and its
+third pass ended with more than its second (run 11's fourth pass cut its
+count by 92%). Pass 1 shared the machine with a CI run for 20 minutes.
+Overflow and density both count against it (812 overflow against 40, and
+the outline at 53% starting utilization against 48.8%); which counts
+more was not separated.

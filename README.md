@@ -176,9 +176,9 @@ which it installs when missing.
   1,521 overflow east of the tracker pairs, on the tracker's nets and the
   receive buffer's read data that crosses under the north pair; it was
   stopped before its repair ended (Run 22: the strip's pocket kept
-  empty, SRAM clocks). Run 20's detailed routing was stopped in its third
-  pass with no database kept: after two passes it had 123,163 violations,
-  2.7 times run 11's at that point.
+  empty, SRAM clocks). Run 20's detailed routing was stopped after three
+  passes with no database kept: 247,613, 123,163 and 127,795 violations,
+  where run 11 had 150,447, 45,807 and 41,883.
 - Setup at global route on run 20 (`func`, SS): -228.9 ps, TNS -32.2 ns.
   The worst paths are `link_rx` inputs to their port registers behind
   eight or nine hold buffers each that the tree stage's hold repair
