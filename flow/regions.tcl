@@ -225,10 +225,10 @@ puts [format "regions.tcl: tracker band %.3f to %.3f um, %.3f to %.3f um held to
 # west. Whatever the placer puts in the pocket beside it reaches the core
 # over the SRAM alone: with the link_rx pins below the SRAMs, run 20 still
 # had 564 of the 1,065 gcell overflows of its congestion report there, on
-# the wires of cells placed in the pocket. The pocket gets a soft blockage of full density,
-# which keeps the placer out, like the SRAM channels' (a hard one holds
-# the rows' end cells and fails the placement check, DPL-0004); place.tcl
-# keeps it.
+# the wires of cells placed in the pocket. The pocket gets a soft blockage
+# of full density, which keeps the placer out, like the SRAM channels' (a
+# hard one holds the rows' end cells and fails the placement check,
+# DPL-0004); place.tcl keeps it.
 set rx_boxes [lmap inst [::liq::instances_of fakeregfile_128x64] {$inst getBBox}]
 set rx_south [tcl::mathfunc::min {*}[lmap box $rx_boxes {$box yMin}]]
 set rx_west  [tcl::mathfunc::min {*}[lmap box $rx_boxes {$box xMin}]]

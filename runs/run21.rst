@@ -8,7 +8,8 @@ SRAM's clock feed climbs the ungated tree until the SRAM is clocked no
 later than the registers' mean arrival. It was run to judge that change
 at the tree stage alone; it was not routed. All figures are estimates on
 placement parasitics at the slow corner (SS), from the stage's log and
-``flow/report_timing.tcl``.
+``flow/report_timing.tcl``. Its placement, and so its picture, is run
+20's (``run20_placed.png``).
 
 1. Why
 ======
