@@ -551,10 +551,12 @@ foreach gate $gates {
 # 200 iterations (about 20 minutes, the first half of run 07's 40-minute
 # repair, which took most of its gain). The misses left are in the RTL's
 # own paths. The scan hops are then given their hold buffers in batches,
-# and hold repair takes what is left.
+# the input ports' registers their delay cells, and hold repair takes what
+# is left.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 2 \
     -max_iterations 200 -verbose
 source $::env(FLOW_DIR)/scan_hold.tcl
+source $::env(FLOW_DIR)/port_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach gate $gates {
     $gate setDoNotTouch 0

@@ -220,21 +220,4 @@ $band setMaxDensity $::liq::tracker_band_density
 puts [format "regions.tcl: tracker band %.3f to %.3f um, %.3f to %.3f um held to %.0f%% during global placement" \
     $pair_west $pair_east $pair_south $pair_north $::liq::tracker_band_density]
 
-# The receive buffer's west-most SRAM stands one strip's width from the
-# west edge, with its pins facing east, and only M6 crosses it east to
-# west. Whatever the placer puts in the pocket beside it reaches the core
-# over the SRAM alone: with the link_rx pins below the SRAMs, run 20 still
-# had 564 of the 1,065 gcell overflows of its congestion report there, on
-# the wires of cells placed in the pocket. The pocket gets a soft blockage
-# of full density, which keeps the placer out, like the SRAM channels' (a
-# hard one holds the rows' end cells and fails the placement check,
-# DPL-0004); place.tcl keeps it.
-set rx_boxes [lmap inst [::liq::instances_of fakeregfile_128x64] {$inst getBBox}]
-set rx_south [tcl::mathfunc::min {*}[lmap box $rx_boxes {$box yMin}]]
-set rx_west  [tcl::mathfunc::min {*}[lmap box $rx_boxes {$box xMin}]]
-set pocket [odb::dbBlockage_create [ord::get_db_block] [::liq::dbu $core_x0] $rx_south $rx_west [::liq::dbu $core_y1]]
-$pocket setSoft
-puts [format "regions.tcl: pocket %.3f to %.3f um, %.3f to %.3f um blocked" \
-    $core_x0 [::liq::um $rx_west] [::liq::um $rx_south] $core_y1]
-
 source $::env(FLOW_DIR)/scan_enable.tcl
