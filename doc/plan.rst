@@ -521,8 +521,7 @@ place, 23,309 um2 without them.
    west strip, 12 um                  link input and output registers, credit logic;
                                       ``link_rx`` pins in the north half below the
                                       receive buffer, ``link_tx`` in the south half
-   north-west, at the north edge      receive buffer, two face-to-face pairs of slices;
-                                      the strip's pocket beside them is kept empty
+   north-west, at the north edge      receive buffer, two face-to-face pairs of slices
    centre, north and south edges      request tracker, two banks at each edge, each pair
                                       face to face; sequencer between them
    centre band                        range table and both filters
@@ -581,6 +580,15 @@ but clocks the gates themselves over a wide range. After the tree, each
 early branch (the registers behind one clock gate, or behind one leaf
 buffer of the ungated tree) gets buffers ahead of its gate or leaf buffer
 until its mean arrival reaches that of 95% of the registers.
+
+An input's minimum delay is 0 from a reference at the registers' mean
+arrival, so the registers behind the input ports need hold delay of their
+own: up to 90 ps at SS and 65 ps at FF on the tree before repair. Before
+hold repair, each such data pin gets HB4xp67 delay cells beside its
+register, as many as the worse corner fully needs, and hold repair tops up
+the rest; one HB4xp67 gives about as much hold delay as two or three
+BUFx2 in 40% more area than one, and fewer cells stay beside their
+register through legalization.
 
 10. Budgets
 ===========

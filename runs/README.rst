@@ -39,4 +39,6 @@ detailed routing. The layout pictures are written by
    20     16          global route    -228.9      -32.2           -59.8       812                  24,311 (floorplan)
    21     16          clock tree                                                                   24,311 (floorplan)
    22     16          global route                                            1,521                24,311 (floorplan)
+   23     16          global route                                            409                  24,311 (floorplan)
+   24     16          clock tree                                                                   24,311 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

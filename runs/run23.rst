@@ -1,0 +1,123 @@
+==============================================================
+Run 23: delay cells on the input registers, pocket withdrawn
+==============================================================
+
+Run 23 took run 20's placement (RTL of commit ``b6e407d``) through the
+tree stage and global routing of commit ``227ea79``. Against run 21 (the
+same placement and the same SRAM clock feeds) it changes one thing at the
+tree stage: before hold repair, each data pin of a register that an input
+port reaches gets HB4xp67 delay cells beside its register
+(``flow/port_hold.tcl``). It also withdraws run 22's pocket blockage,
+which is why it starts from run 20's placement. All figures are estimates
+at the slow corner (SS) unless marked FF.
+
+1. Why
+======
+
+On run 21's tree, before repair, ``link_rx.write_flit[150]`` missed hold
+by 80.1 ps at SS and 55.3 ps at FF with 205 ps of setup slack: its input
+has a minimum delay of 0 from a reference pin at the registers' mean
+arrival, and the register is clocked up to 40 ps after that mean, each
+side derated. Hold repair met such misses with six to nine BUFx2 (19 ps
+at SS, 11 ps at FF each), and legalization spread them along the crowded
+west strip: run 21's worst path after the stage was that input, -242.3 ps,
+with 159.1 ps of hold slack left at FF. HB4xp67 gives 50 ps at SS and
+28.6 ps at FF at a light load in 0.102 um2. The cells are on
+``DONT_USE_CELLS``, which synthesis reads too, so the script places them
+by name, as many as the worse corner fully needs (rounded down), and hold
+repair tops up the rest.
+
+Tried first on run 21's tree database in an analysis session:
+
+.. code-block:: text
+
+   port hold: 4186 of 5211 input registers' data pins under 5.0 ps
+   (worst -89.8 ps at SS, -64.7 ps at FF), 747 on 561 pins inserted
+
+   link_rx_flit[150] -> link_rx.write_flit[150]   before    after two HB4xp67
+   hold SS                                         -80.1     +35.8
+   hold FF                                         -55.3     +12.5
+   setup SS                                       +205.1     +48.4
+
+2. Placement repeated
+=====================
+
+The first attempt placed again with the flow of this commit, from the
+same floorplan database (byte for byte) and the same pin placement, on 4
+threads like run 20. The placer's trace already differed at its 100th
+iteration (HPWL 5.363851e5 against 5.364606e5), ran 1,429 iterations
+against 1,126, and ended at -239.2 ps and TNS -600.0 ns against run 20's
+-164.1 ps and -17.3 ns. Global placement on several threads does not
+repeat exactly, and its spread in timing from the same inputs is wide.
+That placement was set aside, and run 20's was taken, so that the
+comparison with run 21 holds the placement fixed.
+
+3. Tree stage
+=============
+
+.. code-block:: text
+
+   scan hold round 1: 498 SI pins under 5.0 ps (worst -100.6 ps), 565 buffers inserted
+   port hold: 4313 of 5211 input registers' data pins under 5.0 ps
+   (worst -99.4 ps at SS, -68.9 ps at FF), 845 on 608 pins inserted
+   [INFO RSZ-0032] Inserted 3696 hold buffers.
+
+.. table:: Tree stage on run 20's placement
+
+   ======================================  ===========  ===========
+   Figure                                  Run 21       Run 23
+   ======================================  ===========  ===========
+   worst slack before repair (ps)          -205.3       -205.3
+   after setup repair (ps)                 -76.9        -76.9
+   delay cells at input registers          none         845
+   hold buffers                            5,568        3,696
+   after hold repair and legalization      -229.6       -78.8
+   hold after legalization (ps)            +3.2         +3.2
+   ======================================  ===========  ===========
+
+The stage now ends where its setup repair left it. Its worst setup groups
+after the stage (an analysis session on its database: func mode,
+propagated clocks, placement parasitics; endpoints grouped by name with
+indices folded):
+
+.. code-block:: text
+
+   worst (ps)  endpoints  group
+   -79.1        3         req_tracker.u_tracker.g_bank[*].u_row_gate.icg
+   -61.8        1         link_tx.o4_gate.icg
+   -53.2        1         mesh_tx.healthy_gate.icg
+   -48.4       88         req_tracker.u_tracker.g_bank[*].access_onehot_q[*]
+   -44.9       15         req_tracker.u_tracker.g_bank[*].g_group[*].u_group_gate.icg
+   -41.7      107         sequencer.g_queue[*].g_kind_row[*].fields[*]
+   -26.4       45         link_rx.write_flit[*]
+
+The three worst are clock-gate enables. The ``link_rx`` inputs, run 21's
+worst at -242.3 ps, are at -26.4 ps.
+
+4. Global routing
+=================
+
+Global routing (4 threads) on the stage's database, before its repair:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2       1147109   794219     69.24%       2 /  0 /  118
+   M3       1673274  1153286     68.92%       0 /  1 /    1
+   M4       1568691  1132956     72.22%       3 /  0 /  177
+   M5       1372112   770629     56.16%       1 /  2 /    7
+   M6       1252143   796632     63.62%       2 /  0 /  104
+   M7        895634   184051     20.55%       0 /  2 /    2
+   Total    7908963  4831773     61.09%       8 /  5 /  409
+   [INFO GRT-0018] Total wirelength: 3297332 um
+
+Against run 20 (the same placement): 409 overflow against 812, and
+3.30 m of wire against 3.34 m. The north-west corner, where run 20's
+initial report had 564 of its 1,065 gcell overflows (run 20's record), has
+none (x below 20 um, y above 140 um): the overflow there lay on the hold
+buffers of the ``link_rx`` inputs, not on the placement of the strip's
+pocket as run 22 assumed. Of the 348 gcell overflows in this run's
+initial report (342 horizontal; the repair's incremental routing later
+rewrites the file), 234 lie south-west of the south tracker pair (x = 20
+to 80 um, y below 60 um) and 67 east of the tracker pairs (x = 140 to 200
+um).

@@ -17,18 +17,20 @@ reduced to seven metal layers.
 between the flits of a healthy RSP message with the new output
 `mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
 free-entry search in two registered stages (run 11's worst routed path).
-The bench, coverage and mutants pass on that RTL. Runs 16 to 22 take it
+The bench, coverage and mutants pass on that RTL. Runs 16 to 24 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
-sessions of their own. Run 17 reached global routing with 12,815
-overflow, run 19 with 1,801 and run 20, with the `link_rx` pins below
-the receive buffer and repair on route parasitics, with 812 and -228.9 ps
-of setup. No run on this RTL has been routed in detail. The figures
-below are run 17's and run 20's estimates at placement, at the tree
-stage and at global routing. The last whole sign-off is run 11's, on the
-RTL of commit `6776988` (`make signoff` at commit `505f0a7`); its
-figures stand where no newer run has measured. See "Open".
+sessions of their own. Run 20 (the `link_rx` pins below the receive
+buffer, repair on route parasitics) reached global routing with 812
+overflow and -228.9 ps; its detailed routing is the first on this RTL
+(see "Open"). Run 23 put delay cells on the input registers' data pins
+before hold repair: on run 20's placement the tree stage ends at -78.8 ps
+(run 21: -229.6 ps), and global routing at 409 overflow. The figures
+below are estimates at placement, at the tree stage and at global
+routing. The last whole sign-off is run 11's, on the RTL of commit
+`6776988` (`make signoff` at commit `505f0a7`); its figures stand where
+no newer run has measured. See "Open".
 
 ## Targets and results
 
@@ -163,51 +165,43 @@ which it installs when missing.
 
 ## Open
 
-- No run on the frozen RTL has a routed layout. Runs 16 to 19 brought
-  global-route overflow from 34,415 to 1,801 (the snoop pair and the mesh
-  outputs moved in run 17, the band between the tracker pairs held to 70%
-  during global placement in run 19; records runs/run16.rst to
-  runs/run19.rst). Run 20 kept the `link_rx` pins below the receive
-  buffer's SRAMs and repaired on route parasitics at global routing: 812
-  overflow, with 564 of the 1,065 gcell overflows of its congestion report
-  still in the north-west corner, where the placer had filled the strip's
-  pocket beside the west-most SRAM. Run 22 kept that
-  pocket empty, and the corner cleared, but its placement moved and left
-  1,521 overflow east of the tracker pairs, on the tracker's nets and the
-  receive buffer's read data that crosses under the north pair; it was
-  stopped before its repair ended (Run 22: the strip's pocket kept
-  empty, SRAM clocks). Run 20's detailed routing was stopped after three
-  passes with no database kept: 247,613, 123,163 and 127,795 violations,
-  where run 11 had 150,447, 45,807 and 41,883.
-- Setup at global route on run 20 (`func`, SS): -228.9 ps, TNS -32.2 ns.
-  The worst paths are `link_rx` inputs to their port registers behind
-  eight or nine hold buffers each that the tree stage's hold repair
-  inserted. Before that repair the path misses hold by 80.1 ps at SS and
-  55.3 ps at FF (the budget's minimum input delay of 0 counts from the
-  reference register's early arrival, the port register's from its late
-  one); a BUFx2 at its register gives 10 to 20 ps of hold delay, and
-  legalized apart along the crowded strip each costs 26 to 74 ps of setup
-  (run 20's record). Larger delay cells (the HB cells, barred with the
-  other `*xp*` cells) and hold buffers kept by their registers come next.
-  Then come (run 20's record, by endpoint group): the request tracker's
-  unsent counts (-144.4 ps), the sequencer's queue state (-138.2 ps), the
-  clock gates' enables in the mesh receive queues (-136.0 ps), the request
-  tracker's groups (-102.3 ps) and rows (-53.9 ps) and the mesh output
-  (-89.1 ps), since a gate is clocked some 200 ps before its registers,
-  and `link_tx.credit_in` (-105.2 ps). The tracker's state read
-  (`access_onehot_q` to `commit_owed_q`) split by group was withdrawn
-  (run 18b).
-- The global-route repair is slow in the flow: run 20's took 2 hours 35
-  minutes, two hours of it in hold repair (1,979 endpoints), against 63
-  minutes for the same repair commands on run 19's database in a session
-  of its own.
-- Hold at global route: -59.8 ps at FF in run 20 after its repair, on a
-  scan hop into `access_onehot_q`, the registers behind a tracker bank's
-  row clock gate, clocked 127 ps after the hop's launching register.
-- SRAM clocks: each SRAM's feed now climbs the tree to the registers'
-  mean arrival (run 21: the setup left after the tree stage's repair fell
-  from -88.0 to -76.9 ps, the hold buffers from 7,759 to 5,568); judged at
-  the tree stage only.
+- No run on the frozen RTL has a routed database yet. Runs 16 to 19
+  brought global-route overflow from 34,415 to 1,801 (records
+  runs/run16.rst to runs/run19.rst); run 20, 812. Run 20's detailed
+  routing (12 threads, at most 20 passes) fell from 247,613 violations
+  after its first pass to 5,645 after its twelfth, against run 11's 0
+  after its tenth; it was still running when these figures were
+  written (Run 20's record).
+- Run 23 (delay cells on the input registers, on run 20's placement):
+  409 overflow, the north-west corner clear; 234 of the 348 gcell
+  overflows of its report lie south-west of the south tracker pair and
+  67 east of the tracker pairs. Run 20's overflow in that corner lay on
+  the `link_rx` inputs' hold buffers, so run 22's blockage of the strip's
+  pocket, which moved the placement and raised the overflow to 1,521, is
+  withdrawn (Run 23: delay cells on the input registers, pocket
+  withdrawn).
+- Setup after run 23's tree stage (`func`, SS, placement parasitics):
+  -78.8 ps. The worst groups are clock-gate enables: the request
+  tracker's row gates (-79.1 ps), `link_tx.o4_gate` (-61.8 ps) and
+  `mesh_tx.healthy_gate` (-53.2 ps), each clocked some 150 to 200 ps
+  before its registers; then `access_onehot_q` (-48.4 ps) and the
+  sequencer's fields (-41.7 ps). Its global-route repair reached -66.8 ps
+  of setup (row gate enable) before hold repair. Cloning the gates by
+  their registers' place (run 24) lost: -135.7 ps after the stage, since
+  the enables then run to each clone across the old spread, and the
+  clones are clocked no later (Run 24: clock gates cloned by their
+  registers' place; not in the flow).
+- The global-route repair is slow in the flow: each move reroutes its
+  nets. Run 20's took 2 hours 35 minutes, two hours of it in hold repair
+  (1,979 endpoints); run 23's hold repair started on 1,547 endpoints
+  (worst -90.1 ps at `link_tx.o4_flit`, behind the o4 gate's branch) and
+  managed about 15 iterations a minute. The same repair commands took 63
+  minutes on run 19's database in a session of its own.
+- Global placement on 4 threads does not repeat: run 23's first attempt
+  placed from the same floorplan database and inputs as run 20 and ended
+  at -239.2 ps and TNS -600.0 ns against -164.1 ps and -17.3 ns (Run 23,
+  section 2). A clean rebuild therefore gives other figures than the run
+  records.
 - Port registers: packing the mesh output muxes and their data registers
   in the east strip raised the registers over 47.05 ps at SS from 3 (run
   16) to 33 (run 17) on the tree before repair, worst
