@@ -9,7 +9,8 @@ from run 03 on. Slack and hold are after global placement up to run 15,
 and on global-route parasitics from run 16 on; the tree stages' figures
 are in the records. Overflow is that of global routing
 (GP: a trial on the placed database), and DRC counts are blank until
-detailed routing. The layout pictures are written by
+detailed routing; run 20's is the detailed router's own count after its
+fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
 .. table:: Runs
@@ -36,9 +37,9 @@ detailed routing. The layout pictures are written by
    17     16          global route    -316.1      -508            -121.0      12,815               24,311 (floorplan)
    18     16          global route    -295.5      -84             -96.5       50,451               24,311 (floorplan)
    19     16          global route    -487.0      -299            -68.2       1,801                24,311 (floorplan)
-   20     16          global route    -228.9      -32.2           -59.8       812                  24,311 (floorplan)
+   20     16          detailed, cut   -228.9      -32.2           -59.8       812           5,045  24,311 (floorplan)
    21     16          clock tree                                                                   24,311 (floorplan)
    22     16          global route                                            1,521                24,311 (floorplan)
-   23     16          global route                                            409                  24,311 (floorplan)
+   23     16          global route    -125.7      -20.0           -57.8       409                  24,311 (floorplan)
    24     16          clock tree                                                                   24,311 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

@@ -150,22 +150,44 @@ on a deeper branch than the rest.
 Detailed routing was started on this database (12 threads, at most 20
 passes) and stopped at the start of its fourth pass, so that the
 session's results could land within its time; no routed database was
-kept. Its passes against run 11's (the last run routed in detail, 40
-overflow at global route, 48.8% starting utilization):
+kept. It was started again from the same database in the next session,
+with the same settings, and repeated the first three passes exactly.
+Its passes against run 11's (the last run routed in detail, 40 overflow
+at global route, 48.8% starting utilization):
 
 .. code-block:: text
 
-   pass   run 20 violations   time     run 11 violations   time
-   0      247,613             23.7 min 150,447             20.3 min
-   1      123,163             30.6 min  45,807             20.3 min
-   2      127,795             23.8 min  41,883             19.1 min
-   3      stopped                        3,529             10.0 min
+   pass   run 20 violations   time       run 11 violations   time
+   0      247,613             23.1 min   150,447             20.3 min
+   1      123,163             26.3 min    45,807             20.3 min
+   2      127,795             27.2 min    41,883             19.1 min
+   3       36,950             20.9 min     3,529             10.0 min
+   4       21,154             11.4 min       394              2.3 min
+   5       15,344              8.7 min        82              0.6 min
+   6       12,041              7.8 min        26              0.9 min
+   7       10,294              6.3 min         8              0.4 min
+   8        8,873              7.5 min         8              0.2 min
+   9        8,053              9.9 min         0              1.2 min
+   10       6,492             13.3 min
+   11       5,645             14.9 min
+   12       5,243             25.4 min
+   13       5,045             28.9 min
 
-   pin access 6.6 min; peak memory 35.1 GB
+   pin access 6.5 min; peak memory 35.1 GB (second start)
 
-After two passes run 20 had 2.7 times run 11's violations, and its
-third pass ended with more than its second (run 11's fourth pass cut its
-count by 92%). Pass 1 shared the machine with a CI run for 20 minutes.
-Overflow and density both count against it (812 overflow against 40, and
-the outline at 53% starting utilization against 48.8%); which counts
-more was not separated.
+The second start shared the machine with run 23's and run 24's tree
+stages and run 23's global routing (4 threads, then one) for its first
+hours, and with a CI run during passes 12 and 13. Run 11 was clean after ten
+passes; run 20 still had 5,045 violations after fourteen, falling by 4 to 14%
+a pass, with the passes growing longer. Overflow and density both
+count against it (812 overflow against 40, and the outline at 53%
+starting utilization against 48.8%); which counts more was not
+separated.
+
+After pass 13 the violations lay mostly on M2 to M4 (by type: end-of-line
+keep-out 1,952, corner spacing 902, shorts 918, end-of-line 464, metal
+spacing 457, cut spacing 173, recheck 179), with 2.94 m of wire. The run
+was stopped during pass 14 (4,930 violations at 70% of it), 4 hours 28
+minutes after its start, so that run 23's global-route database, with half
+the overflow, could begin its own detailed routing; no routed database of
+run 20 was kept.

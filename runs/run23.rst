@@ -121,3 +121,58 @@ initial report (342 horizontal; the repair's incremental routing later
 rewrites the file), 234 lie south-west of the south tracker pair (x = 20
 to 80 um, y below 60 um) and 67 east of the tracker pairs (x = 140 to 200
 um).
+
+5. Global-route repair
+======================
+
+The stage's repair on route parasitics (the flow's own commands, 4
+threads) took 2 hours 16 minutes of the stage's 3 hours 21 minutes (pin
+access 19.8 min, routing 24.6 min, repair_design 13.7 min):
+
+.. code-block:: text
+
+   repair_design: 479 buffers in 311 nets (slew), 73 cells resized
+   setup repair: -203.0 ps before, -66.8 ps after (row gate enable),
+                 StTNS -30,266 to -4,617 ps; about 50 minutes
+   hold repair:  1,547 endpoints, -90.1 ps (link_tx.o4_flit[5]) to
+                 -58.3 ps, TNS -494 ps left; about 85 minutes
+
+Timed afterwards (``make report-timing TIMING_STAGE=5_1_grt``, func, SS
+for setup, both corners for hold, route parasitics):
+
+.. code-block:: text
+
+   worst slack max -125.69
+   tns max -19951.53
+   worst slack min -57.84
+
+.. table:: At global route after its repair
+
+   ======================================  ===========  ===========
+   Figure                                  Run 20       Run 23
+   ======================================  ===========  ===========
+   overflow                                812          409
+   setup (ps)                              -228.9       -125.7
+   TNS (ns)                                -32.2        -20.0
+   hold (ps, FF)                           -59.8        -57.8
+   ======================================  ===========  ===========
+
+The worst setup path now starts at the core reset's synchronizer
+(``core_reset.sync_n``) and runs through nine buffers of its fanout tree
+to a request-tracker generation register (-125.7 ps). One of the nine is
+a BUFx2 hold buffer (``hold53355``) that drives 37.6 fF at 186.4 ps of
+slew, which makes the buffer after it take 145.8 ps. The tracker's
+``gen_q`` and ``unsent_q`` registers of bank 3 fill the next places. The
+worst hold path is a scan hop into an ``owed_q`` register behind a
+tracker group's clock gate, clocked 143.5 ps after its launching register
+at FF (-57.8 ps); ``link_tx.o4_flit[5]``, the repair's start, is at
+-39.4 ps. The ``path delay`` group (``reg_port.read_hold``, a
+``set_max_delay`` of 941 ps from ``reg_clk``) misses by 97.8 ps.
+
+6. Not done
+===========
+
+Run 23 was not routed in detail: its global-route database was written
+too late in the session for a detailed routing, which took run 20's
+restart over four hours for fourteen passes at 35 GB. It is kept for the
+next session.

@@ -15,29 +15,32 @@ reduced to seven metal layers.
 **Status: not signed off.** RTL freeze is declared again at commit
 `b6e407d` (`RANGES` = 16), after the last RTL changes: error responses
 between the flits of a healthy RSP message with the new output
-`mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
-free-entry search in two registered stages (run 11's worst routed path).
-The bench, coverage and mutants pass on that RTL. Runs 16 to 24 take it
+`mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's free-
+entry search in two registered stages (run 11's worst routed path). The
+bench, coverage and mutants pass on that RTL. Runs 16 to 24 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
 sessions of their own. Run 20 (the `link_rx` pins below the receive
 buffer, repair on route parasitics) reached global routing with 812
-overflow and -228.9 ps; its detailed routing is the first on this RTL
-(see "Open"). Run 23 put delay cells on the input registers' data pins
-before hold repair: on run 20's placement the tree stage ends at -78.8 ps
-(run 21: -229.6 ps), and global routing at 409 overflow. The figures
-below are estimates at placement, at the tree stage and at global
-routing. The last whole sign-off is run 11's, on the RTL of commit
-`6776988` (`make signoff` at commit `505f0a7`); its figures stand where
-no newer run has measured. See "Open".
+overflow and -228.9 ps. Run 23 put delay cells on the input registers'
+data pins before hold repair: on run 20's placement the tree stage ends at
+-78.8 ps (run 21: -229.6 ps), and global routing at 409 overflow and
+-125.7 ps after its repair. The figures below are estimates at placement,
+at the tree stage and at global routing; run 20's detailed routing was
+stopped with 5,045 violations left after 14 of its 20 passes. The last
+whole sign-off is run 11's, on the RTL of commit `6776988` (`make signoff`
+at commit `505f0a7`); its figures stand where no newer run has measured.
+See "Open".
 
 ## Targets and results
 
 Each row names the run and commit that made its figure. "Run 16" is the
 RTL of commit `b6e407d` through the flow of commit `90e06d0` (floorplan
 and placement); "run 17" is the same RTL through the flow of commit
-`452ee5b` to global routing, "run 20" through that of commit `c0f7189`;
+`452ee5b` to global routing, "run 20" through that of commit `c0f7189`
+(its detailed routing stopped after 14 passes), "run 23" run 20's
+placement through the tree stage and global routing of commit `227ea79`;
 "RTL at b6e407d" is `signoff run --only
 lock,design,bench,coverage,mutants` on that RTL.
 
@@ -52,14 +55,14 @@ lock,design,bench,coverage,mutants` on that RTL.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at b6e407d |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 296.784 x 185.490 um, 52.99% starting; die 301.104 x 189.810 um, 57,153 um2 | run 16 (`make check-floorplan`) |
 | Cells | about 150,000 planned, 300,000 for the size check | 143,422 at the floorplan (synthesis buffers out), 24,311 um2 | run 16 |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -164.1 ps at placement (scan output, then the tracker), TNS -17.3 ns; -228.9 ps at global route after the repair on route parasitics (TNS -32.2 ns), on `link_rx` inputs behind eight or nine hold buffers each, with 812 overflow | run 20 (`make report-timing`) |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | not met: -78.8 ps after the tree stage (clock-gate enables), -125.7 ps at global route after its repair (TNS -20.0 ns; the core reset's fanout tree, with a hold buffer on it, into tracker registers), 409 overflow; run 20: -228.9 ps at global route | run 23 (`make report-timing`), run 20 |
 | Static IR drop | <= 3% | 1.87% VDD, 1.90% VSS on the placed layout, flow's own analysis (it read 0.36 and 0.43 points above sign-off on run 11); routed sign-off: 7.78% / 7.80% on run 11's old grid | run 16 (`make ir-drop`), run 11 |
-| Hold at SS, TT and FF | >= 0 | +3.9 ps after the tree stage (slow and fast corners, placement parasitics), 7,759 hold buffers; -59.8 ps at FF at global route after its repair (a scan hop in a tracker bank, into the row clock gate's late branch); routed: -64.0 / -71.6 / -89.7 ps | run 20; run 11 routed |
+| Hold at SS, TT and FF | >= 0 | +3.2 ps after the tree stage (slow and fast corners, placement parasitics), 845 delay cells at input registers and 3,696 hold buffers; -57.8 ps at FF at global route after its repair (a scan hop behind a tracker group's clock gate); routed: -64.0 / -71.6 / -89.7 ps | run 23; run 11 routed |
 | Slew, capacitance | Liberty | not met on run 11's routed layout: 1,966 pins over 320 ps at SS; 3 capacitance pins | run 11 |
 | Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | worst +49.5 / +37.0 / +34.1 ps at SS / TT / FF on the tree before repair (33 over 47.05 ps, 72 over 30 ps at SS; run 16: 3 and 353); routed: 101.4 ps at SS | run 17 (`make clock-report`); run 11 routed |
 | Clock-pin slew at typical | <= 60 ps | 51.0 ps worst at registers, 36.9 ps at gates on the tree before repair (15 tree-buffer inputs over 60 ps, worst 64.5); routed: 299.2 ps | run 17 (`make clock-report`); run 11 routed |
 | Power at the workload | | 92.7 mW (sign-off's figure; SRAMs as stated in the power settings) | run 11 |
-| DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool) | run 11 |
+| DRC, LVS | clean | pass (DRC on 128 of 640 windows drawn by the tool); run 20's detailed routing on the frozen RTL, stopped after 14 of 20 passes: 5,045 violations by the router's own count | run 11; run 20 |
 | Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,662 cycles | run 11 (`make scan-shift`) |
 | GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 11 (`make check-gds`) |
 
@@ -77,8 +80,8 @@ cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
 placed database. `.ci/run` calls it; a run from a clean clone with an
 empty HOME took 16.8 minutes on this machine at commit `1735024`, and
-21.5 minutes at commit `c1f3cf1` beside a detailed-routing run (later
-commits change documents only).
+18.3 minutes at commit `52cb129` beside a detailed-routing run and a
+global-route repair (later commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -169,9 +172,11 @@ which it installs when missing.
   brought global-route overflow from 34,415 to 1,801 (records
   runs/run16.rst to runs/run19.rst); run 20, 812. Run 20's detailed
   routing (12 threads, at most 20 passes) fell from 247,613 violations
-  after its first pass to 5,645 after its twelfth, against run 11's 0
-  after its tenth; it was still running when these figures were
-  written (Run 20's record).
+  after its first pass to 5,045 after its fourteenth, by 4 to 14% a pass
+  at the end, with passes of up to 29 minutes; run 11 was clean after its
+  tenth. It was stopped in its fifteenth pass, with no database kept, so
+  that run 23's global-route database could begin its own (Run 20's
+  record).
 - Run 23 (delay cells on the input registers, on run 20's placement):
   409 overflow, the north-west corner clear; 234 of the 348 gcell
   overflows of its report lie south-west of the south tracker pair and
