@@ -169,6 +169,27 @@ at FF (-57.8 ps); ``link_tx.o4_flit[5]``, the repair's start, is at
 -39.4 ps. The ``path delay`` group (``reg_port.read_hold``, a
 ``set_max_delay`` of 941 ps from ``reg_clk``) misses by 97.8 ps.
 
+The failing setup endpoints by startpoint (an analysis session on the
+same database, func, SS, route parasitics; indices folded):
+
+.. code-block:: text
+
+   endpoints  worst (ps)  startpoint
+   604        -125.7      core_reset.sync_n
+   119         -33.4      link_rx_flit[*] (the delay cells' cost)
+    27         -41.8      req_tracker ... access_onehot_q[*]
+    16         -76.0      mesh_rx.out_flit[*]
+    14         -51.0      mesh_rx_valid[*]
+    14         -48.3      req_tracker ... busy_q[*]
+     5         -97.8      reg_port.access_addr[*]
+   842 in all
+
+604 of the 842 start at the core reset's synchronizer, whose synchronous
+reset reaches the tracker's registers through a buffer tree that repair
+built net by net (nine levels, 735 ps on the worst path). A tree of its
+own, like the one that ``flow/scan_enable.tcl`` builds for ``scan_en``,
+is the next change to try.
+
 6. Not done
 ===========
 

@@ -196,6 +196,12 @@ which it installs when missing.
   the enables then run to each clone across the old spread, and the
   clones are clocked no later (Run 24: clock gates cloned by their
   registers' place; not in the flow).
+- Setup at run 23's global route after its repair: -125.7 ps, TNS -20.0
+  ns; 604 of the 842 failing endpoints start at the core reset's
+  synchronizer (`core_reset.sync_n`), whose synchronous reset reaches the
+  tracker's registers through nine levels of buffers that repair built
+  net by net, one of them a hold buffer (735 ps on the worst path). A
+  buffer tree of its own, like the `scan_en` tree, comes next.
 - The global-route repair is slow in the flow: each move reroutes its
   nets. Run 20's took 2 hours 35 minutes, two hours of it in hold repair
   (1,979 endpoints); run 23's hold repair started on 1,547 endpoints
