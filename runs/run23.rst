@@ -190,6 +190,26 @@ built net by net (nine levels, 735 ps on the worst path). A tree of its
 own, like the one that ``flow/scan_enable.tcl`` builds for ``scan_en``,
 is the next change to try.
 
+A first trial of such a tree, in an analysis session on this database
+(placement parasitics before and after, so that only the tree changes),
+lost. The old tree held 142 buffers over 3,000 sinks; it was taken out
+and the sinks rebuilt by location into leaves of at most 24 in 10 um
+bins, then levels in bins four times as large (300 BUFx4, 32 BUFx8, 4
+BUFx12f, 1 BUFx16f), and legalized:
+
+.. code-block:: text
+
+   paths from core_reset.sync_n    worst (ps)   failing endpoints
+   old tree                        -76.4          252
+   tree by location                -459.7      16,578
+
+The reset does not only reach the registers' reset muxes: it also enters
+long next-state logic through a few sinks (the worst path after the
+trial passes an INVx8 and 17 more cells to ``offer_valid_q``), which the
+old tree, built by repair for timing, kept near the root, and which a
+tree by location puts four levels down. A tree of its own has to keep
+such sinks at the top.
+
 6. Not done
 ===========
 
