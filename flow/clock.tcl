@@ -543,9 +543,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-foreach gate $gates {
-    $gate setDoNotTouch 1
-}
+# The gates keep the sizes chosen above (the larger ones are on
+# DONT_USE_CELLS, so repair would only take them back to ICGx1). They are
+# not marked dont_touch, since repair must be able to buffer their enable
+# nets, which the clones of gate_clone.tcl lengthen (RSZ-3006 stopped the
+# stage on a dont_touch enable pin); their masters are put back after
+# repair instead.
+set gate_masters [lmap gate $gates {list $gate [$gate getMaster]}]
 
 # Setup repair takes the worst 2% of the failing endpoints, for at most
 # 200 iterations (about 20 minutes, the first half of run 07's 40-minute
@@ -558,9 +562,15 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 2 \
 source $::env(FLOW_DIR)/scan_hold.tcl
 source $::env(FLOW_DIR)/port_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-foreach gate $gates {
-    $gate setDoNotTouch 0
+set restored 0
+foreach entry $gate_masters {
+    lassign $entry gate master
+    if {[$gate getMaster] ne $master} {
+        $gate swapMaster $master
+        incr restored
+    }
 }
+puts "clock.tcl: $restored clock gates resized by repair put back"
 
 # The tree's cells stay where they are while the hold buffers are
 # legalized. Run 16's hold buffers (8,848) and port leaves filled the east

@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/clock_common.tcl
 
 ::liq::clock_wire_rc
 
+source $::env(FLOW_DIR)/gate_clone.tcl
+
 # Clock gates at their registers
 # Placement leaves a clock gate beside its enable logic, 53 um on average
 # and up to 132 um from the registers it clocks (run 11), so its branch

@@ -39,7 +39,8 @@ set stages {
               {3_*}
               3_3_place_gp.odb
     cts       {flow/config.mk:Clock flow/clock_common.tcl flow/pre_clock.tcl flow/clock.tcl
-               flow/balance.tcl flow/scan_hold.tcl flow/port_hold.tcl}
+               flow/balance.tcl flow/scan_hold.tcl flow/port_hold.tcl
+               flow/gate_clone.tcl}
               {4_*}
               4_cts.odb
     route     {flow/config.mk:Routing flow/route.tcl}
