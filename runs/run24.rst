@@ -7,10 +7,10 @@ change: before the tree is built, each clock gate whose registers number
 more than 64 or spread more than 60 um is split, at the median of the
 registers' wider extent, until each part is within both, and each part
 after the first gets a clone of the gate with the same clock, enable and
-test enable (``flow/gate_clone.tcl``). It was judged at the tree stage
-and rejected; the change lives only on the branch ``run24`` (commit
-``3d11d7e``), not in the flow. Figures are estimates at the slow
-corner on placement parasitics.
+test enable (``flow/gate_clone.tcl``). It was judged at the tree stage and
+rejected; the change is commit ``3d11d7e``, which the history keeps
+through a merge that takes none of its changes, so it is not in the flow.
+Figures are estimates at the slow corner on placement parasitics.
 
 1. Why
 ======
