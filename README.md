@@ -15,9 +15,9 @@ reduced to seven metal layers.
 **Status: not signed off.** RTL freeze is declared again at commit
 `b6e407d` (`RANGES` = 16), after the last RTL changes: error responses
 between the flits of a healthy RSP message with the new output
-`mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's free-
-entry search in two registered stages (run 11's worst routed path). The
-bench, coverage and mutants pass on that RTL. Runs 16 to 24 take it
+`mesh_tx_rsp_head` (design review R17, R20, R21), and the tracker's
+free-entry search in two registered stages (run 11's worst routed path).
+The bench, coverage and mutants pass on that RTL. Runs 16 to 24 take it
 through the closure flow: the outline fixed at 53% starting utilization,
 wire estimates fitted to extraction (run 13), the new clock-tree stage
 (run 14), the power grid for the drop map (run 15) and the ECO stage in
