@@ -210,10 +210,24 @@ old tree, built by repair for timing, kept near the root, and which a
 tree by location puts four levels down. A tree of its own has to keep
 such sinks at the top.
 
-6. Not done
-===========
+6. Detailed routing, first passes
+=================================
 
-Run 23 was not routed in detail: its global-route database was written
-too late in the session for a detailed routing, which took run 20's
-restart over four hours for fourteen passes at 35 GB. It is kept for the
-next session.
+Detailed routing (12 threads, at most 20 passes) was started on this
+database when run 20's was stopped, and ran for its first two passes
+before the working time ran out; no routed database was kept:
+
+.. code-block:: text
+
+   pass   run 23 violations   time       run 20 violations   time
+   0      238,707             21.3 min   247,613             23.1 min
+   1      114,357             23.1 min   123,163             26.3 min
+
+   pin access 7.0 min; peak memory 34.3 GB so far
+
+Half the overflow gave 4% fewer violations after the first pass and 7%
+fewer after the second. Run 20 still had 5,045 after fourteen passes,
+against run 11's 0 after ten; whether run 23 ends clean in its 20 passes
+is open. The density of the 53% outline (run 11's was 48.8%), which the
+two runs share, rather than the global router's overflow, looks like the
+larger part of the router's work; that was not separated.

@@ -176,7 +176,10 @@ which it installs when missing.
   at the end, with passes of up to 29 minutes; run 11 was clean after its
   tenth. It was stopped in its fifteenth pass, with no database kept, so
   that run 23's global-route database could begin its own (Run 20's
-  record).
+  record). Run 23's, with half the overflow, had 238,707 and 114,357
+  violations after its first two passes (run 20: 247,613 and 123,163),
+  and was stopped there with the working time; its global-route database
+  is kept for the next attempt.
 - Run 23 (delay cells on the input registers, on run 20's placement):
   409 overflow, the north-west corner clear; 234 of the 348 gcell
   overflows of its report lie south-west of the south tracker pair and
