@@ -583,12 +583,12 @@ until its mean arrival reaches that of 95% of the registers.
 
 An input's minimum delay is 0 from a reference at the registers' mean
 arrival, so the registers behind the input ports need hold delay of their
-own: up to 90 ps at SS and 65 ps at FF on the tree before repair. Before
-hold repair, each such data pin gets HB4xp67 delay cells beside its
+own: up to 99 ps at SS and 69 ps at FF on run 23's tree before repair.
+Before hold repair, each such data pin gets HB4xp67 delay cells beside its
 register, as many as the worse corner fully needs, and hold repair tops up
-the rest; one HB4xp67 gives about as much hold delay as two or three
-BUFx2 in 40% more area than one, and fewer cells stay beside their
-register through legalization.
+the rest; one HB4xp67 gives about as much hold delay as two or three BUFx2
+in 40% more area than one, and fewer cells stay beside their register
+through legalization.
 
 10. Budgets
 ===========

@@ -7,10 +7,10 @@ at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup
 uncertainty, with ideal clocks before the clock tree, in ``func`` mode
 from run 03 on. Slack and hold are after global placement up to run 15,
 and on global-route parasitics from run 16 on; the tree stages' figures
-are in the records. Overflow is that of global routing
-(GP: a trial on the placed database), and DRC counts are blank until
-detailed routing; run 20's is the detailed router's own count after its
-fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
+are in the records. Overflow is that of global routing (GP: a trial on the
+placed database), and DRC counts are blank until detailed routing; run
+20's is the detailed router's own count after its fourteenth pass, where
+it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
 .. table:: Runs

@@ -8,8 +8,9 @@ same placement and the same SRAM clock feeds) it changes one thing at the
 tree stage: before hold repair, each data pin of a register that an input
 port reaches gets HB4xp67 delay cells beside its register
 (``flow/port_hold.tcl``). It also withdraws run 22's pocket blockage,
-which is why it starts from run 20's placement. All figures are estimates
-at the slow corner (SS) unless marked FF.
+which is why it starts from run 20's placement; its placement, and so
+its picture, is run 20's (``run20_placed.png``). All figures are
+estimates at the slow corner (SS) unless marked FF.
 
 1. Why
 ======

@@ -10,7 +10,8 @@ after the first gets a clone of the gate with the same clock, enable and
 test enable (``flow/gate_clone.tcl``). It was judged at the tree stage and
 rejected; the change is commit ``3d11d7e``, which the history keeps
 through a merge that takes none of its changes, so it is not in the flow.
-Figures are estimates at the slow corner on placement parasitics.
+Figures are estimates at the slow corner on placement parasitics; its
+placement, and so its picture, is run 20's (``run20_placed.png``).
 
 1. Why
 ======
