@@ -245,7 +245,7 @@ ir-drop:
 # Continuous integration and models
 # ------------------------------------------------------------------------
 
-.PHONY: ci ci-sim ci-early formal model
+.PHONY: ci ci-sim ci-early formal formal-equiv model
 
 SIGNOFF_CONFIG := signoff/naseberry_liq.toml
 
@@ -264,6 +264,12 @@ ci-early:
 # Allocation proof of a reduced tracker and its broken copies, outside CI.
 formal:
 	formal/run.sh
+
+# The tracker's row-state reads against the flat reads of commit b6e407d
+formal-equiv:
+	formal/equiv.sh
+	! formal/equiv.sh --bad > build/formal_equiv_bad.log 2>&1
+	grep -q "^EQUIV FAIL broken" build/formal_equiv_bad.log
 
 # Protocol models, outside CI (Debian package rumur).
 model:

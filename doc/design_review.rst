@@ -9,10 +9,10 @@ own hazards. A second reading of the plan added cases R9 to R12, and
 writing the specification added R13 to R16, and the protocol models and
 the first bench runs added R17 to R19. A review of the changes after RTL
 freeze (error responses between flits, the outline and the cell estimate)
-added R20 to R24. The table gives each failing
-case, its severity, the fix now in the specification (or the reason for
-none) and the test or run that covers it. Run names are those of the
-testbench (``test=NAME``) and of the protocol models.
+added R20 to R24, and the closure runs added R25. The table gives each
+failing case, its severity, the fix now in the specification (or the
+reason for none) and the test or run that covers it. Run names are those
+of the testbench (``test=NAME``) and of the protocol models.
 
 1. Findings
 ===========
@@ -146,6 +146,11 @@ testbench (``test=NAME``) and of the protocol models.
      - The plan still showed one mesh transmit bus and 524 east pins, and a second quarantine run would make 13 bench runs against 12.
      - The plan shows 781 east pins. Both quarantine cases are measured in one run under figure names of their own.
      - floorplan pin check; the bench's run count
+   * - R25
+     - medium
+     - Each tracker bank reads its rows' busy, unsent, generation and owed state through flat 256-row OR reductions of the one-hot row vector. Synthesis merges them across the whole bank, so the read logic spans the bank's area, and global routing overflowed in banks 0 and 3 (run 27: 413 of 432 overflowing gcells, 3,654 of 4,370 nets there inside those banks).
+     - The state is read by ORs within each 16-row group, kept as nets, and then across the groups (design specification, section 2.4). Run 28 placed it without overflow at the global-route probe, with a third less wire.
+     - ``formal/equiv.sh``, full-size equivalence with the flat reads of commit ``b6e407d``, and its broken copy; the bench and coverage unchanged
 
 2. Checked with no fault found
 ==============================

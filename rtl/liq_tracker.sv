@@ -410,12 +410,23 @@ module liq_tracker #(
     // flops are a cycle behind, so its state comes from the commit register.
     // The generation is used only when the bank allocates, and so only with
     // a candidate, which is never the entry allocated in the last cycle.
+    (* keep *) wire [GEN_BITS-1:0][GROUPS-1:0] grp_cand_gen;
+    (* keep *) wire [GENS-1:0][GROUPS-1:0]     grp_cand_owed;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_cand_read
+      for (genvar b = 0; b < GEN_BITS; b++) begin : g_gen
+        assign grp_cand_gen[b][g] = |(cand_onehot_q[g*GROUP +: GROUP] & gen_state[b][g*GROUP +: GROUP]);
+      end
+      for (genvar b = 0; b < GENS; b++) begin : g_owed
+        assign grp_cand_owed[b][g] = |(cand_onehot_q[g*GROUP +: GROUP] & owed_state[b][g*GROUP +: GROUP]);
+      end
+    end
+
     always_comb begin
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        cand_gen[bit_index] = |(cand_onehot_q & gen_state[bit_index]);
+        cand_gen[bit_index] = |grp_cand_gen[bit_index];
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
-        cand_owed[bit_index] = |(cand_onehot_q & owed_state[bit_index]);
+        cand_owed[bit_index] = |grp_cand_owed[bit_index];
       end
       if (cand_pending) begin
         cand_gen  = commit_gen_q;
@@ -653,14 +664,29 @@ module liq_tracker #(
       end
     end
 
+    (* keep *) wire [GROUPS-1:0]               grp_sel_busy;
+    (* keep *) wire [GROUPS-1:0]               grp_sel_unsent;
+    (* keep *) wire [GEN_BITS-1:0][GROUPS-1:0] grp_sel_gen;
+    (* keep *) wire [GENS-1:0][GROUPS-1:0]     grp_sel_owed;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_sel_read
+      assign grp_sel_busy[g]   = |(access_onehot_q[g*GROUP +: GROUP] & busy_state[g*GROUP +: GROUP]);
+      assign grp_sel_unsent[g] = |(access_onehot_q[g*GROUP +: GROUP] & unsent_state[g*GROUP +: GROUP]);
+      for (genvar b = 0; b < GEN_BITS; b++) begin : g_gen
+        assign grp_sel_gen[b][g] = |(access_onehot_q[g*GROUP +: GROUP] & gen_state[b][g*GROUP +: GROUP]);
+      end
+      for (genvar b = 0; b < GENS; b++) begin : g_owed
+        assign grp_sel_owed[b][g] = |(access_onehot_q[g*GROUP +: GROUP] & owed_state[b][g*GROUP +: GROUP]);
+      end
+    end
+
     always_comb begin
-      sel_busy   = |(access_onehot_q & busy_state);
-      sel_unsent = |(access_onehot_q & unsent_state) | (alloc_same_q & alloc_unsent_q);
+      sel_busy   = |grp_sel_busy;
+      sel_unsent = |grp_sel_unsent | (alloc_same_q & alloc_unsent_q);
       for (int bit_index = 0; bit_index < GEN_BITS; bit_index++) begin
-        sel_gen[bit_index] = |(access_onehot_q & gen_state[bit_index]) | (alloc_same_q & alloc_gen_q[bit_index]);
+        sel_gen[bit_index] = |grp_sel_gen[bit_index] | (alloc_same_q & alloc_gen_q[bit_index]);
       end
       for (int bit_index = 0; bit_index < GENS; bit_index++) begin
-        sel_owed[bit_index] = |(access_onehot_q & owed_state[bit_index]);
+        sel_owed[bit_index] = |grp_sel_owed[bit_index];
       end
       if (access_pending_q) begin
         sel_busy   = commit_busy_q;
