@@ -345,6 +345,7 @@ package liq_ref_model_pkg;
     int        clear_index[$];
     longint    clear_cycle[$];
     int        unexplained;
+    string     first_skip;
 
     function new(int tracker);
       this.tracker = tracker;
@@ -370,6 +371,7 @@ package liq_ref_model_pkg;
       clear_index.delete();
       clear_cycle.delete();
       unexplained = 0;
+      first_skip  = "";
     endfunction
 
     function int next_gen(int value);
@@ -1247,6 +1249,9 @@ package liq_ref_model_pkg;
       else if (gen == state.expected_gen(index, state.owed[index] | state.clearing[index])) ;
       else if (expected >= 0 && gen != expected) begin
         state.unexplained += (gen - expected + state.gens) % state.gens;
+        if (state.first_skip == "")
+          state.first_skip = $sformatf("tag %03h of %s entry %0d, generation %0d expected", tag,
+                                       entry.tracker == REQ_TRACKER ? "request" : "snoop", index, expected);
         if (verbose) $display("generation skip: tag %03h of %s, expected generation %0d", tag, entry.name(), expected);
       end
 
@@ -1423,8 +1428,10 @@ package liq_ref_model_pkg;
         fail($sformatf("%s never completed", by_key[key].name()));
       by_key.delete();
       if (trackers[0].unexplained + trackers[1].unexplained > unsent_total)
-        fail($sformatf("%0d tag generations skipped, only %0d unsent entries can explain them",
-                       trackers[0].unexplained + trackers[1].unexplained, unsent_total));
+        fail($sformatf("%0d tag generations skipped (first %s), only %0d unsent entries can explain them",
+                       trackers[0].unexplained + trackers[1].unexplained,
+                       trackers[0].first_skip != "" ? trackers[0].first_skip : trackers[1].first_skip,
+                       unsent_total));
     endfunction
 
   endclass

@@ -2005,6 +2005,19 @@ module naseberry_liq_tb;
     generate_on = 1'b0;
     release_held(-1, -1, 1, -1);
     wait_idle(8000, "released responses");
+
+    // Two more rounds over the whole request tracker
+    // The model learns an index's generation from its first tag after reset,
+    // so a wrong generation shows only when the index is given out again.
+    // This run has no unsent entry to excuse a skip. Two rounds take an index
+    // from generation 0 to 2, so a candidate generation bit stuck either way
+    // is seen.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 1024; k++) to_mesh(local_request(REQ, address_in(k % 8), 0));
+      wait_open_entries(REQ_TRACKER, -1, 1024, 4000);
+      release_held(-1, -1, 1, -1);
+      wait_idle(8000, "responses to a full request tracker");
+    end
     hammer_banks(300);
     finish_run();
   endtask
