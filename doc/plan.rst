@@ -232,7 +232,11 @@ takes it from the commit register and from the state that the access
 read, so the entry check does not feed the count.
 
 Every bank that is read also registers the row as a one-hot vector at I3,
-so the state read at I4 needs no decode.
+so the state read at I4 needs no decode. The read, and the candidate's
+generation and owed mask, are ORs within each 16-row group, kept as nets
+in synthesis, and then across the groups. Flat reductions over all rows
+were merged by synthesis across the whole bank and made the bank's wiring
+overflow at global routing (Run 28: the tracker's row-state reads by row group).
 
 2.5 Walk access
 ---------------
@@ -497,16 +501,24 @@ repair buffers the nets that need it from their real lengths, so the
 starting area is measured after they are gone. The clock trees, repair
 and hold buffers then raise the placed and routed utilization above 53%.
 
-The frozen netlist (RTL of commit ``b6e407d``, ``RANGES`` = 16) measures
-143,422 cells with their scan flops in 24,311 um2 at the floorplan, the
-ten SRAMs in 4,655 um2 and about 207 um2 of taps and end cells at this
-core, 29,173 um2 in all. At 53% that needs a core of 55,043 um2. On the
-site (0.054 um) and row (0.270 um) grid at 1.6:1 the core is
-296.784 x 185.490 um (5,496 sites by 687 rows, 55,050 um2, 52.99%), and
-the die with its 2.16 um margin is 301.104 x 189.810 um, 57,153 um2,
-under the limit of 57,300 um2. The figures are written into the flow as
-fixed settings, and the floorplan check holds the starting utilization
+The frozen netlist (RTL of commit ``4863b50``, ``RANGES`` = 16) measures
+144,502 standard cells with their scan flops in 24,396 um2 at the
+floorplan, the ten SRAMs in 4,655 um2 and 204 um2 of taps and end cells at
+this core, 29,256 um2 in all. At 53% that needs a core of 55,199 um2. On
+the site (0.054 um) and row (0.270 um) grid at 1.6:1 the core is 297.216 x
+185.760 um (5,504 sites by 688 rows, 55,211 um2, 52.99%). The die margin
+is 1.728 um east and west and 2.16 um north and south, so that the core's
+corner lies on the sites, the rows and the M2 to M5 tracks, and the SRAMs
+at the core's edges stand on it. The die is 300.672 x 190.080 um, 57,152
+um2, under the limit of 57,300 um2. With 2.16 um on all four sides, no
+core on the grid within 1% of 1.6:1 and at most 53% gives a die under the
+limit (the smallest is 57,303 um2). The figures are written into the flow
+as fixed settings, and the floorplan check holds the starting utilization
 and the die area to them.
+
+The earlier freeze (RTL of commit ``b6e407d``) measured 143,412 standard
+cells in 24,311 um2 at the floorplan, and its outline was 296.784 x
+185.490 um of core with a die of 57,153 um2.
 
 Run 11's outline, sized for 53% after 10% growth of the cell area, was
 308.934 x 193.050 um of core (48.8% starting). The freeze at commit
@@ -648,7 +660,10 @@ list, and 170,427 cells in 27,414 um2 with the macros. The trackers take
 about 100,000 of the cells, because every state bit has a two-source
 write and the state is read by the access and by the allocation.
 ``RANGES`` is therefore set to 16, the smallest value allowed, which gave
-146,630 cells (about 32,000 flops) at trial synthesis.
+146,630 cells (about 32,000 flops) at trial synthesis. The RTL frozen at
+commit ``4863b50`` gives 156,545 cells in 27,247 um2 at synthesis, with
+the macros and the fanout buffers of synthesis (section 8 gives the area
+at the floorplan).
 
 The planned size is about 150,000 cells at synthesis, not the first
 estimate of 50,000. The per-entry tracker state, the owed masks and the
