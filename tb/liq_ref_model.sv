@@ -342,9 +342,11 @@ package liq_ref_model_pkg;
     bit        gen_known [];
     bit [15:0] owed      [];
     bit [15:0] clearing  [];
+    bit [15:0] owed_seen [];   // marks held at any time since the last tag
     int        clear_index[$];
     longint    clear_cycle[$];
     int        unexplained;
+    int        unsent;
     string     first_skip;
 
     function new(int tracker);
@@ -356,6 +358,7 @@ package liq_ref_model_pkg;
       gen_known    = new[entries];
       owed         = new[entries];
       clearing     = new[entries];
+      owed_seen    = new[entries];
       reset();
     endfunction
 
@@ -367,10 +370,12 @@ package liq_ref_model_pkg;
         gen_known[i] = 1'b0;
         owed[i]      = '0;
         clearing[i]  = '0;
+        owed_seen[i] = '0;
       end
       clear_index.delete();
       clear_cycle.delete();
       unexplained = 0;
+      unsent      = 0;
       first_skip  = "";
     endfunction
 
@@ -406,7 +411,10 @@ package liq_ref_model_pkg;
     endfunction
 
     function void release_entry(int index, bit mark_owed);
-      if (mark_owed && gen_known[index]) owed[index][gen[index]] = 1'b1;
+      if (mark_owed && gen_known[index]) begin
+        owed[index][gen[index]]      = 1'b1;
+        owed_seen[index][gen[index]] = 1'b1;
+      end
       gen[index]      = next_gen(gen[index]);
       occupant[index] = null;
     endfunction
@@ -451,7 +459,6 @@ package liq_ref_model_pkg;
     liq_tracker_state  trackers[2];
     liq_entry          by_key[int];
     bit                owed_clear_open;
-    int                unsent_total;
 
     // Expected streams
     liq_msg_queue      mesh_expect  [3];
@@ -529,7 +536,6 @@ package liq_ref_model_pkg;
       for (int t = 0; t < 2; t++) trackers[t].reset();
       by_key.delete();
       owed_clear_open = 1'b0;
-      unsent_total    = 0;
       for (int c = 0; c < 3; c++) begin
         liq_msg_queue forwarded  = mesh_expect[c];
         liq_msg_queue sent_queue = link_expect[c];
@@ -747,7 +753,7 @@ package liq_ref_model_pkg;
       if (m.outbound && m.cls != RSP && outcome == BLOCKED && m.entry != null &&
           m.entry.state == ENTRY_PENDING) begin
         m.entry.state = ENTRY_UNSENT;
-        unsent_total++;
+        trackers[m.entry.tracker].unsent++;
       end
 
       // Forwarded response completes its entry
@@ -1248,15 +1254,23 @@ package liq_ref_model_pkg;
         fail($sformatf("tag %03h allocates a fully owed entry %0d", tag, index));
       else if (gen == state.expected_gen(index, state.owed[index] | state.clearing[index])) ;
       else if (expected >= 0 && gen != expected) begin
-        state.unexplained += (gen - expected + state.gens) % state.gens;
-        if (state.first_skip == "")
-          state.first_skip = $sformatf("tag %03h of %s entry %0d, generation %0d expected", tag,
-                                       entry.tracker == REQ_TRACKER ? "request" : "snoop", index, expected);
-        if (verbose) $display("generation skip: tag %03h of %s, expected generation %0d", tag, entry.name(), expected);
+        // An unsent entry takes one open generation, and allocation passes
+        // over owed ones, so a generation owed at any time since the last
+        // tag is not counted as a skip.
+        bit [15:0] passed  = state.owed[index] | state.clearing[index] | state.owed_seen[index];
+        int        skipped = 0;
+        for (int value = expected; value != gen; value = state.next_gen(value))
+          if (!passed[value]) skipped++;
+        state.unexplained += skipped;
+        if (skipped > 0 && state.first_skip == "")
+          state.first_skip = $sformatf("tag %03h of entry %0d, generation %0d expected", tag, index, expected);
+        if (verbose && skipped > 0)
+          $display("generation skip: tag %03h of %s, expected generation %0d", tag, entry.name(), expected);
       end
 
       state.gen[index]       = gen;
       state.gen_known[index] = 1'b1;
+      state.owed_seen[index] = state.owed[index];
       state.occupant[index]  = entry;
       entry.index            = index;
       entry.gen              = gen;
@@ -1427,11 +1441,14 @@ package liq_ref_model_pkg;
       foreach (by_key[key])
         fail($sformatf("%s never completed", by_key[key].name()));
       by_key.delete();
-      if (trackers[0].unexplained + trackers[1].unexplained > unsent_total)
-        fail($sformatf("%0d tag generations skipped (first %s), only %0d unsent entries can explain them",
-                       trackers[0].unexplained + trackers[1].unexplained,
-                       trackers[0].first_skip != "" ? trackers[0].first_skip : trackers[1].first_skip,
-                       unsent_total));
+
+      // Only the walk's answer to an unsent entry advances a generation
+      // unseen, and it does so in that entry's own tracker.
+      foreach (trackers[t])
+        if (trackers[t].unexplained > trackers[t].unsent)
+          fail($sformatf("%0d tag generations skipped in the %s tracker (first %s), only %0d of its unsent entries can explain them",
+                         trackers[t].unexplained, t == REQ_TRACKER ? string'("request") : string'("snoop"), trackers[t].first_skip,
+                         trackers[t].unsent));
     endfunction
 
   endclass

@@ -1236,8 +1236,11 @@ module naseberry_liq_tb;
     print_failures();
     $display("checks done: %0d failures, link_tx %0d flits, mesh_tx %0d flits, cycles %0d",
              model.failure_count, link_flits, mesh_flits, cycle);
-    $display("walk errors %0d, unsent entries %0d, races forwarded %0d and dropped %0d, stale injected %0d",
-             model.walk_errors, model.unsent_total, model.races_forwarded, model.races_dropped, stale_sent);
+    $display("walk errors %0d, unsent entries %0d and %0d, races forwarded %0d and dropped %0d, stale injected %0d",
+             model.walk_errors, model.trackers[REQ_TRACKER].unsent, model.trackers[SNP_TRACKER].unsent,
+             model.races_forwarded, model.races_dropped, stale_sent);
+    $display("tag generation skips %0d and %0d (request, snoop)",
+             model.trackers[REQ_TRACKER].unexplained, model.trackers[SNP_TRACKER].unexplained);
     $display("error responses inside healthy RSP messages %0d, of which %0d waited for ready and %0d gave way to a data flit",
              model.inserted_errors, offers_inside, offers_gave_way);
     if (model.failure_count == 0) $display("BENCH PASS");
@@ -2018,6 +2021,17 @@ module naseberry_liq_tb;
       release_held(-1, -1, 1, -1);
       wait_idle(8000, "responses to a full request tracker");
     end
+
+    // Rounds over the whole snoop tracker
+    // A stuck bit of a 4-bit generation can stay hidden for up to eight
+    // reuses, so nine rounds are run. The first may be the one that teaches
+    // the model an index's generation.
+    for (int round = 0; round < 9; round++) begin
+      for (int k = 0; k < 256; k++) to_mesh(local_request(SNP, address_in(k % 8), 0));
+      wait_open_entries(SNP_TRACKER, -1, 256, 2000);
+      release_held(-1, -1, 1, -1);
+      wait_idle(4000, "responses to a full snoop tracker");
+    end
     hammer_banks(300);
     finish_run();
   endtask
@@ -2500,7 +2514,7 @@ module naseberry_liq_tb;
       "blocked":    limit = 12000;
       "framing":    limit = 14000;
       "ranges":     limit = 70000;
-      "banks":      limit = 30000;
+      "banks":      limit = 40000;
       "resets":     limit = 40000;
       "random":     limit = 40000;
       "registers":  limit = 120000;
