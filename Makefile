@@ -96,6 +96,13 @@ ECO_EDITS  := $(CURDIR)/flow/eco_timing.tcl
 ECO_CORES  := 6
 export ECO_INPUT ECO_EDITS
 
+# ECO_STAGE=0 finishes from the detailed router's database unchanged, as
+# the stock flow does, where the ECO's own routing cannot run (run 29:
+# DRT-1231 on a pin of an unchanged flop). The setting is part of the
+# stage's hash, so switching it redoes the stage.
+ECO_STAGE  ?= 1
+export ECO_STAGE
+
 eco: route
 	$(STAGE) prepare eco
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record eco; exit $$status
@@ -107,9 +114,15 @@ $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
+ifeq ($(ECO_STAGE),0)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	cp $< $@
+else
 $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco_route.odb
 	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
 	cp $< $@
+endif
 
 gds: eco
 	$(STAGE) prepare finish
