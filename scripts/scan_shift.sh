@@ -131,11 +131,18 @@ for file in "${models[@]}" tb/scan_shift_tb.sv; do
   [ -f "$file" ] || fail "$file missing"
 done
 
-# Setup repair may swap a clock gate for its SLVT twin, which behaves alike:
-# its model is the LVT one under the SLVT name.
-sed 's/\bICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_SL/g' tb/models/ICGx1_ASAP7_75t_L.sv > "$work/ICGx1_ASAP7_75t_SL.sv"
-grep -q "^module ICGx1_ASAP7_75t_SL" "$work/ICGx1_ASAP7_75t_SL.sv" || fail "could not write the SLVT clock-gate model"
-models+=("$work/ICGx1_ASAP7_75t_SL.sv")
+# The clock-tree stage sizes clock gates for their loads, and setup repair
+# may swap one for its SLVT twin. Every size behaves alike, so each one's
+# model is the ICGx1 model under its name.
+for size in x1 x2 x3 x4 x5 x6 x8DC; do
+  for vt in L SL; do
+    name=ICG${size}_ASAP7_75t_$vt
+    [ "$name" = ICGx1_ASAP7_75t_L ] && continue
+    sed "s/\bICGx1_ASAP7_75t_L\b/$name/g" tb/models/ICGx1_ASAP7_75t_L.sv > "$work/$name.sv"
+    grep -q "^module $name\b" "$work/$name.sv" || fail "could not write the $name model"
+    models+=("$work/$name.sv")
+  done
+done
 
 # Cells without a function (the clock gate, taps, fillers) are skipped by
 # -ignore_miss_func. The clock gate comes from tb/models instead.
