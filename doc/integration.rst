@@ -6,9 +6,11 @@ Naseberry-LIQ is delivered to die integration as one flat hard block on
 ASAP7, routed on M1 to M7. It runs its core on ``clk`` at 941 ps and its
 register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros. Every
 figure in this datasheet names the run it comes from. The figures are those
-of run 11 and will be refreshed from the final run. The tables of sections
-2 to 5 and 8 are generated from the hand-off views and sign-off's reports
-(``make handoff-tables``).
+of run 11 and will be refreshed from the final run. The abstracts under
+``abstract/`` already come from run 29, whose die is 300.672 x 190.080 um
+(run 11: 313.254 x 197.370 um), so the pin positions of section 2 are run
+11's. The tables of sections 2 to 5 and 8 are generated from the hand-off
+views and sign-off's reports (``make handoff-tables``).
 
 1. Hand-off views
 =================
