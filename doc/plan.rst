@@ -347,12 +347,13 @@ with its test enable on ``scan_en``. A gate is open while its domain is in
 reset, so that synchronous reset reaches the registers behind it.
 
 Every flop is replaced by its scan twin before placement and stitched into
-one of 16 chains; the ``reg_clk`` flops form a chain of their own. No chain
-ends on a synchronizer's first stage. Chains shift at 100 MHz on both
-clocks with ``scan_en`` high. The flops behind one clock gate follow each
-other in a chain, so that few shift paths cross between branches of the
-clock tree, and every shift path that is short of hold gets hold buffers
-at its SI pin.
+one of 16 chains; the ``reg_clk`` flops form a chain of their own. A
+synchronizer's first stage is stitched just before its second stage, so
+that its output reaches that flop alone in shift too. Chains shift at 100
+MHz on both clocks with ``scan_en`` high. The flops behind one clock gate
+follow each other in a chain, so that few shift paths cross between
+branches of the clock tree, and every shift path that is short of hold
+gets hold buffers at its SI pin.
 
 6. Unit boundaries
 ==================
