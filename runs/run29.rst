@@ -4,10 +4,11 @@ Run 29: the RTL frozen at 4863b50 on its own outline
 
 Run 29 takes the tracker's row-state reads by row group (run 28's trial)
 as the frozen RTL, commit ``4863b50``, through the flow of commit
-``beb3b16`` on an outline sized again from that netlist. Every OpenROAD
-step ran without address randomization, placement and the tree stage on
-4 threads, global routing on 4 and detailed routing on 12. Its picture
-after global routing:
+``beb3b16`` on an outline sized again from that netlist, and was finished
+by that of commit ``5e2920a`` without the ECO stage. Every OpenROAD step
+ran without address randomization, placement and the tree stage on 4
+threads, global routing on 4 and detailed routing on 12. Its picture after
+global routing:
 
 .. image:: run29_placed.png
 
@@ -35,7 +36,7 @@ review R25; run 28 gives the cause). The checks on the new RTL:
                                                tracker of ``b6e407d``, full size; the broken
                                                copy fails with 4 unproven
    ``make xcheck``                             pass, 330 cycles; the negative case fails
-   ``make formal``                             see section 6
+   ``make formal``                             see section 8
    ==========================================  ==============================================
 
 The new survivor held one row's generation bit at 1 in bank 2's candidate
@@ -43,7 +44,10 @@ read. The model learns an index's generation from its first tag after
 reset, and the only run that gave that index out again was the quarantine
 run, whose unsent entries excuse generation skips. ``test=banks`` now
 fills and answers the whole request tracker twice more with no unsent
-entry, and the mutant fails it.
+entry, and the mutant fails it. The bench of commit ``7032153`` adds nine
+such rounds over the snoop tracker and checks the skips of each tracker
+against its own unsent entries; with it, too, 29 of 30 and 20 of 20
+mutants are caught and the figures are unchanged.
 
 2. Outline
 ==========

@@ -243,9 +243,12 @@ which it installs when missing.
   cycles from reset in the bounded task, and the other five tasks and the
   six broken copies give their expected results.
 - The abstracts under `abstract/` come from run 29, which is not signed
-  off; `make handoff-check` passes on its views. `doc/integration.rst`'s
-  tables are still run 11's (`make handoff-tables` reads a whole
-  sign-off's reports).
+  off; `make handoff-check` passes on its views. Each output gets one
+  clock-to-output in the timing models, the latest, so the models'
+  earliest output is later than the block's by up to 297.3 ps at SS
+  (`mesh_tx_flit[229]`, build/handoff/abstract_check.tsv), which a top's
+  hold check would trust. `doc/integration.rst`'s tables are still run
+  11's (`make handoff-tables` reads a whole sign-off's reports).
 - Release 1.0 is not made: it needs a whole `make signoff` of the final
   run.
 - Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
