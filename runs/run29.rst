@@ -199,11 +199,11 @@ sign-off to judge.
 7. Sign-off
 ===========
 
-``signoff run --only`` judged the final database in four groups, each
+``signoff run --only`` judged the final database in five groups, each
 with its own folder: timing (corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions), layout (placement, macros,
 grid, antenna, power, ir), logic (size, equiv, rtl, gatesim, structure,
-crossings, frozen, goals, levels) and decks (drc, lvs).
+crossings, frozen, goals, levels), decks (drc, lvs) and routing.
 
 .. code-block:: text
 
@@ -221,6 +221,7 @@ crossings, frozen, goals, levels) and decks (drc, lvs).
      fail port_skew/func/SS/clk: 0.049882 ns (at most 0.04705), link_tx.credit_in[0]$_DFF_P_/CLK at 0.5205, mean 0.4706; 2 of 6280 port registers over
      pass slew/func/TT: 54.836 ps (at most 60), mesh_rx.out_flit[125]$_DFF_P_/CLK; 0 of 35267 pins over
    PASS  drc          3 of 3 items passed (124 of 620 windows)
+   PASS  routing      7 of 7 items passed, 931 s (0 of 172369 signal nets open, 0 shorts, 0 violations)
    PASS  lvs, placement, macros, grid, size, structure, equiv, gatesim, rtl,
          parasitics, corners, sdc, constrained, exceptions
 
@@ -267,9 +268,8 @@ many there was not traced.
 
 - The ECO stage did not finish (section 6), so the hold and slew misses
   that its repair mended stand in this run.
-- Sign-off's ``routing`` check (run 11's ended 2 h 10 min into its whole
-  run) and a whole ``make signoff`` with its ``record``, ``rebuilt`` and
-  ``faults`` checks were not run; ``runs/signoff.csv`` is not updated.
+- A whole ``make signoff`` with its ``record``, ``rebuilt`` and
+  ``faults`` checks was not run; ``runs/signoff.csv`` is not updated.
   ``goals`` ran in the logic group and could not judge, since its figures
   come from the other groups.
 - The database's scan chains are stitched by the earlier

@@ -28,13 +28,13 @@ routing clean after eight passes in 55 minutes. The ECO stage's own
 routing stopped on DRT-1231 at an unchanged flop's pin, so the database
 was finished without it. Sign-off's groups on that database (run 29,
 sign-off) meet setup at every corner (+19.3 ps at SS), IR drop (1.50% and
-1.54%), power, LVS and the logic checks, and miss hold by up to 14.1 ps on
-one scan input, slew on 13 to 28 pins by up to 28 ps, the port-register
-spread at SS by 2.8 ps, and crossings on the scan stitching of one
-synchronizer, whose fix is in the flow but not yet through a run. The last
-whole sign-off is run 11's, on the RTL of commit `6776988` (`make signoff`
-at commit `505f0a7`); its figures stand where no newer run has measured.
-See "Open".
+1.54%), power, routing, DRC, LVS and the logic checks, and miss hold by up
+to 14.1 ps on one scan input, slew on 13 to 28 pins by up to 28 ps, the
+port-register spread at SS by 2.8 ps, and crossings on the scan stitching
+of one synchronizer, whose fix is in the flow but not yet through a run.
+The last whole sign-off is run 11's, on the RTL of commit `6776988` (`make
+signoff` at commit `505f0a7`); its figures stand where no newer run has
+measured. See "Open".
 
 ## Targets and results
 
@@ -42,8 +42,9 @@ Each row names the run and commit that made its figure. "Run 29" is the
 RTL of commit `4863b50` through the flow of commit `beb3b16` to detailed
 routing, finished by that of commit `5e2920a` without the ECO stage
 (`make gds ECO_STAGE=0`); "run 29, sign-off" is `signoff run --only` on
-its final database in four groups (timing; layout; logic; DRC and LVS),
-which leave out the `routing` check and the release's whole run. "RTL
+its final database in five groups (timing; layout; logic; DRC and LVS;
+routing), which leave out the checks that need a whole run (`record`,
+`rebuilt`, `goals`, `faults`). "RTL
 at 4863b50" is `signoff run --only lock,design,bench,coverage,mutants` on
 that RTL with the bench of commit `7032153`. "Run 11" is the last whole
 sign-off, on the RTL of commit `6776988`.
@@ -66,7 +67,7 @@ sign-off, on the RTL of commit `6776988`.
 | Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | not met at SS: 49.9 ps (`link_tx.credit_in[0]`, 2 of 6,280 over 47.05 ps); 31.7 ps at TT, 20.9 ps at FF; mean insertion 470.6 / 351.4 / 283.8 ps at SS / TT / FF | run 29, sign-off |
 | Clock-pin slew at typical | <= 60 ps | 54.8 ps worst (`mesh_rx.out_flit[125]`), none over 60 ps | run 29, sign-off |
 | Power at the workload | | 90.3 mW at TT (SRAMs 58.2 mW, as stated in the power settings) | run 29, sign-off |
-| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); detailed router: 0 violations after eight passes | run 29, sign-off |
+| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); routing: no open, short or rule violation on 172,369 nets; detailed router: 0 violations after eight passes | run 29, sign-off |
 | Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,792 cycles; sign-off's crossings check fails on chain 15's end (see Open) | run 29 (`make scan-shift`), run 29, sign-off |
 | GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 29 (`make check-gds`) |
 
@@ -83,9 +84,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 17.1 minutes on this machine at commit
-`ef7ea17` (later commits change the scan shift simulation, the abstracts
-and documents, none of which CI runs).
+clone with an empty HOME took 15.5 minutes on this machine at commit
+`ba62c55` (later commits change documents only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -183,10 +183,10 @@ which it installs when missing.
 - Run 29: the first routed database on the frozen RTL, clean in detailed
   routing (eight passes, 55 minutes on 12 threads), through global routing
   without overflow on the outline at 53%. Sign-off's groups pass on it for
-  setup at every corner, IR drop, power, placement, macros, grid, LVS,
-  parasitics, corners, size, structure, equivalence, the RTL match and
-  gate simulation (run 29, sign-off; Run 29: the RTL frozen at 4863b50 on
-  its own outline).
+  setup at every corner, IR drop, power, placement, macros, grid, routing,
+  LVS, DRC on its sampled windows, parasitics, corners, size, structure,
+  equivalence, the RTL match and gate simulation (run 29, sign-off; Run
+  29: the RTL frozen at 4863b50 on its own outline).
 - The scan stitching puts each synchronizer's first stage just before its
   second stage (`flow/chains.tcl`), and the scan shift simulation models
   every clock-gate size that the tree stage uses; on run 29's netlist it
@@ -218,9 +218,8 @@ which it installs when missing.
   against 320 ps, the port-register spread at SS by 2.8 ps (49.9 ps at
   `link_tx.credit_in[0]`, 2 of 6,280 registers; the project's 30 ps is
   missed at TT too, 31.7 ps), and chain 15 ending on
-  `reg_port.ack_synchronizer.meta`. The `routing` check and a whole `make
-  signoff` (with its `record`, `rebuilt`, `goals` and `faults`) have not
-  run on it.
+  `reg_port.ack_synchronizer.meta`. A whole `make signoff` (with its
+  `record`, `rebuilt`, `goals` and `faults` checks) has not run on it.
 - Runs 16 to 27, on the earlier freeze (`b6e407d`), never reached a
   global route without overflow: 34,415 in run 16 down to 409 in run 23
   and 558 in run 27, nearly all of it at last in the request tracker's
