@@ -247,7 +247,24 @@ A third ECO attempt ran in a copy of the database, with the wires of the
 1,428 scan-enable nets also taken off before the detailed routing. It
 went past the point where the others stopped, but its first pass counted
 5.1 million violations at 70% and was stopped; why the router found so
-many there was not traced.
+many there was not traced. A fourth, in the same copy with an edits file
+that changes nothing (0 cells added, 0 nets to reroute), stopped on the
+same pin after 10% of the first pass:
+
+.. code-block:: text
+
+   eco: cells 0 added (fillers out), 0 nets to reroute
+   [ERROR DRT-1231] Pin snp_tracker.u_tracker.access_row_q\[3\]$_DFF_P_/SE does not have access point
+
+So the router cannot restart on this routed database at all, whatever
+the ECO changes; the stop comes from its pin access on the routed
+database, not from the repair's cells. A fifth, on that unchanged
+database with only the failing pin's net (``scan_enable_tree_0_87_net``)
+taken off, went past the pin but counted 7.3 million violations at 90% of
+its first pass, like the third, and was stopped. The router, started on
+a database that it routed in another session, finds millions of
+violations in the wires that it kept; that has not been traced, and the
+ECO stage's detailed routing has not yet finished on any run.
 
 .. table:: Run 29 against run 11, the last whole sign-off
 

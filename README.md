@@ -208,10 +208,14 @@ which it installs when missing.
   twice on DRT-1231 at `snp_tracker.u_tracker.access_row_q[3]`'s SE pin, a
   flop that the ECO did not touch, also with the wires of every net beside
   the new cells taken off. `make gds ECO_STAGE=0` finished the database
-  without the ECO stage. A third attempt in a copy of the database, with
-  the wires of the 1,428 scan-enable nets taken off as well, went past
-  that point but counted 5.1 million violations at 70% of its first pass,
-  and was stopped.
+  without the ECO stage. In a copy of the database, the router stopped on
+  the same pin with an edits file that changes nothing, and with that
+  pin's net or all 1,428 scan-enable nets taken off it went past the pin
+  but counted 5 to 7 million violations in its first pass and was stopped:
+  the router, restarted on a database that it routed in another session,
+  finds millions of violations in the wires that it kept. The ECO stage's
+  detailed routing has not yet finished on any run; that is the next thing
+  to trace.
 - Sign-off's `slack`, `electrical`, `clocks` and `crossings` fail on run
   29 (signoff/pending): hold at `scan_in[3]` into chain 3's first flop
   (-14.1 ps at SS, 26 endpoints at FF), 13 to 28 slew pins up to 347.7 ps
