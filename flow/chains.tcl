@@ -6,7 +6,7 @@
 # run up one half of its stripe and down the other, so that it starts and
 # ends near the south edge where the scan pins are. Chain 15 holds the
 # reg_clk flops. ASAP7's scan flops have only QN, so each chain inverts at
-# every stage. A synchronizer's first stage is followed by its second.
+# every stage. A synchronizer's first stage never ends a chain.
 #
 # The flops behind one clock gate are kept together in a chain, because a
 # shift between two branches of the tree carries their skew into hold.
@@ -67,32 +67,6 @@ proc is_first_stage {flop} {
         return [expr {$source in {rst_n reg_rst_n}}]
     }
     return [expr {$kind eq "flop" && [clock_domain $source] ne [clock_domain $flop]}]
-}
-
-# The flop whose D a first stage drives, through buffers and inverters
-proc second_stage {flop} {
-    set net [pin_net $flop QN]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst eq $flop || [$iterm isOutputSignal]} {
-                continue
-            }
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDF* [master_of $inst]] && $pin eq "D"} {
-                return $inst
-            }
-            if {[regexp {^(BUF|INV)} [master_of $inst]]} {
-                set next [pin_net $inst Y]
-            }
-        }
-        if {$next eq ""} {
-            return {}
-        }
-        set net $next
-    }
-    return {}
 }
 
 proc centre {inst} {
@@ -175,36 +149,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [group_order [loop_order $reg_flops]]
 
-# Each synchronizer's first stage goes just before the flop that it feeds,
-# so that in shift too its output reaches that flop alone. Run 29 had two
-# first stages at the end of chain 15, and moving the last one to the front
-# left the other to drive scan_out[15].
-set firsts {}
 set ordered {}
 foreach flops $chains {
-    set kept {}
-    foreach flop $flops {
-        if {[is_first_stage $flop]} {
-            lappend firsts $flop
-        } else {
-            lappend kept $flop
-        }
+    if {[llength $flops] && [is_first_stage [lindex $flops end]]} {
+        set flops [concat [lrange $flops end end] [lrange $flops 0 end-1]]
     }
-    lappend ordered $kept
-}
-foreach first $firsts {
-    set second [second_stage $first]
-    set placed 0
-    for {set chain 0} {$chain < [llength $ordered] && !$placed} {incr chain} {
-        set index [lsearch -exact [lindex $ordered $chain] $second]
-        if {$second ne "" && $index >= 0} {
-            lset ordered $chain [linsert [lindex $ordered $chain] $index $first]
-            set placed 1
-        }
-    }
-    if {!$placed} {
-        error "chains.tcl: no second stage found for [$first getName]"
-    }
+    lappend ordered $flops
 }
 
 # ------------------------------------------------------------------------

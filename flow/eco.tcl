@@ -4,13 +4,13 @@
 
 # First of the ECO stage's three sessions (make eco). It reads the
 # detailed router's database (ECO_INPUT), times it on its own extraction,
-# applies the edits file (ECO_EDITS), legalizes the new and resized cells
-# around the locked rest, and writes the globally rerouted result as
-# 5_4_eco_grt.odb. eco_route.tcl routes it in detail in a session of its
-# own, since run 12's router, sharing this session with two corners'
-# parasitics, ran out of memory at 48 GB. eco_report.tcl then extracts
-# and times the routed result. Every figure of the stage is in
-# reports/eco.rpt.
+# applies the netlist fixes (flow/eco_fixes.tcl) and the edits file
+# (ECO_EDITS), legalizes the new and resized cells around the locked rest,
+# and writes the globally rerouted result as 5_4_eco_grt.odb.
+# eco_route.tcl routes it in detail in a session of its own, since run
+# 12's router, sharing this session with two corners' parasitics, ran out
+# of memory at 48 GB. eco_report.tcl then extracts and times the routed
+# result. Every figure of the stage is in reports/eco.rpt.
 source $::env(FLOW_DIR)/eco_common.tcl
 eco_open w
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -48,6 +48,8 @@ set cells_before [llength [$block getInsts]]
 
 source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
+source $::env(FLOW_DIR)/eco_fixes.tcl
+eco_figures fixed
 set start [clock seconds]
 source $::env(ECO_EDITS)
 note "edits ($::env(ECO_EDITS)): [expr {[clock seconds] - $start}] s"

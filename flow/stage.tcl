@@ -48,7 +48,7 @@ set stages {
     drt       {flow/config.mk:Detailed}
               {5_2_* 5_3_*}
               5_3_fillcell.odb
-    eco       {flow/eco.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/eco_route.tcl
+    eco       {flow/eco.tcl flow/eco_common.tcl flow/eco_fixes.tcl flow/eco_timing.tcl flow/eco_route.tcl
                flow/eco_report.tcl ECO_STAGE}
               {5_4_* 5_5_* 5_route.*}
               5_route.odb
