@@ -7,8 +7,6 @@
 # sign-off item that asks for it. A fix that finds nothing to do says so;
 # one that finds the database other than it expects stops the stage.
 
-set fix_block [ord::get_db_block]
-
 proc fix_master {inst} {
     return [[$inst getMaster] getName]
 }
@@ -107,46 +105,50 @@ proc fix_move {iterm net} {
     $iterm connect $net
 }
 
-set moved 0
-foreach first [$fix_block getInsts] {
-    if {![string match SDF* [fix_master $first]] || ![fix_first_stage $first]} {
-        continue
-    }
-    set out [fix_net $first QN]
-    lassign [fix_data_load $out] data_iterm second
-    if {$second eq ""} {
-        error "eco_fixes.tcl: no second stage found for [$first getName]"
-    }
-    set second_si [$second findITerm SI]
-    # Loads other than the data path, and the second stage's SI where
-    # the second stage already follows in the chain
-    set others {}
-    foreach iterm [$out getITerms] {
-        if {[$iterm isOutputSignal] || $iterm eq $data_iterm || $iterm eq $second_si} {
+# Kept in a procedure, so that its names stay out of flow/eco.tcl's.
+proc fix_chains {} {
+    set moved 0
+    foreach first [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [fix_master $first]] || ![fix_first_stage $first]} {
             continue
         }
-        lappend others $iterm
+        set out [fix_net $first QN]
+        lassign [fix_data_load $out] data_iterm second
+        if {$second eq ""} {
+            error "eco_fixes.tcl: no second stage found for [$first getName]"
+        }
+        set second_si [$second findITerm SI]
+        # Loads other than the data path, and the second stage's SI where
+        # the second stage already follows in the chain
+        set others {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm isOutputSignal] || $iterm eq $data_iterm || $iterm eq $second_si} {
+                continue
+            }
+            lappend others $iterm
+        }
+        if {![llength $others] && ![llength [$out getBTerms]]} {
+            continue
+        }
+        if {[llength [$out getBTerms]]} {
+            error "eco_fixes.tcl: [$first getName] drives a port directly"
+        }
+        set before [fix_net $first SI]
+        set after  [fix_net $second SI]
+        if {$before eq "NULL" || $after eq "NULL" || $after eq $out} {
+            error "eco_fixes.tcl: [$first getName] is not in a chain as expected"
+        }
+        foreach iterm $others {
+            fix_move $iterm $before
+        }
+        fix_move [$first findITerm SI] $after
+        fix_move $second_si $out
+        puts "eco_fixes.tcl: [$first getName] moved before [$second getName] ([llength $others] loads passed to [$before getName])"
+        incr moved
     }
-    if {![llength $others] && ![llength [$out getBTerms]]} {
-        continue
-    }
-    if {[llength [$out getBTerms]]} {
-        error "eco_fixes.tcl: [$first getName] drives a port directly"
-    }
-    set before [fix_net $first SI]
-    set after  [fix_net $second SI]
-    if {$before eq "NULL" || $after eq "NULL" || $after eq $out} {
-        error "eco_fixes.tcl: [$first getName] is not in a chain as expected"
-    }
-    foreach iterm $others {
-        fix_move $iterm $before
-    }
-    fix_move [$first findITerm SI] $after
-    fix_move $second_si $out
-    puts "eco_fixes.tcl: [$first getName] moved before [$second getName] ([llength $others] loads passed to [$before getName])"
-    incr moved
+    note "chains: $moved first stages moved before their second stages"
 }
-note "chains: $moved first stages moved before their second stages"
+fix_chains
 
 # ------------------------------------------------------------------------
 # Clock
@@ -160,14 +162,17 @@ note "chains: $moved first stages moved before their second stages"
 # at SS, against 47.05 ps (sign-off's clocks check, port_skew/func/SS/clk).
 # The balance buffer drives 10.3 fF with a 68.9 ps slew at SS; its other
 # branch holds only a clock load cell.
-set clock_resizes {
-    clock_balance_45 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-}
-foreach {name from to} $clock_resizes {
-    set inst [$fix_block findInst $name]
-    if {$inst eq "NULL" || [fix_master $inst] ne $from} {
-        error "eco_fixes.tcl: $name is not a $from in this database"
+proc fix_clock {} {
+    set clock_resizes {
+        clock_balance_45 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
     }
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    note "clock: $name $from -> $to"
+    foreach {name from to} $clock_resizes {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [fix_master $inst] ne $from} {
+            error "eco_fixes.tcl: $name is not a $from in this database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        note "clock: $name $from -> $to"
+    }
 }
+fix_clock
