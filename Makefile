@@ -459,17 +459,19 @@ handoff-check:
 	$(HANDOFF_CHECK) lef $(HANDOFF)/naseberry_liq.lef
 	$(HANDOFF_CHECK) --table $(HANDOFF)/abstract_check.tsv lib SS TT FF
 
-# A pin moved by 0.5 um in the LEF, which puts it onto link_rx_flit[148],
-# and a setup value 20 ps off in the SS model must each be caught, and
-# only for that port: the bad model's findings are those of the clean one
-# and one more.
+# A pin moved by 0.5 um in the LEF and a setup 20 ps off in the SS model
+# must each be caught, and only for that port: the bad model's findings are
+# those of the clean one and one more. Where the moved pin lands depends on
+# the outline (on link_rx_flit[148] in run 11, under an obstruction in run
+# 31), so either second finding is taken.
 handoff-check-negative:
 	$(HANDOFF_CHECK) --write-bad-lef $(HANDOFF_WORK)/moved_pin.lef $(HANDOFF)/naseberry_liq.lef
 	if $(HANDOFF_CHECK) lef $(HANDOFF_WORK)/moved_pin.lef > $(HANDOFF_WORK)/check_lef_negative.log 2>&1; then \
 	    echo "handoff_check passed a LEF with a moved pin"; exit 1; \
 	fi
 	grep -x "FAIL pin link_rx_flit\[0\] is .* in the LEF, .* in the database" $(HANDOFF_WORK)/check_lef_negative.log
-	grep -x "FAIL pin link_rx_flit\[148\] overlaps pin link_rx_flit\[0\] on M4" $(HANDOFF_WORK)/check_lef_negative.log
+	grep -Ex "FAIL pin link_rx_flit\[148\] overlaps pin link_rx_flit\[0\] on M4|FAIL pin link_rx_flit\[0\] on M4 is covered by an obstruction" \
+	    $(HANDOFF_WORK)/check_lef_negative.log
 	grep -x "handoff_check: 2 findings" $(HANDOFF_WORK)/check_lef_negative.log
 	$(HANDOFF_CHECK) --write-bad-lib $(HANDOFF_WORK)/bad/naseberry_liq_SS.lib $(HANDOFF)/naseberry_liq_SS.lib
 	-$(HANDOFF_CHECK) lib SS > $(HANDOFF_WORK)/check_lib_clean.log 2>&1

@@ -388,15 +388,18 @@ def check_lib(corners, handoff, models, table):
 
 def write_bad_lib(out, lib):
     text = read(lib)
+    # Both edges move, since the later of the two sets the port's slack
     pattern = re.compile(r'(pin\("' + re.escape(BAD_PORT) + r'"\) \{.*?timing_type : setup_rising;\s*'
-                         r'rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)', re.S)
+                         r'rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);\s*\}\s*'
+                         r'fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)', re.S)
     found = pattern.search(text)
     if not found:
-        stop(f"no setup value for {BAD_PORT} in {lib}")
-    changed = f"{found.group(1)}{float(found.group(2)) + 20.0:.5f}"
+        stop(f"no setup values for {BAD_PORT} in {lib}")
+    changed = (f"{found.group(1)}{float(found.group(2)) + 20.0:.5f}"
+               f"{found.group(3)}{float(found.group(4)) + 20.0:.5f}")
     Path(out).parent.mkdir(parents=True, exist_ok=True)
     Path(out).write_text(text[:found.start()] + changed + text[found.end():])
-    print(f"handoff_check: wrote {out} with the rising setup of {BAD_PORT} 20 ps later")
+    print(f"handoff_check: wrote {out} with the setup of {BAD_PORT} 20 ps later on both edges")
 
 
 # ------------------------------------------------------------------------
