@@ -4,13 +4,21 @@ Naseberry-LIQ integration datasheet
 
 Naseberry-LIQ is delivered to die integration as one flat hard block on
 ASAP7, routed on M1 to M7. It runs its core on ``clk`` at 941 ps and its
-register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros. Every
-figure in this datasheet names the run it comes from. The figures are those
-of run 11 and will be refreshed from the final run. The abstracts under
-``abstract/`` already come from run 29, whose die is 300.672 x 190.080 um
-(run 11: 313.254 x 197.370 um), so the pin positions of section 2 are run
-11's. The tables of sections 2 to 5 and 8 are generated from the hand-off
-views and sign-off's reports (``make handoff-tables``).
+register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros.
+
+The hand-off views, and the LEF and timing models under ``abstract/``, come
+from run 31, the final layout. Run 31 is run 29's routed database after
+the ECO stage, which repairs it and routes it again in full. Its outline is
+smaller than run 11's (section 2).
+
+Every figure in this datasheet names the run it comes from. The tables of
+sections 2 to 5 and 8 are generated from run 31's hand-off views and its
+whole sign-off run (``make handoff-tables``). The feed currents, static
+drop and workload power of section 6 and the sign-off limits of section 12
+are still run 11's. The
+supply pins and feed points of section 6.1, the chain lengths of section
+8, the abstract check of section 11 and the limits of the views in section
+12 are run 31's.
 
 1. Hand-off views
 =================
@@ -72,6 +80,11 @@ moved by 0.5 um and on an SS model with one setup value 20 ps off.
 2. Outline and keep-outs
 ========================
 
+Run 31's die is 300.672 um by 190.080 um, with its origin at the lower
+left corner. Its core of 297.216 um by 185.760 um lies 1.728 um inside the
+west and east edges and 2.16 um inside the south and north edges. The
+generated table below gives run 31's SRAM and blockage corners.
+
 .. include:: integration/outline.rst
 
 The LEF obstructs M1 to M7 over the whole outline, except a channel around
@@ -88,17 +101,19 @@ north edge.
 Link pins are on the west edge (receive in the north half, transmit in
 the south half), mesh pins on the east edge (transmit north, receive
 south), and all others on the south edge. Pins on the west and east edges
-are on M4 and M6, pins on the south edge on M5 and M7.
+are on M4 and M6, pins on the south edge on M5 and M7. Run 31's pins follow
+these rules, and their rectangles are those of the LEF and of the table
+below (run 31).
 
 .. include:: integration/pins.rst
 
 4. Clocks
 =========
 
-Both clocks enter on the south edge. The insertion delays below are what
-the die sees from its own clock edge at the pin, so the die balances its
-registers that talk to the block against the mean. The die's own driver
-delay comes on top.
+Both clocks enter on the south edge. The insertion delays below (run 31)
+are what the die sees from its own clock edge at the pin, so the die
+balances its registers that talk to the block against the mean. The die's
+own driver delay comes on top.
 
 .. include:: integration/clocks.rst
 
@@ -119,8 +134,10 @@ bounded by one period of their clock.
 
 .. include:: integration/ports.rst
 
-At SS the block misses setup on link and mesh inputs. The link, mesh, RAS
-and register inputs miss hold by up to 29.1 ps (section 12).
+In run 31 every input and output meets setup at SS, TT and FF. One input
+path misses hold at FF by 0.57 ps (``mesh_rx_flit[12]`` into
+``mesh_rx.queue[1].slot[1].data[12]``), and the worst hold at TT is
++0.47 ps (``mesh_tx_ready[2]``).
 
 6. Power
 ========
@@ -128,31 +145,38 @@ and register inputs miss hold by up to 29.1 ps (section 12).
 6.1 Feed points
 ---------------
 
-The supply pins of the LEF are the M7 straps of VDD and VSS, 0.544 um wide
-and 10 um apart within each net, from y 2.151 to 195.219 um. The feed
-points stand in for the package bumps on a 30 um lattice. Each lies on the
-M7 strap of its net nearest to the lattice point.
+The supply pins of run 31's LEF are the M7 straps of VDD and VSS, 0.544 um
+wide and 7.5 um apart within each net, from y 2.151 to 187.929 um. The
+feed points stand in for the package bumps on a 30 um lattice, whose
+columns start half a pitch east of the core's west edge and whose rows are
+centred on the core. Each lies on the M7 strap of its net nearest to the
+lattice point.
 
-.. table:: Feed points (run 11)
+The feed points of run 31's outline are listed below, in um from the die
+origin. Sign-off reads the same points from its power settings.
+
+.. table:: Feed points (run 31)
 
    =====  ======  =========================================  ===============================
    Net    Points  x (um)                                     y (um)
    =====  ======  =========================================  ===============================
-   VDD    60      13.832 + 30 k, k = 0 to 9                  17.160 + 30 j, j = 0 to 5
-   VSS    60      13.160 + 30 k, k = 0 to 9                  17.160 + 30 j, j = 0 to 5
+   VDD    70      17.064 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
+   VSS    70      16.392 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
    =====  ======  =========================================  ===============================
 
-At the workload power of section 6.3 each net carries 132 mA at 0.70 V,
-2.2 mA a feed point on average. Sign-off's current map of run 11 puts the
-most on the points next to the receive buffer's SRAMs: 13.4 mA at VDD
-(43.832, 167.160) and 13.2 mA at VSS (43.160, 167.160).
+The feed currents that follow are run 11's, measured on that run's own
+lattice of 60 points a net. At the workload power of section 6.3 each net
+carried 132 mA at 0.70 V, 2.2 mA a feed point on average. Sign-off's
+current map of run 11 put the most on the points next to the receive
+buffer's SRAMs, 13.4 mA at VDD (43.832, 167.160) and 13.2 mA at VSS
+(43.160, 167.160).
 
 6.2 Static drop
 ---------------
 
-The drop below is the block's own, with every feed point held ideal. The
-die's limit on static drop is 3% of the supply, drop in the package and in
-the die's own grid included.
+The drop below is the block's own in run 11, with every feed point held
+ideal. The die's limit on static drop is 3% of the supply, drop in the
+package and in the die's own grid included.
 
 .. table:: Static drop (run 11, TT, workload power)
 
@@ -163,9 +187,11 @@ the die's own grid included.
    VSS    7.80%  54.6 mV  260%                ``rx_buffer.slice[0]`` SRAM (18.3, 178.1)
    =====  =====  =======  ==================  ==========================================
 
-The block alone takes more than twice the die's limit, which leaves the die
-nothing. Over the receive buffer's north-west SRAM the grid has one M5
-strap of each net and no M7 strap. This is a listed miss (section 12).
+In run 11 the block alone took more than twice the die's limit, which
+left the die nothing. Over the receive buffer's north-west SRAM that run's
+grid had one M5 strap of each net and no M7 strap. Run 31's M7 straps run
+over the full height of the core at the pitch of section 6.1, across the
+SRAMs too.
 
 6.3 Workload power
 ------------------
@@ -210,7 +236,9 @@ them. The GDS holds no shape on M8, M9, V7 or V8.
 
 The block has 16 chains of ASAP7 scan flops (SDFHx1, output QN), 15 on
 ``clk`` and one on ``reg_clk``. Chains 0 to 14 hold the ``clk`` flops in
-vertical stripes of the core. Chain 15 holds the ``reg_clk`` flops.
+vertical stripes of the core. Chain 15 holds the ``reg_clk`` flops. The
+tables below are run 31's. Chains 2, 5, 8, 11 and 14 hold 2,346 flops,
+the other ten ``clk`` chains hold 2,345, and chain 15 holds 87.
 
 .. include:: integration/chains.rst
 
@@ -221,12 +249,12 @@ Shifting follows these steps:
    ``scan_en`` also enables every clock gate, so every flop shifts.
 3. Change ``scan_in`` after the falling edge of its clock, and sample
    ``scan_out`` before the next rising edge.
-4. A full load takes 2,281 cycles of ``clk``. Chain 15 needs 87 cycles of
-   ``reg_clk`` within them.
+4. A full load of run 31 takes 2,346 cycles of ``clk``. Chain 15 needs
+   87 cycles of ``reg_clk`` within them.
 5. Drive ``scan_en`` low and reset both domains as in section 9 before
    functional use, since the shifted state is arbitrary.
 
-The shift simulation of run 11's netlist passed all 16 chains in 4,662
+The shift simulation of run 31's netlist passed all 16 chains in 4,792
 cycles. There is no capture mode in the SDC: capture cycles are timed as
 ``func``.
 
@@ -295,45 +323,56 @@ way to the message's next data flit (Naseberry-LIQ interface
 specification, sections 3.4 and 8.3). ``mesh_tx_ready[2]`` must not depend
 on the flit offered or on ``mesh_tx_rsp_head``.
 
-``mesh_tx_rsp_head`` is in the RTL and the SDC's mesh outputs but not in
-run 11's layout, so the pin table and the abstracts, which come from that
-layout, do not show it yet (section 12).
+``mesh_tx_rsp_head`` is in run 31's layout, SDC and abstracts, on M4 at
+the east edge (y 165.708 um).
 
 11. Abstract check
 ==================
 
-The LEF check passes on run 11's views. The timing models match the block
-at every input: setup and hold slack agree to within 0.1 ps at SS, TT and
-FF. At the outputs the latest arrival agrees to within 4.2 ps, except at
-the three ``mesh_rx_ready`` outputs, where the model is early by up to
-12.4 ps at SS, 13.6 ps at TT and 14.5 ps at FF. Their output buffers drive
-38 fF of wire to the east edge, and ``write_timing_model`` leaves out that
-wire's delay into the external load. The check fails on these nine
-figures, which stand as a listed miss, so the die must add 15 ps to the
-clock-to-output of ``mesh_rx_ready``.
+The LEF check passes on run 31's views. The timing models match the block
+at every input, where setup and hold slack agree to within 0.1 ps at SS,
+TT and FF. At the outputs the latest arrival agrees to within 2.2 ps. The
+largest difference is at ``reg_ack``, where the model is early by 1.8 ps
+at SS, 1.7 ps at TT and 2.2 ps at FF. Every judged figure lies within the
+check's 5 ps, so ``make handoff-check`` passes. The three
+``mesh_rx_ready`` outputs, whose models were early by up to 14.5 ps in
+run 11, now agree to within 0.6 ps, and the die needs no margin on their
+clock-to-output.
 
 The check table ``abstract_check.tsv`` gives, by interface, corner and
 check, the worst figure of the block and of the model and the largest
 difference. The summary below is taken from it.
 
-.. table:: Largest difference of the models from the block (run 11, ps)
+.. table:: Largest difference of the models from the block (run 31, ps)
 
    ==========================================  =======  =======  =======
    Check                                       SS       TT       FF
    ==========================================  =======  =======  =======
    input setup and hold slack                  0.0      0.0      0.0
-   latest output, all but ``mesh_rx_ready``    -3.1     -3.6     -4.2
-   latest output, ``mesh_rx_ready``            -12.4    -13.6    -14.5
-   earliest output (not judged)                +403.8   +291.0   +228.8
+   latest output                               -1.8     -1.7     -2.2
+   earliest output (not judged)                +299.0   +223.4   +183.3
    ==========================================  =======  =======  =======
 
 12. Known limits
 ================
 
-The hand-off of run 11 has the limits below. The misses are on the
-project's pending list.
+The hand-off views of run 31 have the limits below, which follow from the
+views themselves and from the abstract check of section 11.
 
-.. table:: Known limits (run 11)
+.. table:: Limits of the views (run 31)
+
+   ===========================  ========================================================================
+   Limit                        Figure
+   ===========================  ========================================================================
+   SRAM timing                  typical view only, derated by 10% in the SDC and not in the models
+   model clock-to-output        the latest arrival only (earliest output in section 11)
+   reset models                 ordinary setup arcs to the synchronizers' first stages
+   ===========================  ========================================================================
+
+The limits below are those that sign-off measures. They are run 11's, from
+the last whole sign-off on record, and were read on that run's own layout.
+
+.. table:: Sign-off limits (run 11)
 
    ===========================  ========================================================================
    Limit                        Figure
@@ -342,17 +381,11 @@ project's pending list.
    hold                         -64.0 ps at SS, -71.6 ps at TT, -89.7 ps at FF (938 endpoints at FF)
    port setup at SS             mesh inputs -141.0 ps, link inputs -56.2 ps
    port hold                    inputs down to -29.1 ps (register port at FF)
-   slew and capacitance         1,966 pins over 320 ps at SS; 3 pins over their capacitance limit
+   slew and capacitance         1,966 pins over 320 ps at SS, 3 pins over their capacitance limit
    static drop                  7.78% on VDD and 7.80% on VSS against the die's 3%
    clock port registers         up to 101.4 ps from the mean arrival at SS (57 of 6,260 over 47.05 ps)
    clock-pin slew               299.2 ps at TT, 85 of 34,299 pins over 60 ps
-   SRAM timing                  typical view only, derated by 10% in the SDC and not in the models
    SRAM power                   58.3 mW of 92.7 mW is an estimate from the fakeram views
-   model clock-to-output        the latest arrival only; the block's earliest is up to 403.8 ps earlier (SS)
-   ``mesh_rx_ready`` model      clock-to-output up to 14.5 ps early (FF); ``make handoff-check`` fails
-   reset models                 ordinary setup arcs; the bound on ``rst_n`` holds with 340.9 ps at SS
-   ``mesh_tx_rsp_head``         not in the layout, the abstracts or the SDC
-   ECO stage                    not part of ``make gds``; run 12's repair is not in these views
    ===========================  ========================================================================
 
 The model's clock-to-output is written from the latest arrival at each
@@ -364,6 +397,6 @@ outputs with those figures, or with the block's netlist and parasitics.
 The resets are asynchronous, and the block bounds each by one period of its
 clock, clock latency ignored. The models carry that path as an ordinary
 setup arc to the synchronizer's first stage, which means nothing at the
-die. The die must bound the resets by the block's own figures, which
-sign-off met with 340.9 ps to spare on ``rst_n`` and 3,590.0 ps on
+die. The die must bound the resets by the block's own figures, which run
+11's sign-off met with 340.9 ps to spare on ``rst_n`` and 3,590.0 ps on
 ``reg_rst_n`` at SS.

@@ -13,9 +13,11 @@ session, on the placed database for run 25's placement ``e`` and on the
 tree database for runs 26 and 28, with the slack of runs 25 and 28 on
 that probe's route parasitics, ideal clocks for run 25; run 28 is an RTL
 trial, not the frozen RTL), and DRC counts are blank until detailed
-routing; run 29's slack and hold are sign-off's on its final database
-(extracted, hold at SS in both modes), its overflow that of global
-routing and its DRC the detailed router's own count; run 20's is the detailed router's own count after its
+routing; the slack and hold of runs 29 to 31 are sign-off's on their
+final databases (extracted, the worst corner's hold in both modes), their
+overflow that of run 29's global routing and their DRC the detailed
+router's own count (runs 30 and 31 are run 29's routed database through
+the ECO stage, routed again in full); run 20's is the detailed router's own count after its
 fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
@@ -53,4 +55,6 @@ fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are
    27     16          global route    -171.5      -16.0           -112.8      558                  24,311 (floorplan)
    28     16          tree, probed    -69.0       -0.7            -31.8       0 (probe)            24,396 (floorplan)
    29     16          GDS, sign-off   +19.3       0.0             -14.1 (SS)  0             0      24,396 (floorplan)
+   30     16          GDS, timing     +9.1        0.0             -2.9 (FF)   0             0      24,396 (floorplan)
+   31     16          GDS, sign-off   +24.8       0.0             -0.6 (FF)   0             0      24,396 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

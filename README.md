@@ -10,7 +10,7 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 29](runs/run29_final.png)
+![Routed layout, run 31](runs/run31_final.png)
 
 **Status: not signed off.** RTL freeze is declared again at commit
 `4863b50` (`RANGES` = 16): the request and snoop trackers read their rows'
@@ -21,33 +21,27 @@ flits of a healthy RSP message with the output `mesh_tx_rsp_head` (design
 review R17, R20, R21), and the tracker's free-entry search in two
 registered stages. The bench, coverage and mutants pass on that RTL, and
 the tracker is proved equal to the earlier freeze's. The outline is sized
-again at 53% starting utilization from that netlist. Run 29 takes it
-through the closure flow: global routing with no overflow, -16.3 ps of
-setup and +2.4 ps of hold after its repair (`func`, SS), and detailed
-routing clean after eight passes in 55 minutes. The ECO stage's own
-routing stopped on DRT-1231 at an unchanged flop's pin, so the database
-was finished without it. Sign-off's groups on that database (run 29,
-sign-off) meet setup at every corner (+19.3 ps at SS), IR drop (1.50% and
-1.54%), power, routing, DRC, LVS and the logic checks, and miss hold by up
-to 14.1 ps on one scan input, slew on 13 to 28 pins by up to 28 ps, the
-port-register spread at SS by 2.8 ps, and crossings on the scan stitching
-of one synchronizer, whose fix is in the flow but not yet through a run.
-The last whole sign-off is run 11's, on the RTL of commit `6776988` (`make
-signoff` at commit `505f0a7`); its figures stand where no newer run has
-measured. See "Open".
+again at 53% starting utilization from that netlist. Run 29 took it
+through placement, the clock tree, global routing without overflow and
+detailed routing. Run 31 is run 29's routed database through the ECO
+stage, which mends the scan order of the synchronizers, speeds up the
+clock of two late port registers, repairs slew, setup and hold, and routes
+the whole database again (clean after nine passes, 50 minutes). A whole
+sign-off run on run 31 (run 31, sign-off) passes 28 checks, among them
+setup at every corner (+24.8 ps at SS), slew, the clock spread, crossings,
+IR drop (1.50% and 1.54%), DRC, LVS and routing, and fails one: hold at FF
+by 0.57 ps on one input path.
+See "Open".
 
 ## Targets and results
 
-Each row names the run and commit that made its figure. "Run 29" is the
+Each row names the run and commit that made its figure. "Run 31" is the
 RTL of commit `4863b50` through the flow of commit `beb3b16` to detailed
-routing, finished by that of commit `5e2920a` without the ECO stage
-(`make gds ECO_STAGE=0`); "run 29, sign-off" is `signoff run --only` on
-its final database in five groups (timing; layout; logic; DRC and LVS;
-routing), which leave out the checks that need a whole run (`record`,
-`rebuilt`, `goals`, `faults`). "RTL
-at 4863b50" is `signoff run --only lock,design,bench,coverage,mutants` on
-that RTL with the bench of commit `7032153`. "Run 11" is the last whole
-sign-off, on the RTL of commit `6776988`.
+routing (run 29), then the ECO stage of commit `cf94b1d` and the finishing
+steps; "run 31, sign-off" is the sign-off step of `make signoff`
+(`signoff run signoff/naseberry_liq.toml -j 8 --record`) on its final
+database at commit `581798e`. "RTL at 4863b50" is the bench of commit
+`7032153` on that RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,18 +52,18 @@ sign-off, on the RTL of commit `6776988`.
 | Healthy share of RSP slots during that quarantine | >= 50% | 50.2% | RTL at 4863b50, bench `test=quarantine` |
 | The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,058 cycles, 50.2% | RTL at 4863b50, bench `test=quarantine` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at 4863b50 |
-| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 297.216 x 185.760 um, 52.99% starting; die 300.672 x 190.080 um, 57,152 um2 | run 29 (`make check-floorplan`) |
-| Cells | about 150,000 planned, 300,000 for the size check | 156,545 at synthesis (27,247 um2 with the SRAMs); 144,502 at the floorplan (synthesis buffers out), 24,396 um2 | run 29 |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +19.3 ps in `func` at SS (a `link_rx` input), +110.3 and +155.1 ps at TT and FF; outputs +102.7 ps at SS; `shift` met | run 29, sign-off |
-| Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW; the flow's own analysis read 2.08% and 1.95% | run 29, sign-off; run 29 (`make gds`) |
-| Hold at SS, TT and FF | >= 0 | not met: -14.1 / -8.7 / -12.4 ps at SS / TT / FF in both modes, `scan_in[3]` into the first SI of chain 3 (2, 1 and 26 endpoints); 4,421 hold buffers and 729 delay cells at the tree stage, 285 at global routing | run 29, sign-off |
-| Slew, capacitance | Liberty | not met: 13 / 18 / 28 pins over 320 ps at SS / TT / FF, worst 347.7 ps; no capacitance pin over | run 29, sign-off |
-| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | not met at SS: 49.9 ps (`link_tx.credit_in[0]`, 2 of 6,280 over 47.05 ps); 31.7 ps at TT, 20.9 ps at FF; mean insertion 470.6 / 351.4 / 283.8 ps at SS / TT / FF | run 29, sign-off |
-| Clock-pin slew at typical | <= 60 ps | 54.8 ps worst (`mesh_rx.out_flit[125]`), none over 60 ps | run 29, sign-off |
-| Power at the workload | | 90.3 mW at TT (SRAMs 58.2 mW, as stated in the power settings) | run 29, sign-off |
-| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); routing: no open, short or rule violation on 172,369 nets; detailed router: 0 violations after eight passes | run 29, sign-off |
-| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,792 cycles; sign-off's crossings check fails on chain 15's end (see Open) | run 29 (`make scan-shift`), run 29, sign-off |
-| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 29 (`make check-gds`) |
+| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 297.216 x 185.760 um, 52.99% starting; die 300.672 x 190.080 um, 57,152 um2 | run 29 (`make check-floorplan`); run 31, sign-off (goals) |
+| Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 31, sign-off |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +113.5 and +156.9 ps at TT and FF; outputs +100.3 ps at SS; `shift` met | run 31, sign-off |
+| Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 31, sign-off |
+| Hold at SS, TT and FF | >= 0 | not met: +3.1 / +0.5 / -0.57 ps at SS / TT / FF in both modes, `mesh_rx_flit[12]` into `mesh_rx.queue[1].slot[1].data[12]` at FF (1 endpoint) | run 31, sign-off |
+| Slew, capacitance | Liberty | met: worst slew 299.9 ps at SS against 320 ps, worst load 14.1 of 23.0 fF | run 31, sign-off |
+| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | 46.3 ps at SS (`mesh_rx.queue[0].ready`), 29.1 ps at TT, 22.5 ps at FF: sign-off's limit met, the project's 30 ps missed at SS (212 of 6,269 registers, `make check-layout`) | run 31, sign-off; run 31 |
+| Clock-pin slew at typical | <= 60 ps | 49.9 ps worst at registers (`mesh_rx.out_flit[125]`); 66.1 ps at a clock buffer's input (`make check-layout`) | run 31, sign-off; run 31 |
+| Power at the workload | | 90.3 mW at TT (SRAMs 58.2 mW, as stated in the power settings) | run 31, sign-off |
+| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); routing: no open, short or rule violation on 172,621 nets; detailed router: 0 violations after nine passes | run 31, sign-off |
+| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,792 cycles; sign-off's crossings check passes | run 31 (`make scan-shift`), run 31, sign-off |
+| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 31 (`make check-gds`) |
 
 ## Test command
 
@@ -84,8 +78,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 15.5 minutes on this machine at commit
-`ba62c55` (later commits change documents only).
+clone with an empty HOME took 15.1 minutes on this machine at commit
+`8e71148` (later commits change documents and sign-off's records only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -159,15 +153,19 @@ which it installs when missing.
   and 20.4% of their tracks), the lattice spread over the whole core, and
   in run 16 the receive-buffer SRAMs one feed pitch apart under the feed
   columns: 1.87% and 1.90% on run 16's placement (`make ir-drop`).
-- ECO stage in three sessions (repair and global reroute, detailed
-  routing alone, extracted report), part of `make gds`; its first session
-  ran on run 11's routed database in 47 minutes.
+- ECO stage in three sessions, part of `make gds`: netlist fixes and
+  repair with incremental global routing, detailed routing of the whole
+  database, extracted report. On run 29's routed database (runs 30 and
+  31) it moved each synchronizer's first stage in its chain to just before
+  its second stage, gave the balance buffer above two late port registers
+  a larger drive, repaired slew, setup and hold, and routed clean in nine
+  passes (50 to 54 minutes on 12 threads).
 - Hand-off (`make handoff`, doc/integration.rst): GDS, database,
   netlists, SPEF of each corner from its own extraction, `func` and
   `shift` SDCs, abstract LEF with pin access and supply pins, timing
   models at SS, TT and FF each written alone, and the reduced-stack kit;
-  `make handoff-check` and its negative case. Built and checked on run
-  11's results.
+  `make handoff-check` and its negative cases. Built and checked on run
+  31's results.
 - Repeatable flow runs: placements from the same inputs parted in the
   placer's timing-driven pass, on 1 thread as on 4, whenever address
   randomization was on (run 23's first placement: -239.2 ps and TNS -600
@@ -179,7 +177,8 @@ which it installs when missing.
   route`), so a detailed routing that is stopped keeps its global route.
 - The project's own checks, each with a negative case: `make xcheck`,
   `make scan-shift`, `make check-layout`, `make check-gds`, `make
-  check-floorplan`, `make handoff-check`.
+  check-floorplan`, `make handoff-check`. On run 31 all pass except `make
+  check-layout` (see Open).
 - Run 29: the first routed database on the frozen RTL, clean in detailed
   routing (eight passes, 55 minutes on 12 threads), through global routing
   without overflow on the outline at 53%. Sign-off's groups pass on it for
@@ -187,43 +186,42 @@ which it installs when missing.
   LVS, DRC on its sampled windows, parasitics, corners, size, structure,
   equivalence, the RTL match and gate simulation (run 29, sign-off; Run
   29: the RTL frozen at 4863b50 on its own outline).
-- The scan stitching puts each synchronizer's first stage just before its
-  second stage (`flow/chains.tcl`), and the scan shift simulation models
-  every clock-gate size that the tree stage uses; on run 29's netlist it
-  shifts all 16 chains (4,792 cycles).
-- A whole `make signoff` on run 11 (RTL `6776988`, commit `505f0a7`):
-  23 checks pass, among them gate simulation, equivalence, structure,
-  crossings, DRC on the sampled windows, LVS, corners, routing and goals.
+- Scan order at synchronizers: the ECO stage's netlist fix puts each
+  first stage just before its second stage, and sign-off's crossings check
+  passes on run 31. `flow/chains.tcl` stays as it placed run 29, which
+  moved only the last first stage at a chain's end, so that the stages
+  before the ECO stage keep their results. The scan shift simulation
+  models every clock-gate size that the tree stage uses and shifts all 16
+  chains of run 31's netlist (4,792 cycles).
+- A whole sign-off run on run 31 (RTL `4863b50`, commit `581798e`):
+  28 checks pass, among them setup in both modes at SS, TT and FF,
+  electrical, clocks, crossings, IR drop, power, DRC on the sampled
+  windows, LVS, routing, gate simulation, equivalence, goals and rebuilt;
+  `slack` fails on one hold endpoint (see Open). Its figures are in
+  `runs/signoff.csv`.
 
 ## Open
 
-- Run 29 is the first run on the RTL frozen at `4863b50` and the first
-  routed one since run 11 (Run 29: the RTL frozen at 4863b50 on its own
-  outline). Global routing had no overflow and 2.04 m of wire; after its
-  repair, setup in `func` at SS was -16.3 ps (TNS -0.21 ns; mesh receive
-  queues' slot-gate enables, a `link_rx` input) and hold +2.4 ps. Detailed
-  routing was clean after eight passes. Extracted, before the ECO stage,
-  the database read -6.9 ps of setup, -8.9 ps of hold and 30 slew pins;
-  the ECO stage's repair mended them, but its detailed routing stopped
-  twice on DRT-1231 at `snp_tracker.u_tracker.access_row_q[3]`'s SE pin, a
-  flop that the ECO did not touch, also with the wires of every net beside
-  the new cells taken off. `make gds ECO_STAGE=0` finished the database
-  without the ECO stage. In a copy of the database, the router stopped on
-  the same pin with an edits file that changes nothing, and with that
-  pin's net or all 1,428 scan-enable nets taken off it went past the pin
-  but counted 5 to 7 million violations in its first pass and was stopped:
-  the router, restarted on a database that it routed in another session,
-  finds millions of violations in the wires that it kept. The ECO stage's
-  detailed routing has not yet finished on any run; that is the next thing
-  to trace.
-- Sign-off's `slack`, `electrical`, `clocks` and `crossings` fail on run
-  29 (signoff/pending): hold at `scan_in[3]` into chain 3's first flop
-  (-14.1 ps at SS, 26 endpoints at FF), 13 to 28 slew pins up to 347.7 ps
-  against 320 ps, the port-register spread at SS by 2.8 ps (49.9 ps at
-  `link_tx.credit_in[0]`, 2 of 6,280 registers; the project's 30 ps is
-  missed at TT too, 31.7 ps), and chain 15 ending on
-  `reg_port.ack_synchronizer.meta`. A whole `make signoff` (with its
-  `record`, `rebuilt`, `goals` and `faults` checks) has not run on it.
+- Sign-off's `slack` fails on run 31 by one endpoint: hold at FF is
+  -0.57 ps in both modes, `mesh_rx_flit[12]` into
+  `mesh_rx.queue[1].slot[1].data[12]` (signoff/pending). The ECO's repair
+  left it above its margin in the flow's own view (two corners loaded, its
+  own extraction); run 31's extra hold uncertainty at the input-port
+  registers took run 30's five FF misses (down to -2.9 ps) and its TT miss
+  away, but not this one. The next step is a hold buffer or a slower
+  threshold voltage on that input's path in the ECO stage, and its whole
+  sign-off run.
+- The ECO stage's detailed routing routes the whole database again (about
+  50 minutes): restarted on a database that it routed in another session,
+  the router kept none of the wires that it found (run 29's attempts,
+  DRT-1231 or millions of violations in its first pass). Why was not
+  traced.
+- `make check-layout`, the project's own layout check, fails on run 31 on
+  the project's targets that are tighter than sign-off's: 212 of 6,269
+  `clk` port registers lie more than 30 ps from their mean at SS (worst
+  +45.8 ps, `mesh_rx.queue[0].ready`; sign-off's 47.05 ps passes), and a
+  clock buffer's input pin reaches 66.1 ps of slew at TT (`clock_port_225`;
+  sign-off's 60 ps at the registers' clock pins passes).
 - Runs 16 to 27, on the earlier freeze (`b6e407d`), never reached a
   global route without overflow: 34,415 in run 16 down to 409 in run 23
   and 558 in run 27, nearly all of it at last in the request tracker's
@@ -245,15 +243,17 @@ which it installs when missing.
   freeze, which counts as a failure; the same property holds for 20
   cycles from reset in the bounded task, and the other five tasks and the
   six broken copies give their expected results.
-- The abstracts under `abstract/` come from run 29, which is not signed
+- The abstracts under `abstract/` come from run 31, which is not signed
   off; `make handoff-check` passes on its views. Each output gets one
   clock-to-output in the timing models, the latest, so the models'
-  earliest output is later than the block's by up to 297.3 ps at SS
-  (`mesh_tx_flit[229]`, build/handoff/abstract_check.tsv), which a top's
-  hold check would trust. `doc/integration.rst`'s tables are still run
-  11's (`make handoff-tables` reads a whole sign-off's reports).
-- Release 1.0 is not made: it needs a whole `make signoff` of the final
-  run.
+  earliest output is later than the block's by up to 299.0 ps at SS
+  (build/handoff/abstract_check.tsv), which a top's hold check would
+  trust. The hand-off LEF declares `PIN VDD` and `PIN VSS` twice each (the
+  raw abstract's supply pins and the added straps), which
+  `make handoff-check` does not catch. `doc/integration.rst` has run 31's generated tables; its feed
+  currents, static drop, workload power and sign-off limits are still run
+  11's.
+- Release 1.0 is not made: it needs SIGNOFF PASS on the final run.
 - Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
   term that the ports do not reach).
 - The bench's tag-generation check has known gaps: the model learns an
