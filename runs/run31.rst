@@ -92,18 +92,17 @@ is +0.47 ps. ``record`` wrote the run's figures to ``runs/signoff.csv``.
 
 .. table:: Runs 29 to 31 in sign-off
 
-   ==================================  ===========  ===========  ===========
-   Figure                              Run 29       Run 30       Run 31
-   ==================================  ===========  ===========  ===========
-   setup, func, SS (ps)                +19.3        +9.1         +24.8
-   hold, SS / TT / FF (ps)             -14.1 / -8.7 +2.0 / -0.2  +3.1 / +0.5
-                                       / -12.4      / -2.9       / -0.6
-   slew pins over 320 ps (SS/TT/FF)    13 / 18 / 28 0 / 0 / 0    0 / 0 / 0
-   port spread at SS (ps)              49.9         45.1         46.3
-   crossings                           fail         pass         pass
-   IR drop VDD / VSS                   1.50 / 1.54% not run      1.50 / 1.54%
-   cells placed                        172,997      not counted  173,249
-   ==================================  ===========  ===========  ===========
+   ==================================  ==================  ==================  ==================
+   Figure                              Run 29              Run 30              Run 31
+   ==================================  ==================  ==================  ==================
+   setup, func, SS (ps)                +19.3               +9.1                +24.8
+   hold, SS / TT / FF (ps)             -14.1/-8.7/-12.4    +2.0/-0.2/-2.9      +3.1/+0.5/-0.6
+   slew pins over 320 ps, SS/TT/FF     13 / 18 / 28        0 / 0 / 0           0 / 0 / 0
+   port spread at SS (ps)              49.9                45.1                46.3
+   crossings                           fail                pass                pass
+   IR drop VDD / VSS                   1.50% / 1.54%       not run             1.50% / 1.54%
+   cells placed                        172,997             not counted         173,249
+   ==================================  ==================  ==================  ==================
 
 ``make own-checks``: ``check-gds``, ``scan-shift`` (16 chains, 4,792
 cycles), ``xcheck`` and ``handoff-check`` pass with their negative cases.
