@@ -88,7 +88,7 @@ route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(RESULTS)/5_3_fillcell.odb; status=$$?; $(STAGE) record drt; exit $$status
 
 # The ECO stage repairs the routed database on its own extraction
-# (flow/eco.tcl), routes the changed nets in detail in a session of its
+# (flow/eco.tcl), routes every net again in detail in a session of its
 # own (flow/eco_route.tcl) and times the result (flow/eco_report.tcl).
 # Its database becomes 5_route.odb, which the finishing steps read.
 ECO_INPUT  := 5_3_fillcell.odb
