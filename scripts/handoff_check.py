@@ -62,6 +62,8 @@ def parse_lef(text):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             section, name, use = "pin", words[1], "SIGNAL"
+            if name in pins:
+                fail(f"pin {name} is declared more than once")
             pins[name] = (use, [])
         elif words[0] == "OBS":
             section = "obs"

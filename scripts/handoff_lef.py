@@ -5,10 +5,11 @@
 
 # Usage: handoff_lef.py RAW_LEF LAYOUT_TSV OUT_LEF
 # write_abstract_lef -bloat_occupied_layers covers each metal layer with a
-# single obstruction, the pins included, and leaves out the supply pins.
-# The metal obstructions are rebuilt here from the outline, less a channel
-# around each pin (its shape grown by the layer's spacing), and the M7
-# supply pins of the database are added.
+# single obstruction, the pins included. The metal obstructions are rebuilt
+# here from the outline, less a channel around each pin (its shape grown by
+# the layer's spacing), and the supply pins are written from the M7 shapes
+# of the database. The raw abstract's own supply pins, which this
+# OpenROAD writes, are taken out first, so that each is declared once.
 
 import re
 import sys
@@ -101,6 +102,9 @@ def main():
         rects = by_x if len(by_x) <= len(by_y) else by_y
         obstructions.append(f"    LAYER {layer} ;")
         obstructions += [f"     RECT  {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;" for x0, y0, x1, y1 in rects]
+
+    # The raw abstract's supply pins give way to the database's.
+    raw = re.sub(r"^  PIN (VDD|VSS)\n.*?^  END \1\n", "", raw, flags=re.S | re.M)
 
     # Other obstructions of the raw abstract are kept, the metals replaced.
     found = re.search(r"^  OBS\n(.*?)^  END\n", raw, re.S | re.M)
