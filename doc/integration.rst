@@ -12,13 +12,11 @@ the ECO stage, which repairs it and routes it again in full. Its outline is
 smaller than run 11's (section 2).
 
 Every figure in this datasheet names the run it comes from. The tables of
-sections 2 to 5 and 8 are generated from run 31's hand-off views and its
-whole sign-off run (``make handoff-tables``). The feed currents, static
-drop and workload power of section 6 and the sign-off limits of section 12
-are still run 11's. The
-supply pins and feed points of section 6.1, the chain lengths of section
-8, the abstract check of section 11 and the limits of the views in section
-12 are run 31's.
+sections 2 to 6 and 8 and the sign-off limits of section 12 are generated
+from run 31's hand-off views and its whole sign-off run (``make
+handoff-tables``). The supply pins and feed points of section 6.1, the
+chain lengths of section 8, the abstract check of section 11 and the
+limits of the views in section 12 are also run 31's.
 
 1. Hand-off views
 =================
@@ -164,55 +162,34 @@ origin. Sign-off reads the same points from its power settings.
    VSS    70      16.392 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
    =====  ======  =========================================  ===============================
 
-The feed currents that follow are run 11's, measured on that run's own
-lattice of 60 points a net. At the workload power of section 6.3 each net
-carried 132 mA at 0.70 V, 2.2 mA a feed point on average. Sign-off's
-current map of run 11 put the most on the points next to the receive
-buffer's SRAMs, 13.4 mA at VDD (43.832, 167.160) and 13.2 mA at VSS
-(43.160, 167.160).
+Each net draws the workload power of section 6.3 through its feed points.
+The table below gives the current of each net, its mean over the feed
+points and the feed point that carries the most.
+
+.. include:: integration/power.rst
+   :start-after: .. part feed-currents
+   :end-before: .. part static-drop
 
 6.2 Static drop
 ---------------
 
-The drop below is the block's own in run 11, with every feed point held
-ideal. The die's limit on static drop is 3% of the supply, drop in the
-package and in the die's own grid included.
+The drop below is the block's own, with the package and the die's grid
+left out. Its limit is the die's budget for static drop, which also
+covers the package and the die's own grid. The package and the die may
+take what the block leaves of it.
 
-.. table:: Static drop (run 11, TT, workload power)
-
-   =====  =====  =======  ==================  ==========================================
-   Net    Drop   Worst    Share of die limit  Where
-   =====  =====  =======  ==================  ==========================================
-   VDD    7.78%  54.4 mV  259%                ``rx_buffer.slice[0]`` SRAM (18.3, 178.5)
-   VSS    7.80%  54.6 mV  260%                ``rx_buffer.slice[0]`` SRAM (18.3, 178.1)
-   =====  =====  =======  ==================  ==========================================
-
-In run 11 the block alone took more than twice the die's limit, which
-left the die nothing. Over the receive buffer's north-west SRAM that run's
-grid had one M5 strap of each net and no M7 strap. Run 31's M7 straps run
-over the full height of the core at the pitch of section 6.1, across the
-SRAMs too.
+.. include:: integration/power.rst
+   :start-after: .. part static-drop
+   :end-before: .. part workload-power
 
 6.3 Workload power
 ------------------
 
-Power is sign-off's for the bench's workload test in ``func`` mode at TT,
-on run 11's extracted layout. The SRAM figure comes from the fakeram views
-and the project's per-macro figures, and is an estimate. So is the total
-that contains it.
+The power of the block is given below by group of cells, as sign-off
+reports it.
 
-.. table:: Workload power (run 11, TT)
-
-   =====================  =========  ==========================
-   Group                  Power      Note
-   =====================  =========  ==========================
-   SRAM macros            58.3 mW    estimate
-   clock network          12.9 mW
-   sequential cells       11.5 mW
-   combinational cells    10.1 mW
-   total                  92.7 mW    contains the SRAM estimate
-   of which leakage       1.7 mW
-   =====================  =========  ==========================
+.. include:: integration/power.rst
+   :start-after: .. part workload-power
 
 7. Reduced stack
 ================
@@ -369,24 +346,12 @@ views themselves and from the abstract check of section 11.
    reset models                 ordinary setup arcs to the synchronizers' first stages
    ===========================  ========================================================================
 
-The limits below are those that sign-off measures. They are run 11's, from
-the last whole sign-off on record, and were read on that run's own layout.
+The limits that sign-off measures are listed below, with its figures for
+the final layout and its verdict. The clock port spread is the largest
+distance of a port register's clock arrival from the mean arrival, from
+which the port budgets of section 5 count.
 
-.. table:: Sign-off limits (run 11)
-
-   ===========================  ========================================================================
-   Limit                        Figure
-   ===========================  ========================================================================
-   setup                        -397.8 ps at SS in ``func`` (5,504 endpoints), -117.6 ps at TT
-   hold                         -64.0 ps at SS, -71.6 ps at TT, -89.7 ps at FF (938 endpoints at FF)
-   port setup at SS             mesh inputs -141.0 ps, link inputs -56.2 ps
-   port hold                    inputs down to -29.1 ps (register port at FF)
-   slew and capacitance         1,966 pins over 320 ps at SS, 3 pins over their capacitance limit
-   static drop                  7.78% on VDD and 7.80% on VSS against the die's 3%
-   clock port registers         up to 101.4 ps from the mean arrival at SS (57 of 6,260 over 47.05 ps)
-   clock-pin slew               299.2 ps at TT, 85 of 34,299 pins over 60 ps
-   SRAM power                   58.3 mW of 92.7 mW is an estimate from the fakeram views
-   ===========================  ========================================================================
+.. include:: integration/signoff.rst
 
 The model's clock-to-output is written from the latest arrival at each
 output, at every corner. ``abstract_check.tsv`` lists, for each interface,
@@ -397,6 +362,5 @@ outputs with those figures, or with the block's netlist and parasitics.
 The resets are asynchronous, and the block bounds each by one period of its
 clock, clock latency ignored. The models carry that path as an ordinary
 setup arc to the synchronizer's first stage, which means nothing at the
-die. The die must bound the resets by the block's own figures, which run
-11's sign-off met with 340.9 ps to spare on ``rst_n`` and 3,590.0 ps on
-``reg_rst_n`` at SS.
+die. The die must bound the resets by the block's own figures, the slacks
+on their bounds in the sign-off limits above.
