@@ -49,7 +49,7 @@ STAGE = RTL_FILES="$(RTL_PATHS)" tclsh flow/stage.tcl
 # Flow stages
 # ------------------------------------------------------------------------
 
-.PHONY: kit synth floorplan place cts grt route eco gds
+.PHONY: kit synth floorplan place cts grt route eco trim gds
 
 kit:
 	$(STAGE) prepare kit
@@ -105,7 +105,13 @@ export ECO_STAGE
 
 eco: route
 	$(STAGE) prepare eco
-	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record eco; exit $$status
+	$(MAKE) --no-print-directory $(ECO_RESULT); status=$$?; $(STAGE) record eco; exit $$status
+
+# The hold trim swaps capture-clock buffers to SLVT on the routed database
+# (flow/eco_trim.tcl); no wire changes.
+trim: eco
+	$(STAGE) prepare trim
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record trim; exit $$status
 
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -114,17 +120,22 @@ $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
+$(RESULTS)/5_7_eco_trim.odb: $(RESULTS)/5_5_eco_route.odb
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim
+
 ifeq ($(ECO_STAGE),0)
+ECO_RESULT := $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	cp $< $@
 else
-$(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco_route.odb
-	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
+ECO_RESULT := $(RESULTS)/5_5_eco_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_7_eco_trim.odb
+	cp $(RESULTS)/5_7_eco_trim.sdc $(RESULTS)/5_route.sdc
 	cp $< $@
 endif
 
-gds: eco
+gds: trim
 	$(STAGE) prepare finish
 	$(ORFS) finish; status=$$?; $(STAGE) record finish; exit $$status
 

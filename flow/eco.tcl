@@ -15,9 +15,9 @@ source $::env(FLOW_DIR)/eco_common.tcl
 eco_open w
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
-eco_extract_setup
+eco_timing_setup
+
 eco_extract before
-eco_constrain
 eco_figures before
 
 # The fill cells (spacers and decaps) come out before the other cells are

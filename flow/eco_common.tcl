@@ -15,12 +15,20 @@ proc note {text} {
     puts "eco: $text"
 }
 
-# Extraction set-up. The technology LEF gives the cuts no resistance. The
-# extractor takes them from the layers, so the platform's via values
-# (kOhm) are set there in ohms. The layer values of the wire-RC file time
-# the nets that the repair creates or changes until the next extraction.
-proc eco_extract_setup {} {
+# The tree is built: the SDC's port budgets refer to the mean arrival, and
+# the clocks propagate. The scan enable is free here, as in the tree
+# stage, so that shift paths keep their hold repair; its setup at the
+# functional period is left out (it is timed at 10 ns in shift mode).
+proc eco_timing_setup {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(NASEBERRY_SDC)
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -from [get_ports scan_en]
     source $::env(LAYER_PARASITICS_FILE)
+
+    # The technology LEF gives the cuts no resistance. The extractor takes
+    # them from the layers, so the platform's via values (kOhm) are set
+    # there in ohms.
     set setrc [open $::env(PLATFORM_DIR)/setRC.tcl]
     foreach line [split [read $setrc] \n] {
         if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> cut kohm]} {
@@ -35,43 +43,14 @@ proc eco_extract_setup {} {
 }
 
 proc eco_extract {tag} {
-    set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
     set start [clock seconds]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::eco_spef
-    eco_read_spef
-    note "$tag: extracted and read in [expr {[clock seconds] - $start}] s"
-}
-
-proc eco_read_spef {} {
+    write_spef $spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $::eco_spef
+        read_spef -corner $corner $spef
     }
-}
-
-# The tree is built: the SDC's port budgets refer to the mean clock
-# arrival, and the clocks propagate. The SDC is read after the
-# extraction, as sign-off reads it: its reference pin is the register
-# nearest the mean arrival, found from the arrivals that the timer has
-# when the SDC runs. Read before any parasitics (up to run 31), the SDC
-# found those arrivals without wire delay. On run 31's final database
-# that put the reference at snp_tracker...posted[10], 276.9 ps at FF,
-# where sign-off's, with the extraction, is 264.9 ps: every input port's
-# hold path looked 12 ps better than sign-off reads it (mesh_rx_flit[12]
-# into mesh_rx.queue[1].slot[1].data[12]: +11.4 ps against sign-off's
-# -0.6 ps; read with the extraction first, this session's order gives
-# -0.6 ps as well). The extraction is read again after the SDC, as
-# sign-off does, since the nets whose arrivals the SDC asked for keep the
-# timer's reduced models otherwise, which the SDC's output loads then do
-# not reach. The scan enable is free here, as in the tree stage, so that
-# shift paths keep their hold repair; its setup at the functional period
-# is left out (it is timed at 10 ns in shift mode).
-proc eco_constrain {} {
-    set ::clock_tree_built 1
-    read_sdc $::env(NASEBERRY_SDC)
-    set_propagated_clock [all_clocks]
-    set_false_path -setup -from [get_ports scan_en]
-    eco_read_spef
+    note "$tag: extracted and read in [expr {[clock seconds] - $start}] s"
 }
 
 proc eco_figures {tag} {

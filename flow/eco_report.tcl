@@ -5,8 +5,7 @@
 source $::env(FLOW_DIR)/eco_common.tcl
 eco_open a
 read_db $::env(RESULTS_DIR)/5_5_eco_route.odb
-eco_extract_setup
+eco_timing_setup
 eco_extract after
-eco_constrain
 eco_figures after
 close $::log

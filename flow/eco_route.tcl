@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# eco_route.tcl    Detailed routing of the ECO's database, every net
+# eco_route.tcl    Detailed routing of the ECO's changed nets
 # ------------------------------------------------------------------------
 
 # Second session of the ECO stage. Every signal and clock net is routed

@@ -50,7 +50,10 @@ set stages {
               5_3_fillcell.odb
     eco       {flow/eco.tcl flow/eco_common.tcl flow/eco_fixes.tcl flow/eco_timing.tcl flow/eco_route.tcl
                flow/eco_report.tcl ECO_STAGE}
-              {5_4_* 5_5_* 5_route.*}
+              {5_4_* 5_5_*}
+              5_5_eco_route.odb
+    trim      {flow/eco_trim.tcl ECO_STAGE}
+              {5_7_* 5_route.*}
               5_route.odb
     finish    {}
               {6_*}

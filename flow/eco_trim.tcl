@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------------
+# eco_trim.tcl    Hold trim by clock-buffer threshold swaps
+# ------------------------------------------------------------------------
+
+# Runs on the ECO stage's routed database and its extraction. A buffer or
+# inverter of the capture clock moves from LVT to SLVT, whose cells have
+# the same outline and pin shapes, so no wire changes and the database
+# needs no routing. The ECO stage's own sessions read the SDC before any
+# parasitics, which placed the port budgets' reference 12 ps late at FF on
+# run 31 (input ports' hold paths looked that much better than sign-off
+# reads them). This session reads the extraction first, as sign-off does,
+# and times SS, TT and FF: on run 31's final database the same order gave
+# -0.60 ps at FF where sign-off read -0.57 ps.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set log [open $::env(REPORTS_DIR)/eco_trim.rpt w]
+proc note {text} {
+    puts $::log $text
+    flush $::log
+    puts "eco_trim: $text"
+}
+
+# Corners
+define_corners slow typical fast
+foreach {corner files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES) \
+                            fast $::env(BC_NLDM_LIB_FILES)] {
+    foreach file [concat $files $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner $corner $file
+    }
+}
+
+read_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+proc read_parasitics {} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $::spef
+    }
+}
+
+# Parasitics, constraints, parasitics again: the nets whose arrivals the
+# SDC asks for keep reduced models that its output loads would not reach.
+# The scan enable's setup is left out, as in the ECO stage; shift mode
+# times it at 10 ns.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(NASEBERRY_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+read_parasitics
+
+# The target covers the metal fill of the finishing steps, which this
+# extraction lacks: run 31's worst hold read +0.09 ps here and -0.57 ps
+# in sign-off.
+set hold_target 3.0
+set setup_floor $::env(SETUP_SLACK_MARGIN)
+
+proc figures {tag} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set below [count_below]
+    note [format "%s: setup %.2f ps, hold %.2f ps, %d endpoints under %.1f ps of hold" \
+              $tag $setup $hold $below $::hold_target]
+    return [list $setup $hold $below]
+}
+
+# Slacks of find_timing_paths are in ps, those of worst_slack_cmd in seconds
+proc count_below {} {
+    llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $::hold_target]
+}
+
+proc worst_hold_to {pin} {
+    get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack
+}
+
+# Buffers and inverters on the clock path of a register pin, leaf first
+proc clock_cells {register_pin} {
+    set pin [clock_input [get_cells -of_objects $register_pin]]
+    set cells {}
+    while {[llength $pin]} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $driver]} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_lib_cells -of_objects $cell]
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            lappend cells $cell
+            set pin $inputs
+        } elseif {[llength [set gate_clock [clock_input $cell]]]} {
+            set pin $gate_clock
+        } else {
+            break
+        }
+    }
+    return $cells
+}
+
+proc clock_input {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] in {CLK clk}} {
+            return $pin
+        }
+    }
+    return {}
+}
+
+proc faster_master {cell} {
+    set name [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */$faster] 0]
+}
+
+# Each endpoint under the target, worst first, gets the first swap on its
+# capture clock that raises its slack and leaves the design's worst hold,
+# its count of endpoints under the target and its worst setup no worse.
+lassign [figures before] setup hold below
+set swaps 0
+set tried {}
+for {set round 0} {$round < 200} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max $hold_target]
+    set target ""
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        if {[get_full_name $pin] ni $tried} {
+            set target $pin
+            break
+        }
+    }
+    if {$target eq ""} {
+        break
+    }
+    lappend tried [get_full_name $target]
+    set start [worst_hold_to $target]
+    set mended 0
+    foreach cell [clock_cells $target] {
+        set faster [faster_master $cell]
+        if {$faster eq ""} {
+            continue
+        }
+        set slower [get_lib_cells -of_objects $cell]
+        replace_cell $cell $faster
+        set now [worst_hold_to $target]
+        set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set new_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set new_below [count_below]
+        if {$now > $start && $new_hold >= $hold - 1e-3 && $new_below <= $below &&
+            $new_setup >= min($setup, $setup_floor)} {
+            note [format "%s %s -> %s: %s %.2f -> %.2f ps" [get_full_name $cell] [get_property $slower name] \
+                      [get_property $faster name] [get_full_name $target] $start $now]
+            lassign [list $new_setup $new_hold $new_below] setup hold below
+            incr swaps
+            set mended 1
+            break
+        }
+        replace_cell $cell $slower
+    }
+    if {!$mended} {
+        note [format "no swap raises %s (%.2f ps)" [get_full_name $target] $start]
+    }
+}
+note "swaps: $swaps"
+figures after
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 2 > $::env(REPORTS_DIR)/eco_trim_paths.rpt
+report_checks -path_delay min -corner typical -format full_clock_expanded -digits 2 >> $::env(REPORTS_DIR)/eco_trim_paths.rpt
+close $log
+
+orfs_write_db $::env(RESULTS_DIR)/5_7_eco_trim.odb
+exec cp $::env(RESULTS_DIR)/5_5_eco_route.sdc $::env(RESULTS_DIR)/5_7_eco_trim.sdc
