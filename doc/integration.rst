@@ -7,16 +7,18 @@ ASAP7, routed on M1 to M7. It runs its core on ``clk`` at 941 ps and its
 register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros.
 
 The hand-off views, and the LEF and timing models under ``abstract/``, come
-from run 31, the final layout. Run 31 is run 29's routed database after
-the ECO stage, which repairs it and routes it again in full. Its outline is
-smaller than run 11's (section 2).
+from run 33, the final layout, which passes sign-off with the release
+bars. Run 33 is run 29's routed database after the ECO stage, which
+repairs it and routes it again in full, and after the hold trim, which
+moves 22 capture-clock buffers to SLVT without changing a wire. Its
+outline is smaller than run 11's (section 2).
 
 Every figure in this datasheet names the run it comes from. The tables of
 sections 2 to 6 and 8 and the sign-off limits of section 12 are generated
-from run 31's hand-off views and its whole sign-off run (``make
+from run 33's hand-off views and its whole sign-off run (``make
 handoff-tables``). The supply pins and feed points of section 6.1, the
 chain lengths of section 8, the abstract check of section 11 and the
-limits of the views in section 12 are also run 31's.
+limits of the views in section 12 are also run 33's.
 
 1. Hand-off views
 =================
@@ -78,10 +80,10 @@ moved by 0.5 um and on an SS model with one setup value 20 ps off.
 2. Outline and keep-outs
 ========================
 
-Run 31's die is 300.672 um by 190.080 um, with its origin at the lower
+Run 33's die is 300.672 um by 190.080 um, with its origin at the lower
 left corner. Its core of 297.216 um by 185.760 um lies 1.728 um inside the
 west and east edges and 2.16 um inside the south and north edges. The
-generated table below gives run 31's SRAM and blockage corners.
+generated table below gives run 33's SRAM and blockage corners.
 
 .. include:: integration/outline.rst
 
@@ -99,16 +101,16 @@ north edge.
 Link pins are on the west edge (receive in the north half, transmit in
 the south half), mesh pins on the east edge (transmit north, receive
 south), and all others on the south edge. Pins on the west and east edges
-are on M4 and M6, pins on the south edge on M5 and M7. Run 31's pins follow
+are on M4 and M6, pins on the south edge on M5 and M7. Run 33's pins follow
 these rules, and their rectangles are those of the LEF and of the table
-below (run 31).
+below (run 33).
 
 .. include:: integration/pins.rst
 
 4. Clocks
 =========
 
-Both clocks enter on the south edge. The insertion delays below (run 31)
+Both clocks enter on the south edge. The insertion delays below (run 33)
 are what the die sees from its own clock edge at the pin, so the die
 balances its registers that talk to the block against the mean. The die's
 own driver delay comes on top.
@@ -132,10 +134,9 @@ bounded by one period of their clock.
 
 .. include:: integration/ports.rst
 
-In run 31 every input and output meets setup at SS, TT and FF. One input
-path misses hold at FF by 0.57 ps (``mesh_rx_flit[12]`` into
-``mesh_rx.queue[1].slot[1].data[12]``), and the worst hold at TT is
-+0.47 ps (``mesh_tx_ready[2]``).
+In run 33 every input and output meets setup and hold at SS, TT and FF.
+The least hold slack is at the inputs, +2.6 ps at FF (``ras_fence[11]``)
+and +3.8 ps at TT (``mesh_tx_ready[2]``).
 
 6. Power
 ========
@@ -143,17 +144,17 @@ path misses hold at FF by 0.57 ps (``mesh_rx_flit[12]`` into
 6.1 Feed points
 ---------------
 
-The supply pins of run 31's LEF are the M7 straps of VDD and VSS, 0.544 um
+The supply pins of run 33's LEF are the M7 straps of VDD and VSS, 0.544 um
 wide and 7.5 um apart within each net, from y 2.151 to 187.929 um. The
 feed points stand in for the package bumps on a 30 um lattice, whose
 columns start half a pitch east of the core's west edge and whose rows are
 centred on the core. Each lies on the M7 strap of its net nearest to the
 lattice point.
 
-The feed points of run 31's outline are listed below, in um from the die
+The feed points of run 33's outline are listed below, in um from the die
 origin. Sign-off reads the same points from its power settings.
 
-.. table:: Feed points (run 31)
+.. table:: Feed points (run 33)
 
    =====  ======  =========================================  ===============================
    Net    Points  x (um)                                     y (um)
@@ -214,7 +215,7 @@ them. The GDS holds no shape on M8, M9, V7 or V8.
 The block has 16 chains of ASAP7 scan flops (SDFHx1, output QN), 15 on
 ``clk`` and one on ``reg_clk``. Chains 0 to 14 hold the ``clk`` flops in
 vertical stripes of the core. Chain 15 holds the ``reg_clk`` flops. The
-tables below are run 31's. Chains 2, 5, 8, 11 and 14 hold 2,346 flops,
+tables below are run 33's. Chains 2, 5, 8, 11 and 14 hold 2,346 flops,
 the other ten ``clk`` chains hold 2,345, and chain 15 holds 87.
 
 .. include:: integration/chains.rst
@@ -226,12 +227,12 @@ Shifting follows these steps:
    ``scan_en`` also enables every clock gate, so every flop shifts.
 3. Change ``scan_in`` after the falling edge of its clock, and sample
    ``scan_out`` before the next rising edge.
-4. A full load of run 31 takes 2,346 cycles of ``clk``. Chain 15 needs
+4. A full load of run 33 takes 2,346 cycles of ``clk``. Chain 15 needs
    87 cycles of ``reg_clk`` within them.
 5. Drive ``scan_en`` low and reset both domains as in section 9 before
    functional use, since the shifted state is arbitrary.
 
-The shift simulation of run 31's netlist passed all 16 chains in 4,792
+The shift simulation of run 33's netlist passed all 16 chains in 4,792
 cycles. There is no capture mode in the SDC: capture cycles are timed as
 ``func``.
 
@@ -300,13 +301,13 @@ way to the message's next data flit (Naseberry-LIQ interface
 specification, sections 3.4 and 8.3). ``mesh_tx_ready[2]`` must not depend
 on the flit offered or on ``mesh_tx_rsp_head``.
 
-``mesh_tx_rsp_head`` is in run 31's layout, SDC and abstracts, on M4 at
+``mesh_tx_rsp_head`` is in run 33's layout, SDC and abstracts, on M4 at
 the east edge (y 165.708 um).
 
 11. Abstract check
 ==================
 
-The LEF check passes on run 31's views. The timing models match the block
+The LEF check passes on run 33's views. The timing models match the block
 at every input, where setup and hold slack agree to within 0.1 ps at SS,
 TT and FF. At the outputs the latest arrival agrees to within 2.2 ps. The
 largest difference is at ``reg_ack``, where the model is early by 1.8 ps
@@ -320,7 +321,7 @@ The check table ``abstract_check.tsv`` gives, by interface, corner and
 check, the worst figure of the block and of the model and the largest
 difference. The summary below is taken from it.
 
-.. table:: Largest difference of the models from the block (run 31, ps)
+.. table:: Largest difference of the models from the block (run 33, ps)
 
    ==========================================  =======  =======  =======
    Check                                       SS       TT       FF
@@ -333,10 +334,10 @@ difference. The summary below is taken from it.
 12. Known limits
 ================
 
-The hand-off views of run 31 have the limits below, which follow from the
+The hand-off views of run 33 have the limits below, which follow from the
 views themselves and from the abstract check of section 11.
 
-.. table:: Limits of the views (run 31)
+.. table:: Limits of the views (run 33)
 
    ===========================  ========================================================================
    Limit                        Figure

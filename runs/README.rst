@@ -17,7 +17,9 @@ routing; the slack and hold of runs 29 to 31 are sign-off's on their
 final databases (extracted, the worst corner's hold in both modes), their
 overflow that of run 29's global routing and their DRC the detailed
 router's own count (runs 30 and 31 are run 29's routed database through
-the ECO stage, routed again in full); run 20's is the detailed router's own count after its
+the ECO stage, routed again in full; run 32's slack and hold are the ECO
+stage's own after its routing, run 33's sign-off's on run 31's routed
+database through the hold trim); run 20's is the detailed router's own count after its
 fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
@@ -57,4 +59,6 @@ fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are
    29     16          GDS, sign-off   +19.3       0.0             -14.1 (SS)  0             0      24,396 (floorplan)
    30     16          GDS, timing     +9.1        0.0             -2.9 (FF)   0             0      24,396 (floorplan)
    31     16          GDS, sign-off   +24.8       0.0             -0.6 (FF)   0             0      24,396 (floorplan)
+   32     16          ECO, stopped    -24.9       -0.1            -4.4 (FF)   0             0      24,396 (floorplan)
+   33     16          GDS, sign-off   +24.8       0.0             +2.6 (FF)   0             0      24,396 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

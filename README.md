@@ -10,38 +10,36 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 31](runs/run31_final.png)
+![Routed layout, run 33](runs/run33_final.png)
 
-**Status: not signed off.** RTL freeze is declared again at commit
-`4863b50` (`RANGES` = 16): the request and snoop trackers read their rows'
-state by 16-row groups, each kept as a net (design review R25), after runs
-16 to 27 on the earlier freeze (`b6e407d`) never reached a global route
-without overflow. Its earlier changes stand: error responses between the
-flits of a healthy RSP message with the output `mesh_tx_rsp_head` (design
-review R17, R20, R21), and the tracker's free-entry search in two
-registered stages. The bench, coverage and mutants pass on that RTL, and
-the tracker is proved equal to the earlier freeze's. The outline is sized
-again at 53% starting utilization from that netlist. Run 29 took it
-through placement, the clock tree, global routing without overflow and
-detailed routing. Run 31 is run 29's routed database through the ECO
-stage, which mends the scan order of the synchronizers, speeds up the
-clock of two late port registers, repairs slew, setup and hold, and routes
-the whole database again (clean after nine passes, 50 minutes). A whole
-sign-off run on run 31 (run 31, sign-off) passes 28 checks, among them
-setup at every corner (+24.8 ps at SS), slew, the clock spread, crossings,
-IR drop (1.50% and 1.54%), DRC, LVS and routing, and fails one: hold at FF
-by 0.57 ps on one input path.
-See "Open".
+**Status: Release 1.0, signed off.** The whole sign-off run with the
+release bars (`signoff run signoff/naseberry_liq.toml -j 8 --release`, the
+sign-off step of `make signoff RELEASE=1`) gives SIGNOFF PASS on run 33 at
+commit `97d75cd`: 30 checks pass and none is open (doc/release.rst). RTL
+freeze is at commit `4863b50` (`RANGES` = 16): the request and snoop
+trackers read their rows' state by 16-row groups, each kept as a net
+(design review R25). The outline is sized at 53% starting utilization from
+that netlist. Run 29 took it through placement, the clock tree, global
+routing without overflow and detailed routing. The ECO stage (run 31)
+mends the scan order of the synchronizers, speeds up the clock of two
+late port registers, repairs slew, setup and hold, and routes the whole
+database again. The hold trim (run 33) then moves 22 capture-clock
+buffers from LVT to SLVT, which changes no wire, and takes hold at FF
+from -0.57 ps to +2.6 ps. `make own-checks` passes except `make
+check-layout`, whose project targets are tighter than the
+specification's (see Open), so `make signoff RELEASE=1` exits with an
+error although sign-off passes.
 
 ## Targets and results
 
-Each row names the run and commit that made its figure. "Run 31" is the
+Each row names the run and commit that made its figure. "Run 33" is the
 RTL of commit `4863b50` through the flow of commit `beb3b16` to detailed
-routing (run 29), then the ECO stage of commit `cf94b1d` and the finishing
-steps; "run 31, sign-off" is the sign-off step of `make signoff`
-(`signoff run signoff/naseberry_liq.toml -j 8 --record`) on its final
-database at commit `581798e`. "RTL at 4863b50" is the bench of commit
-`7032153` on that RTL.
+routing (run 29), then the ECO stage of commit `cf94b1d` (run 31), the
+hold trim of commit `a7c80d1` and the finishing steps; "run 33, sign-off"
+is the sign-off step of `make signoff RELEASE=1` (`signoff run
+signoff/naseberry_liq.toml -j 8 --release`) on its final database at
+commit `97d75cd`. "RTL at 4863b50" is the bench of commit `7032153` on
+that RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,18 +50,18 @@ database at commit `581798e`. "RTL at 4863b50" is the bench of commit
 | Healthy share of RSP slots during that quarantine | >= 50% | 50.2% | RTL at 4863b50, bench `test=quarantine` |
 | The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,058 cycles, 50.2% | RTL at 4863b50, bench `test=quarantine` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at 4863b50 |
-| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 297.216 x 185.760 um, 52.99% starting; die 300.672 x 190.080 um, 57,152 um2 | run 29 (`make check-floorplan`); run 31, sign-off (goals) |
-| Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 31, sign-off |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +113.5 and +156.9 ps at TT and FF; outputs +100.3 ps at SS; `shift` met | run 31, sign-off |
-| Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 31, sign-off |
-| Hold at SS, TT and FF | >= 0 | not met: +3.1 / +0.5 / -0.57 ps at SS / TT / FF in both modes, `mesh_rx_flit[12]` into `mesh_rx.queue[1].slot[1].data[12]` at FF (1 endpoint) | run 31, sign-off |
-| Slew, capacitance | Liberty | met: worst slew 299.9 ps at SS against 320 ps, worst load 14.1 of 23.0 fF | run 31, sign-off |
-| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | 46.3 ps at SS (`mesh_rx.queue[0].ready`), 29.1 ps at TT, 22.5 ps at FF: sign-off's limit met, the project's 30 ps missed at SS (212 of 6,269 registers, `make check-layout`) | run 31, sign-off; run 31 |
-| Clock-pin slew at typical | <= 60 ps | 49.9 ps worst at registers (`mesh_rx.out_flit[125]`); 66.1 ps at a clock buffer's input (`make check-layout`) | run 31, sign-off; run 31 |
-| Power at the workload | | 90.3 mW at TT (SRAMs 58.2 mW, as stated in the power settings) | run 31, sign-off |
-| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); routing: no open, short or rule violation on 172,621 nets; detailed router: 0 violations after nine passes | run 31, sign-off |
-| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,792 cycles; sign-off's crossings check passes | run 31 (`make scan-shift`), run 31, sign-off |
-| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 31 (`make check-gds`) |
+| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 297.216 x 185.760 um, 52.99% starting; die 300.672 x 190.080 um, 57,152 um2 | run 29 (`make check-floorplan`); run 33, sign-off (goals) |
+| Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 33, sign-off |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +114.2 and +157.5 ps at TT and FF; outputs +101.9 ps at SS; `shift` met | run 33, sign-off |
+| Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 33, sign-off |
+| Hold at SS, TT and FF | >= 0 | met: +5.5 / +3.8 / +2.6 ps at SS / TT / FF in both modes (`ras_fence[11]` into `sequencer.fenced[11]` at FF) | run 33, sign-off |
+| Slew, capacitance | Liberty | met: worst slew 299.9 ps at SS against 320 ps, worst load 14.1 of 23.0 fF | run 33, sign-off |
+| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project) | 47.05 ps, 30 ps | 46.3 ps at SS (`mesh_rx.queue[0].ready`), 29.1 ps at TT, 22.5 ps at FF: sign-off's limit met, the project's 30 ps missed at SS (214 of 6,269 registers, `make check-layout`) | run 33, sign-off; run 33 |
+| Clock-pin slew at typical | <= 60 ps | 49.9 ps worst at registers (`mesh_rx.out_flit[125]`); 66.1 ps at a clock buffer's input (`make check-layout`) | run 33, sign-off; run 33 |
+| Power at the workload | | 90.3 mW at TT (SRAMs 58.2 mW, as stated in the power settings) | run 33, sign-off |
+| DRC, LVS | clean | pass (DRC on 124 of 620 windows drawn by the tool; LVS by tracing metal to pins); routing: no open, short or rule violation on 172,621 nets; detailed router: 0 violations after nine passes | run 33, sign-off |
+| Scan chains | 16, reg_clk alone | 16 chains shift through the routed netlist, 4,792 cycles; sign-off's crossings check passes | run 33 (`make scan-shift`), run 33, sign-off |
+| GDS layers | M1 to M7 only | no shape on M8, M9, V7 or V8 | run 33 (`make check-gds`) |
 
 ## Test command
 
@@ -78,8 +76,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 15.1 minutes on this machine at commit
-`8e71148` (later commits change documents and sign-off's records only).
+clone with an empty HOME took 20.0 minutes on this machine at commit
+`a7c80d1`, beside a sign-off run.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -97,7 +95,7 @@ which it installs when missing.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration datasheet (`integration.rst`) |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration datasheet (`integration.rst`), release notes (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, self-checking bench, macro and clock-gate models, X check |
 | `model/` | Murphi models of the tracker protocol and bank pipeline (`make model`) |
@@ -164,8 +162,11 @@ which it installs when missing.
   netlists, SPEF of each corner from its own extraction, `func` and
   `shift` SDCs, abstract LEF with pin access and supply pins, timing
   models at SS, TT and FF each written alone, and the reduced-stack kit;
-  `make handoff-check` and its negative cases. Built and checked on run
-  31's results.
+  `make handoff-check` and its negative cases, which also find a pin
+  declared twice. Built and checked on run 33's results; the abstracts
+  under `abstract/` are run 33's, and doc/integration.rst's tables,
+  power figures and sign-off limits are generated from run 33's views and
+  sign-off run (`make handoff-tables`).
 - Repeatable flow runs: placements from the same inputs parted in the
   placer's timing-driven pass, on 1 thread as on 4, whenever address
   randomization was on (run 23's first placement: -239.2 ps and TNS -600
@@ -177,7 +178,7 @@ which it installs when missing.
   route`), so a detailed routing that is stopped keeps its global route.
 - The project's own checks, each with a negative case: `make xcheck`,
   `make scan-shift`, `make check-layout`, `make check-gds`, `make
-  check-floorplan`, `make handoff-check`. On run 31 all pass except `make
+  check-floorplan`, `make handoff-check`. On run 33 all pass except `make
   check-layout` (see Open).
 - Run 29: the first routed database on the frozen RTL, clean in detailed
   routing (eight passes, 55 minutes on 12 threads), through global routing
@@ -188,38 +189,44 @@ which it installs when missing.
   29: the RTL frozen at 4863b50 on its own outline).
 - Scan order at synchronizers: the ECO stage's netlist fix puts each
   first stage just before its second stage, and sign-off's crossings check
-  passes on run 31. `flow/chains.tcl` stays as it placed run 29, which
+  passes on run 33. `flow/chains.tcl` stays as it placed run 29, which
   moved only the last first stage at a chain's end, so that the stages
   before the ECO stage keep their results. The scan shift simulation
   models every clock-gate size that the tree stage uses and shifts all 16
-  chains of run 31's netlist (4,792 cycles).
-- A whole sign-off run on run 31 (RTL `4863b50`, commit `581798e`):
-  28 checks pass, among them setup in both modes at SS, TT and FF,
-  electrical, clocks, crossings, IR drop, power, DRC on the sampled
-  windows, LVS, routing, gate simulation, equivalence, goals and rebuilt;
-  `slack` fails on one hold endpoint (see Open). Its figures are in
-  `runs/signoff.csv`.
+  chains of run 33's netlist (4,792 cycles).
+- Hold trim stage (`make trim`, `flow/eco_trim.tcl`, Run 33: run 31's
+  routed result and the hold trim): capture-clock buffers move from LVT
+  to SLVT, which have the same outline and pins, so no wire changes. It
+  times SS, TT and FF with the extraction read before the SDC, as
+  sign-off reads it; on run 31's final database that order read sign-off's
+  -0.57 ps to within 0.03 ps. On run 31's ECO result it made 22 swaps.
+- A whole sign-off run with the release bars on run 33 (RTL `4863b50`,
+  commit `97d75cd`): SIGNOFF PASS, 30 checks pass, among them setup and
+  hold in both modes at SS, TT and FF, electrical, clocks, crossings, IR
+  drop, power, DRC on the sampled windows, LVS, routing, gate simulation,
+  equivalence, goals, rebuilt and record (within 2% of run 31's figures
+  in `runs/signoff.csv`).
 
 ## Open
 
-- Sign-off's `slack` fails on run 31 by one endpoint: hold at FF is
-  -0.57 ps in both modes, `mesh_rx_flit[12]` into
-  `mesh_rx.queue[1].slot[1].data[12]` (signoff/pending). The ECO's repair
-  left it above its margin in the flow's own view (two corners loaded, its
-  own extraction); run 31's extra hold uncertainty at the input-port
-  registers took run 30's five FF misses (down to -2.9 ps) and its TT miss
-  away, but not this one. The next step is a hold buffer or a slower
-  threshold voltage on that input's path in the ECO stage, and its whole
-  sign-off run.
+- The ECO stage reads the SDC before any parasitics, so the port budgets'
+  reference register is chosen from arrivals without wire delay. On run
+  31 that placed it 12 ps late at FF, and every input port's hold path
+  looked 12 ps better to the stage than to sign-off (Run 32: the ECO
+  stage timed with its extraction before the SDC). The stage keeps run
+  31's order with 8 ps of extra hold uncertainty at input-port registers
+  as a stand-in, since its corrected version, routed again in full (run
+  32), lost 40 ps of setup and 9 ps of hold to the re-route. The hold
+  trim times in sign-off's order.
 - The ECO stage's detailed routing routes the whole database again (about
   50 minutes): restarted on a database that it routed in another session,
   the router kept none of the wires that it found (run 29's attempts,
   DRT-1231 or millions of violations in its first pass). Why was not
   traced.
-- `make check-layout`, the project's own layout check, fails on run 31 on
-  the project's targets that are tighter than sign-off's: 212 of 6,269
+- `make check-layout`, the project's own layout check, fails on run 33 on
+  the project's targets that are tighter than sign-off's: 214 of 6,269
   `clk` port registers lie more than 30 ps from their mean at SS (worst
-  +45.8 ps, `mesh_rx.queue[0].ready`; sign-off's 47.05 ps passes), and a
+  +46.1 ps, `mesh_rx.queue[0].ready`; sign-off's 47.05 ps passes), and a
   clock buffer's input pin reaches 66.1 ps of slew at TT (`clock_port_225`;
   sign-off's 60 ps at the registers' clock pins passes).
 - Runs 16 to 27, on the earlier freeze (`b6e407d`), never reached a
@@ -243,17 +250,16 @@ which it installs when missing.
   freeze, which counts as a failure; the same property holds for 20
   cycles from reset in the bounded task, and the other five tasks and the
   six broken copies give their expected results.
-- The abstracts under `abstract/` come from run 31, which is not signed
-  off; `make handoff-check` passes on its views. Each output gets one
-  clock-to-output in the timing models, the latest, so the models'
-  earliest output is later than the block's by up to 299.0 ps at SS
-  (build/handoff/abstract_check.tsv), which a top's hold check would
-  trust. The hand-off LEF declares `PIN VDD` and `PIN VSS` twice each (the
-  raw abstract's supply pins and the added straps), which
-  `make handoff-check` does not catch. `doc/integration.rst` has run 31's generated tables; its feed
-  currents, static drop, workload power and sign-off limits are still run
-  11's.
-- Release 1.0 is not made: it needs SIGNOFF PASS on the final run.
+- Each output gets one clock-to-output in the timing models, the latest,
+  so the models' earliest output is later than the block's by up to 299.0
+  ps at SS (run 33, build/handoff/abstract_check.tsv), which a top's hold
+  check would trust.
+- Release 1.0's figures come from `make gds` with the stages up to the
+  ECO stage reused by content hash from runs 29 and 31 on this machine,
+  and from the sign-off step run on its own; `make signoff RELEASE=1` was
+  not run from a clean checkout in one go (about ten hours).
+  `runs/signoff.csv` keeps run 31's figures, since sign-off refuses
+  `--record` with `--release`.
 - Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
   term that the ports do not reach).
 - The bench's tag-generation check has known gaps: the model learns an
@@ -272,4 +278,5 @@ which it installs when missing.
 - The chains have no lockup latches; each chain holds one clock.
 - CI places without timing or routability feedback, to fit its time; the
   placement figures above come from the full settings.
-- DRC judges 128 of 640 windows; a whole-die DRC has not run.
+- DRC judges 124 of the die's 620 windows (run 33, sign-off); a
+  whole-die DRC has not run.
