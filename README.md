@@ -76,8 +76,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 20.0 minutes on this machine at commit
-`a7c80d1`, beside a sign-off run.
+clone with an empty HOME took 20.6 minutes on this machine at commit
+`ec52b84` (later commits change this README only).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
