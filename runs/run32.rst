@@ -5,7 +5,9 @@ Run 32: the ECO stage timed with its extraction before the SDC
 Run 32 is run 29's detailed-routing database through the ECO stage of
 commit ``f498885``. It was stopped after the stage's own timing, and no
 sign-off run was made on it. Main went back to the ECO stage of run 31
-(commit ``a7c80d1``).
+(commit ``a7c80d1``). Its picture after the ECO stage's routing:
+
+.. image:: run32_route.png
 
 1. Cause
 ========

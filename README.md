@@ -198,8 +198,10 @@ which it installs when missing.
   routed result and the hold trim): capture-clock buffers move from LVT
   to SLVT, which have the same outline and pins, so no wire changes. It
   times SS, TT and FF with the extraction read before the SDC, as
-  sign-off reads it; on run 31's final database that order read sign-off's
-  -0.57 ps to within 0.03 ps. On run 31's ECO result it made 22 swaps.
+  sign-off reads it. In that order, sessions on run 31's final database
+  read sign-off's -0.57 ps to within 0.03 ps; the trim's own extraction,
+  which lacks the finishing steps' metal fill, read +0.09 ps on run 31's
+  ECO result, so the trim aims at 3 ps. It made 22 swaps there.
 - A whole sign-off run with the release bars on run 33 (RTL `4863b50`,
   commit `97d75cd`): SIGNOFF PASS, 30 checks pass, among them setup and
   hold in both modes at SS, TT and FF, electrical, clocks, crossings, IR
