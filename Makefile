@@ -43,7 +43,7 @@ ORFS = $(NO_ASLR) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
        $(ORFS_EXTRA)
 
-STAGE = RTL_FILES="$(RTL_PATHS)" tclsh flow/stage.tcl
+STAGE = RTL_FILES="$(RTL_PATHS)" ORFS_EXTRA="$(ORFS_EXTRA)" tclsh flow/stage.tcl
 
 # ------------------------------------------------------------------------
 # Flow stages
@@ -198,13 +198,17 @@ check-power-sources:
 
 # CI places without timing or routability feedback, which takes minutes
 # instead of an hour at this size; the placement figures of runs/ come
-# from the full settings.
+# from the full settings. CI works in a folder of its own, so that its
+# placement never stands in for the release flow's.
+CI_WORK  := $(CURDIR)/build/ci_flow
+CI_FLOW   = $(MAKE) WORK_HOME=$(CI_WORK)
+
 ci-flow:
-	$(MAKE) place ORFS_EXTRA="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
-	$(MAKE) check-power-sources
-	$(MAKE) flow-checks
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-negative
+	$(CI_FLOW) place ORFS_EXTRA="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+	$(CI_FLOW) check-power-sources
+	$(CI_FLOW) flow-checks
+	$(CI_FLOW) check-floorplan
+	$(CI_FLOW) check-floorplan-negative
 
 # Finished layout. LAYOUT_ODB may name the clock-tree database instead.
 LAYOUT_ODB ?= $(RESULTS)/6_final.odb
@@ -283,7 +287,8 @@ ci-sim:
 	$(MAKE) xcheck
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_WORK)/results/asap7/naseberry_liq/base/3_3_place_gp.odb \
+	    -j 6 --out build/signoff/ci_early
 
 # Allocation proof of a reduced tracker and its broken copies, outside CI.
 formal:

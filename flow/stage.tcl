@@ -23,7 +23,7 @@ set stages {
               {}
               {}
     yosys     {flow/config.mk:Design flow/config.mk:Corners flow/config.mk:Synthesis
-               RTL_FILES DONT_USE_CELLS}
+               RTL_FILES DONT_USE_CELLS ORFS_EXTRA}
               {1_1_* 1_2_* clock_period.txt mem*.json}
               1_2_yosys.v
     synth     {constraints/naseberry_liq.sdc}
@@ -97,7 +97,10 @@ proc input_text {inputs} {
             # An unset name would change every hash from its stage on, and
             # prepare would then delete those stages' results: the Makefile
             # always sets these, so a call without one is refused.
-            if {![info exists ::env($input)] || $::env($input) eq ""} {
+            # ORFS_EXTRA reaches every ORFS step and is usually empty; it is
+            # hashed with the first of them, so that any setting given
+            # there rebuilds the whole flow.
+            if {![info exists ::env($input)] || ($::env($input) eq "" && $input ne "ORFS_EXTRA")} {
                 error "stage.tcl: $input is not set; run the stages through make"
             }
             set value $::env($input)
