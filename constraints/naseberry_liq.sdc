@@ -40,9 +40,6 @@ set_clock_uncertainty -hold   8 [all_clocks]
 if {$mode eq "func"} {
     # Functional mode holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift mode holds the scan enable high.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------
@@ -114,9 +111,20 @@ port_budget $clk_arrival \
 port_budget $reg_clk_arrival [get_ports {scan_in[15]}] [get_ports {scan_out[15]}] \
     [expr {0.3 * $reg_clk_period}]
 
-# Scan enable, in the flow only, where it is left free. It gets the scan
-# ports' 30% of the period, which leaves its tree room under the bound of
-# the crossing to reg_clk and keeps it out of hold repair.
+# Scan enable in shift mode. The tester changes it between 50% and 70% of
+# the shift period after a rising edge (integration datasheet, section 3),
+# so its tree has 30% of the period to reach every scan flop and clock gate
+# in both domains.
+if {$mode eq "shift"} {
+    foreach {clock arrival period} [list clk $clk_arrival $clk_period reg_clk $reg_clk_arrival $reg_clk_period] {
+        set_input_delay {*}$arrival -max [expr {0.7 * $period}] -add_delay [get_ports scan_en]
+        set_input_delay {*}$arrival -min [expr {0.5 * $period}] -add_delay [get_ports scan_en]
+    }
+}
+
+# Scan enable in the flow, where it is left free. It gets the scan ports'
+# 30% of the period, which leaves its tree room under the bound of the
+# crossing to reg_clk and keeps it out of hold repair.
 if {$mode eq "flow"} {
     set_input_delay {*}$clk_arrival [expr {0.3 * $clk_period}] [get_ports scan_en]
 }

@@ -534,9 +534,10 @@ set ::clock_tree_built 1
 read_sdc $::env(NASEBERRY_SDC)
 
 # The flow leaves scan_en free so that shift paths get hold repair. Its
-# setup at the functional period means nothing (it is held low in func and
-# timed at 10 ns in shift), so setup repair leaves it out. The exception is
-# written into the stage's SDC and holds for the later stages too.
+# setup at the functional period means nothing, because sign-off holds it
+# low in func and times it against the 10 ns period in shift, so setup
+# repair leaves it out. The exception is written into the stage's SDC and
+# holds for the later stages too.
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement

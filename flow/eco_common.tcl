@@ -17,8 +17,9 @@ proc note {text} {
 
 # The tree is built: the SDC's port budgets refer to the mean arrival, and
 # the clocks propagate. The scan enable is free here, as in the tree
-# stage, so that shift paths keep their hold repair; its setup at the
-# functional period is left out (it is timed at 10 ns in shift mode).
+# stage, so that shift paths keep their hold repair. Its setup at the
+# functional period is left out, since sign-off times it against the 10 ns
+# period in shift mode.
 proc eco_timing_setup {} {
     set ::clock_tree_built 1
     read_sdc $::env(NASEBERRY_SDC)

@@ -39,8 +39,8 @@ proc read_parasitics {} {
 
 # Parasitics, constraints, parasitics again: the nets whose arrivals the
 # SDC asks for keep reduced models that its output loads would not reach.
-# The scan enable's setup is left out, as in the ECO stage; shift mode
-# times it at 10 ns.
+# The scan enable's setup is left out, as in the ECO stage, since
+# sign-off times it against the 10 ns period in shift mode.
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(NASEBERRY_SDC)
