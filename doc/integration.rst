@@ -253,26 +253,13 @@ section 1.2 Resets).
    ==============  ==========================  =======================================
 
 At power-up both resets are asserted with both clocks running, and
-``rst_n`` is released no earlier than ``reg_rst_n``. While the core is in
-reset, and for two cycles after ``rst_n`` rises, the block transfers
-nothing. It then returns the receive buffer's credits, one per class per
-cycle.
-
-A core reset is a link restart. The adapter and the peer unit on the other
-die must be reset over the same interval as ``rst_n``: they discard the
-flits and responses in flight, their credit counts, the message framing
-and the peer's trackers. The adapter sends nothing between the fall of
-``rst_n`` and the first credit that the block returns. Responses to
-requests sent before the reset never arrive, and a flit offered while the
-core is in reset is lost. The die must therefore reset the adapter with
-``rst_n`` and restart the peer die's side of the link over the same
-interval.
-
-A reset of ``reg_rst_n`` alone leaves the core running and abandons an
-access in progress at the port. The next request is accepted within eight
-cycles of ``reg_clk`` after ``reg_rst_n`` rises. A reset of the core alone
-leaves the register port running, and a write that the core had performed
-but not acknowledged is performed again.
+``rst_n`` is released no earlier than ``reg_rst_n``. The block's
+behaviour in and after each reset, and the duties of its neighbours, are
+given in the Naseberry-LIQ interface specification, section 1.2 Resets.
+A core reset is a link restart. The die must therefore reset the adapter
+and the mesh stop with ``rst_n`` and restart the peer die's side of the
+link over the same interval. The die's register requester must hold
+``reg_req`` low while ``reg_rst_n`` is low.
 
 10. RSP framing on the mesh
 ===========================

@@ -49,11 +49,13 @@ register port's handshake.
    ==============  ==========================  =======================================
 
 While the core is in reset, and for two cycles after ``rst_n`` rises, the
-unit transfers nothing: ``link_rx_credit``, ``link_tx_valid``,
-``mesh_tx_valid`` and ``mesh_rx_ready`` are low, and the register port
-does not acknowledge. In the first cycle in which ``mesh_rx_ready`` can be
-high after reset a transfer is accepted normally. SRAM contents are not
-cleared; every entry is marked free.
+unit transfers nothing. ``link_rx_credit``, ``link_tx_valid``,
+``mesh_tx_valid`` and ``mesh_rx_ready`` are low from the third rising edge
+of ``clk`` after ``rst_n`` falls, and the register port does not
+acknowledge. In the first cycle in which ``mesh_rx_ready`` can be high
+after reset a transfer is accepted normally. SRAM contents are not
+cleared, but every tracker entry is marked free, with generation 0 and no
+owed mark.
 
 A core reset is a link restart. The adapter and the peer unit on the other
 die must be reset over the same interval. They discard the flits and
@@ -61,25 +63,31 @@ responses in flight, their credit counts, the message framing and the peer
 unit's trackers. The adapter sends nothing between the fall of ``rst_n``
 and the first credit that the unit returns after reset. Responses to
 requests sent before the reset never arrive. A flit offered on
-``link_rx_valid`` while the core is in reset is lost.
+``link_rx_valid`` while the core is in reset is lost. The mesh stop is
+restarted over the same interval. It drops any message partly transferred
+in either direction, and its first flit of each class after the reset is a
+header.
 
 At power-up both resets are asserted, and ``rst_n`` is released no
 earlier than ``reg_rst_n``, so the register port's front end is in a known
 state before the core can see a request.
 
-A reset of the register port alone (``reg_rst_n``) leaves the core
-running. An access in progress is abandoned at the port: ``reg_ack`` and
-``reg_rdata`` go low. A write whose request had already reached the core
-is performed once, otherwise not at all. The port accepts the next request
-once the core has closed the abandoned handshake, which takes at most
-eight cycles of ``reg_clk`` after ``reg_rst_n`` rises.
+``reg_req`` must be low while ``reg_rst_n`` is low. A reset of the
+register port alone leaves the core running. An access in progress is
+abandoned at the port: ``reg_ack`` and ``reg_rdata`` go low. A write whose
+request had already reached the core is performed once, otherwise not at
+all. The port accepts the next request once the core has closed the
+abandoned handshake, which takes at most eight cycles of ``reg_clk`` after
+``reg_rst_n`` rises.
 
-A reset of the core alone leaves the register port's front end running.
-An access that is waiting for its acknowledge completes after the core
-leaves reset. A write that the core had performed before the reset, but
-not yet acknowledged, is performed again after the reset. Every register
-write is idempotent, so this is harmless. The core's registers are at
-their reset values when the repeated write is applied.
+A reset of the core alone leaves the register port's front end running. An
+access that is waiting for its acknowledge completes after the core leaves
+reset. A write that the core had performed before the reset, but not yet
+acknowledged, is performed again after the reset. A write that was
+acknowledged before the reset may also be performed again after it while
+``reg_req`` is still high. Every register write is idempotent, so this is
+harmless. The core's registers are at their reset values when the repeated
+write is applied.
 
 2. Ports
 ========
@@ -248,6 +256,10 @@ are zero after reset and never exceed 127. The unit starts a message on
 credit per flit. A credit given in cycle ``t`` can be spent by a message
 that leaves on ``link_tx_flit`` in cycle ``t + 9`` or later.
 
+The adapter gives no credit before the first credit that the unit returns
+after reset. It must be able to give at least three credits of each
+class.
+
 5. Traffic through the unit
 ===========================
 
@@ -292,8 +304,14 @@ data flits are forwarded unchanged.
 
 With the mesh and the adapter always ready and enough credits, the unit
 carries one flit per cycle in each direction, which is 272 Gb/s each way at
-1.0625 GHz. Traffic of one class never waits for a full queue of another
-class.
+1.0625 GHz. While the walk runs (section 8.1), inbound RSP headers leave
+the receive buffer in at most three cycles of four, so a stream of
+header-only responses then passes at three flits in four.
+
+Traffic of one class never waits for a full queue of another class, except
+that inbound REQ and SNP headers wait while the error-completion queue
+toward ``link_tx`` is full. That queue holds four completions and drains
+only as the adapter gives RSP credits.
 
 6. Range filter and fences
 ==========================
@@ -426,8 +444,9 @@ comes first at the entry.
 
 Aliasing remains possible only for a response that arrives after its entry
 was freed by an earlier response carrying the same tag (a duplicate), and
-only once the entry has been reused four times (request tracker) or
-sixteen times (snoop tracker).
+only once the entry has been reused as many times as it has generations
+that are not owed (four, or sixteen for the snoop tracker, while none is
+owed).
 
 7.4 Owed generations
 --------------------
@@ -474,9 +493,9 @@ restored). Walk steps happen at most once every four cycles.
 
 ``ras_done[p]`` rises when partition ``p``'s circle is complete and every
 error response of ``p`` found by it has left on ``mesh_tx_rsp_flit``.
-``ras_done[p]`` falls in the cycle after ``ras_fence[p]`` is sampled low.
-Unsent entries of ``p`` created after the fence are answered by the walk
-but do not delay ``ras_done[p]``.
+``ras_done[p]`` is low from the edge that first samples ``ras_fence[p]``
+low. Unsent entries of ``p`` created after the fence are answered by the
+walk but do not delay ``ras_done[p]``.
 
 When ``ras_fence[p]`` falls during a walk, ``p`` leaves the mask. Entries
 that the walk has freed are still answered; entries not yet visited stay
@@ -490,7 +509,9 @@ An RSP slot is a cycle in which ``mesh_tx_ready[2]`` is high; cycles with
 it low are not slots and are not counted. Error responses are the walk's
 answers: responses for fenced partitions, drained snoops and the answers
 to unsent entries. Healthy flits are the flits of RSP messages forwarded
-from the link. On ``mesh_tx_rsp_flit`` these rules hold in every slot:
+from the link. A healthy flit waits from the third cycle after its credit
+returns on ``link_rx_credit`` until it is transferred. On
+``mesh_tx_rsp_flit`` these rules hold in every slot:
 
 * An error response is transferred only in a slot whose previous slot
   carried no error response. A slot in which nothing is transferred
@@ -522,13 +543,13 @@ take only the error slots that the circle leaves, and blocked REQ and SNP
 headers that arrive during a walk do not stretch it.
 
 With ``mesh_tx_ready[2]`` high, 1,024 busy request entries of the fenced
-partitions are all answered, and ``ras_done`` rises, within 2,400 cycles
-of the first fence. This holds with healthy responses of any length
-waiting and with blocked headers of the fenced partitions arriving at any
-rate. The 1,024 answers take 2,048 cycles of slots, and the rest covers
-the walk's start and the pipeline. Each drained snoop adds up to two
-cycles. Meanwhile healthy flits, while they wait, take at least every
-other slot.
+partitions are all answered, and each fenced partition's ``ras_done``
+rises within 2,400 cycles of its own fence. This holds with healthy
+responses of any length waiting and with blocked headers of the fenced
+partitions arriving at any rate. The 1,024 answers take 2,048 cycles of
+slots, and the rest covers the walk's start and the pipeline. Each drained
+snoop adds up to two cycles. Meanwhile healthy flits, while they wait,
+take at least every other slot.
 
 8.4 Unsent entries and a full tracker
 -------------------------------------
@@ -605,13 +626,13 @@ one is acknowledged and has no effect.
                                           limit lo, limit hi, attributes at offsets 0x0 to 0x10
    =========  ==================  ======  ==========================================================
 
-All fields not named read as zero. Every register resets to zero. The
-counters are 16 bits wide and stop at 0xFFFF. A counter that is cleared
-and incremented in the same cycle is cleared. ``STALE_RSP`` and
-``LATE_RSP`` count a dropped response one cycle after its tracker lookup.
-A commit with an index of ``RANGES`` or more is ignored. ``RANGE_n``
-returns the committed range. ``FENCE_STATUS`` shows ``ras_fence`` as
-sampled by the unit.
+Write-only registers and all fields not named read as zero. Every register
+resets to zero. The counters are 16 bits wide and stop at 0xFFFF. A
+counter that is cleared and incremented in the same cycle is cleared.
+``STALE_RSP`` and ``LATE_RSP`` count a dropped response one cycle after
+its tracker lookup. A commit with an index of ``RANGES`` or more is
+ignored. ``RANGE_n`` returns the committed range. ``FENCE_STATUS`` shows
+``ras_fence`` as sampled by the unit.
 
 10. Where requests meet
 =======================
@@ -644,7 +665,7 @@ is tested by the testbench.
    reset and a link transfer                       section 1.2 (link restart)
    late response and ``OWED_CLEAR`` in one cycle   the mark is cleared; the response counts as late
    two responses with one tag                      the first completes the entry, the second is
-                                                   stale
+                                                   stale within the bound of section 7.3
    error response and an open healthy RSP message  the error may stand between two of its flits on
                                                    ``mesh_tx_rsp_flit``, marked by
                                                    ``mesh_tx_rsp_head`` (sections 3.4, 8.3)
