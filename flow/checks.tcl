@@ -25,16 +25,8 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # Unconstrained endpoints and unclocked registers
-# In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
-# at 1, so every gated register would read as unconstrained. That mode is
-# judged by the sign-off's early run, which times them; here it is checked
-# for loops and generated clocks only.
-if {$mode eq "shift"} {
-    set setup_check [list check_setup -verbose -loops -generated_clocks]
-} else {
-    set setup_check [list check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
-}
-tee -quiet -variable setup_log $setup_check
+tee -quiet -variable setup_log \
+    [list check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
 foreach line [split $setup_log "\n"] {
     if {[string trim $line] ne ""} {
         lappend failures "check_setup: $line"
