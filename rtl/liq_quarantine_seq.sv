@@ -388,6 +388,7 @@ module liq_quarantine_seq (
   logic              head_clk;
   logic              head_snoop_q;
   logic [FIELDS-1:0] head_fields_q;
+  logic [7:0]        head_node_q;
 
   // The circle's responses come first; an unsent entry's answer is chosen
   // only while no circle response waits. Request and snoop responses
@@ -420,8 +421,11 @@ module liq_quarantine_seq (
 
   // err_taken comes late from the mesh_tx_ready port, so it reaches the
   // head only through the gate enable and never through the field mux.
+  // NODE_ID is sampled with the head, so a CONFIG write leaves a response
+  // that is already chosen as it is.
   always_ff @(posedge head_clk) begin
     head_snoop_q  <= choice[1];
+    head_node_q   <= node_id;
     head_fields_q <= use_circle ? (choice[1] ? queue_fields[1] : queue_fields[0])
                                 : (choice[1] ? queue_fields[3] : queue_fields[2]);
   end
@@ -471,7 +475,7 @@ module liq_quarantine_seq (
                       2'd0,
                       head_fields_q[F_ADDRESS +: 34],
                       head_fields_q[F_REQUESTER +: 8],
-                      node_id,
+                      head_node_q,
                       head_fields_q[11:0],
                       opcode,
                       1'b1,
