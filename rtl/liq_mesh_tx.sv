@@ -375,11 +375,13 @@ module liq_mesh_tx (
     healthy_flit   <= head[2];
   end
 
-  // The copy follows the head one cycle late after a transfer. The slot
-  // after a transfer cannot carry an error, so the stale copy is never sent.
+  // The copy loads only while no error is offered, so an offer keeps its
+  // bits until it is taken. After a transfer it follows the head one cycle
+  // late. The slot after a transfer cannot carry an error, so the stale
+  // copy is never sent.
   liq_clock_gate error_gate (
     .clk         (clk),
-    .enable      (err_valid),
+    .enable      (err_valid & ~offer_error),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
