@@ -309,13 +309,19 @@ tail row is empty at the slot. The queue pointers and counts are worked
 out for both outcomes of the step, and the walk results select one at
 the end of the cycle.
 
-The error-response queue feeds the RSP class of ``mesh_tx``. The mesh
+The error-response queue feeds the RSP class of ``mesh_tx``. Its head
+register also holds ``CONFIG.NODE_ID`` as sampled when the head was
+loaded, and the error header is built from that register, so a later write
+to ``CONFIG`` does not change a response that is already chosen. The mesh
 transmit arbiter grants it only in an RSP slot whose previous slot carried
 no error response, and otherwise gives the slot to a waiting healthy
-response. With a full tracker of one fenced partition the walk needs 1,024
-cycles for its circle, and the responses need 2,048 RSP slots, so the
-responses set the time. About 2,060 cycles follow from that, against the
-2,400-cycle limit.
+response. ``mesh_tx`` keeps a copy of the head beside its healthy output
+register and loads it only while no error response is offered, so an
+offered error response keeps its bits until it is transferred or withdrawn
+(interface specification, section 8.3). With a full tracker of one fenced
+partition the walk needs 1,024 cycles for its circle, and the responses
+need 2,048 RSP slots, so the responses set the time. About 2,060 cycles
+follow from that, against the 2,400-cycle limit.
 
 4. Register port and crossing
 =============================
