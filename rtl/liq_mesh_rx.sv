@@ -203,12 +203,19 @@ module liq_mesh_rx (
   logic [3:0] last_grant;
   logic [2:0] issue_class;
   logic [1:0] start_length;
+  logic       rsp_turn;
+  logic       rsp_saving;
+
+  // A completion needs one RSP credit and a message up to three. While the
+  // RSP source has the turn and is still collecting credits, completions
+  // wait, or each credit would go to a completion as soon as it is counted.
+  assign rsp_saving = rsp_turn & complete[2] & ~credited[2];
 
   // Message start conditions
   assign eligible[0] = ~busy & complete[0] & credited[0] & req_reserve_ready;
   assign eligible[1] = ~busy & complete[1] & credited[1] & snp_reserve_ready;
   assign eligible[2] = ~busy & complete[2] & credited[2];
-  assign eligible[3] = ~busy & completion_valid & error_credited;
+  assign eligible[3] = ~busy & completion_valid & error_credited & ~rsp_saving;
 
   // Round robin over REQ, SNP, RSP and error completions
   assign upper = eligible & ~(last_grant | (last_grant - 4'd1));
@@ -229,6 +236,20 @@ module liq_mesh_rx (
     end
     else if (grant[2:0] != 3'b000) begin
       data_left_next = start_length;
+    end
+  end
+
+  // Turn on the RSP credits. It is kept apart from last_grant, because REQ
+  // and SNP grants in between would hand the turn back to the RSP source.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_turn <= 1'b1;
+    end
+    else if (grant[2]) begin
+      rsp_turn <= 1'b0;
+    end
+    else if (grant[3]) begin
+      rsp_turn <= 1'b1;
     end
   end
 
