@@ -86,6 +86,16 @@ start a message one cycle after it appears in the count. Credits leave the
 count only at O0, so the registered condition never claims more credits
 than the count holds.
 
+Error completions and RSP messages share the RSP credits. A completion
+needs one credit and an RSP message needs one for every flit, so the two
+sources take turns on the credits. While the RSP source has the turn and
+its head message is whole in the queue but not yet credited, completions
+wait and the credits that arrive are kept for that message. Issuing the
+RSP message passes the turn to the completions, and issuing a completion
+passes it back. REQ and SNP grants leave the turn as it is. The RSP source
+holds the turn after reset. When the RSP credits suffice, the order is
+that of the round robin alone.
+
 A header blocked at O3 gives back the link credits of all its flits, keeps
 its tracker entry marked unsent, and its data flits become bubbles at O4.
 The walk answers the unsent entry (section 3).
