@@ -17,6 +17,7 @@ module liq_reg_port (
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   output logic        access_valid,
   output logic        access_we,
   output logic [15:0] access_addr,
@@ -35,6 +36,10 @@ module liq_reg_port (
   logic        pending;
   logic        ack_sync;
   logic        ack_seen;
+  logic        core_in_reset;
+  logic        stale;
+  logic        replay;
+  logic        ack_fresh;
   logic        idle;
   logic        capture;
   logic        raise;
@@ -44,12 +49,31 @@ module liq_reg_port (
   logic        bundle_clk;
   logic        rdata_clk;
 
+  // Core reset seen from reg_clk
+  liq_reset_sync core_reset_view (
+    .clk         (reg_clk),
+    .rst_n_async (rst_n),
+    .rst         (core_in_reset)
+  );
+
+  // An acknowledge that a core reset cuts short can still reach ack_seen
+  // after the core has cleared ack_level. From the reset on, ack_seen counts
+  // only once it has been seen low with the core running again.
+  always_ff @(posedge reg_clk) begin
+    stale <= core_in_reset | (stale & ack_seen);
+  end
+
+  assign ack_fresh = ack_seen & ~stale & ~core_in_reset;
+
   // Handshake steps
+  // An access still open when the core reset is seen keeps its request
+  // level until the core has performed it again, because the reset undid
+  // any earlier write.
   assign idle    = ~pending & ~request_level & ~reg_ack;
   assign capture = ~reg_rst & idle & reg_req;
   assign raise   = pending & ~ack_seen;
-  assign answer  = request_level & ~reg_ack & ack_seen;
-  assign drop    = request_level & reg_ack & ~reg_req;
+  assign answer  = request_level & ~reg_ack & ack_fresh;
+  assign drop    = request_level & reg_ack & ~reg_req & ~replay & ~core_in_reset;
   assign finish  = ~request_level & reg_ack & ~ack_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -57,11 +81,13 @@ module liq_reg_port (
       pending       <= 1'b0;
       request_level <= 1'b0;
       reg_ack       <= 1'b0;
+      replay        <= 1'b0;
     end
     else begin
       pending       <= capture | (pending & ~raise);
       request_level <= raise | (request_level & ~drop);
       reg_ack       <= answer | (reg_ack & ~finish);
+      replay        <= (core_in_reset & request_level) | (replay & ~ack_fresh);
     end
   end
 

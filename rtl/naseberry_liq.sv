@@ -473,6 +473,7 @@ module naseberry_liq #(
     .reg_rdata    (reg_rdata),
     .clk          (clk),
     .rst          (rst),
+    .rst_n        (rst_n),
     .access_valid (access_valid),
     .access_we    (access_we),
     .access_addr  (access_addr),
