@@ -51,11 +51,11 @@ register port's handshake.
 While the core is in reset, and for two cycles after ``rst_n`` rises, the
 unit transfers nothing. ``link_rx_credit``, ``link_tx_valid``,
 ``mesh_tx_valid`` and ``mesh_rx_ready`` are low from the third rising edge
-of ``clk`` after ``rst_n`` falls, and the register port does not
-acknowledge. In the first cycle in which ``mesh_rx_ready`` can be high
-after reset a transfer is accepted normally. SRAM contents are not
-cleared, but every tracker entry is marked free, with generation 0 and no
-owed mark.
+of ``clk`` after ``rst_n`` falls, and ``reg_ack`` rises only for an
+acknowledge that was already crossing when ``rst_n`` fell. In the first
+cycle in which ``mesh_rx_ready`` can be high after reset a transfer is
+accepted normally. SRAM contents are not cleared, but every tracker entry
+is marked free, with generation 0 and no owed mark.
 
 A core reset is a link restart. The adapter and the peer unit on the other
 die must be reset over the same interval. They discard the flits and
@@ -80,14 +80,19 @@ all. The port accepts the next request once the core has closed the
 abandoned handshake, which takes at most eight cycles of ``reg_clk`` after
 ``reg_rst_n`` rises.
 
-A reset of the core alone leaves the register port's front end running. An
-access that is waiting for its acknowledge completes after the core leaves
-reset. A write that the core had performed before the reset, but not yet
-acknowledged, is performed again after the reset. A write that was
-acknowledged before the reset may also be performed again after it while
-``reg_req`` is still high. Every register write is idempotent, so this is
-harmless. The core's registers are at their reset values when the repeated
-write is applied.
+A reset of the core alone leaves the register port's front end running.
+``reg_ack`` can still rise up to and including the third rising edge of
+``reg_clk`` after ``rst_n`` falls. Later than that it does not rise while
+the core is in reset, nor before the third rising edge of ``clk`` after
+``rst_n`` rises. An access that is waiting for its acknowledge completes
+after the core leaves reset. A write whose ``reg_ack`` had not risen when
+``rst_n`` fell is performed after the reset, again if the core had already
+performed it, and its ``reg_ack`` does not fall before then. A write whose
+handshake is still open at the fall can be performed again even if its
+``reg_ack`` rose earlier. Every register write is idempotent, so a repeat
+is harmless. The core's registers are at their reset values when the
+repeated write is applied. A read across a core reset returns the whole
+value from one side of the reset.
 
 2. Ports
 ========

@@ -347,8 +347,20 @@ stable for at least two destination cycles before the level that
 qualifies them is seen, so they cross as held bundles.
 
 The front end raises its request level only while the returning
-acknowledge level is low. A reset of either side alone therefore closes
-the handshake cleanly (interface specification, section 1.2).
+acknowledge level is low, so a reset of the register port alone closes the
+handshake cleanly.
+
+The front end sees a core reset through its own two-stage synchronizer of
+``rst_n`` on ``reg_clk``. The reset clears the acknowledge level, but an
+acknowledge that it cuts short can still arrive at the front end
+afterwards. From the moment the front end sees the reset, it ignores the
+acknowledge until it has seen it low with the core out of reset. An access
+that is open at that moment keeps its request level high, even if
+``reg_ack`` has already risen, until the acknowledge of the repeated
+access arrives. The core performs the access again because reset clears
+its performed flag. An access answered before the front end saw the reset
+keeps its read data, and any later answer samples the read data of the
+repeated access (interface specification, section 1.2).
 
 5. Resets, clock gating and scan
 ================================

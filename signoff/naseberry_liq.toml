@@ -67,7 +67,7 @@ reason = "byte addresses of 32-bit registers, whose bits [1:0] are ignored (Nase
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each through a two-stage synchronizer in its own domain"
+reason = "asynchronous reset pins, each through a two-stage synchronizer in every domain that it resets: rst_n in clk and reg_clk, reg_rst_n in reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
