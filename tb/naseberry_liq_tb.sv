@@ -855,6 +855,46 @@ module naseberry_liq_tb;
     reg_reset_cycles = !reg_rst_n ? reg_reset_cycles + 1 : 0;
   end
 
+  // Register port across a core reset
+  localparam realtime FOREVER = 1.0e18;
+
+  bit        core_reset_seen = 1'b0;
+  realtime   core_fall_time  = 0.0;
+  realtime   ack_window_end  = 0.0;
+  realtime   ack_quiet_end   = 0.0;
+  bit        ack_sample      = 1'b0;
+  bit [31:0] rdata_sample    = '0;
+
+  // An acknowledge already crossing may rise up to and including the third
+  // reg_clk edge after rst_n falls, so the window closes at that edge.
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+    core_fall_time  = $realtime;
+    ack_window_end  = FOREVER;
+    ack_quiet_end   = FOREVER;
+    repeat (3) @(posedge reg_clk);
+    ack_window_end = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    repeat (3) @(posedge clk);
+    ack_quiet_end = $realtime;
+  end
+
+  always @(posedge reg_ack)
+    if (core_reset_seen && $realtime > ack_window_end && (!rst_n || $realtime < ack_quiet_end))
+      fail($sformatf("reg_ack rose %0.3f ns after rst_n fell, %s", $realtime - core_fall_time,
+                     !rst_n ? "past the third reg_clk edge of the core reset"
+                            : "before the third clk edge after the core reset"));
+
+  // Sampled at both reg_clk edges, so a change between edges is seen too
+  always @(reg_clk) begin
+    if (reg_observe && reg_rst_n && reg_ack && ack_sample && reg_rdata !== rdata_sample)
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_sample, reg_rdata));
+    ack_sample   = reg_ack;
+    rdata_sample = reg_rdata;
+  end
+
   task automatic reg_access(input bit we, input bit [15:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit done);
     int waited = 0;
@@ -2097,6 +2137,108 @@ module naseberry_liq_tb;
     wait_idle(6000, "traffic burst");
   endtask
 
+  bit timed_reset_busy = 1'b0;
+
+  task automatic core_reset_after(realtime delay);
+    timed_reset_busy = 1'b1;
+    #(delay);
+    rst_n      = 1'b0;
+    reset_fall = cycle;
+    reset_rise = NEVER;
+    link_restart();
+    #(8 * period_ns + 0.2);
+    rst_n      = 1'b1;
+    reset_rise = cycle;
+    timed_reset_busy = 1'b0;
+  endtask
+
+  // A CONFIG access whose request rises at a reg_clk edge, with a core reset
+  // of the minimum length falling a given time after that edge. The
+  // requester drives its inputs 1 ps after an edge, as a flop would, and
+  // drops reg_req at the edge at which it sees reg_ack.
+  task automatic config_across_reset(bit we, bit [31:0] wdata, realtime offset, output bit [31:0] rdata,
+                                     output bit acked_before_reset);
+    realtime start;
+    realtime seen = FOREVER;
+    int      waited = 0;
+
+    while (reg_busy) @(posedge reg_clk);
+    reg_busy = 1'b1;
+    rdata    = '0;
+    @(posedge reg_clk);
+    start = $realtime;
+    fork
+      core_reset_after(offset);
+    join_none
+    #0.001;
+    reg_we    = we;
+    reg_addr  = ADDR_CONFIG;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack) begin
+        seen  = $realtime;
+        rdata = reg_rdata;
+        #0.001;
+        reg_req = 1'b0;
+        break;
+      end
+      if (++waited > 300) begin
+        fail($sformatf("no reg_ack for a CONFIG %s with a core reset %0.2f ns after its request",
+                       we ? "write" : "read", offset));
+        #0.001;
+        reg_req = 1'b0;
+        break;
+      end
+    end
+
+    waited = 0;
+    while (seen < FOREVER && reg_ack) begin
+      @(posedge reg_clk);
+      if (++waited > 300) begin
+        fail("reg_ack stayed high after a CONFIG access across a core reset");
+        break;
+      end
+    end
+    wait (!timed_reset_busy);
+    acked_before_reset = seen < start + offset;
+    reg_busy = 1'b0;
+  endtask
+
+  // Core resets falling at every moment of a CONFIG write, then of a read.
+  // A write whose acknowledge the requester had not seen when rst_n fell is
+  // performed after the reset, so CONFIG then holds the written value.
+  task automatic sweep_config_resets(int offsets, realtime step);
+    bit [31:0] written = 32'h9F;
+    bit [31:0] previous;
+    bit [31:0] value;
+    bit        acked;
+    int        writes_acked = 0;
+    int        reads_acked  = 0;
+
+    for (int k = 0; k < offsets; k++) begin
+      realtime offset = 0.1 + step * k;
+
+      config_across_reset(1'b1, written, offset, value, acked);
+      writes_acked += acked;
+      reg_read(ADDR_CONFIG, previous);
+      if (previous !== (acked ? 32'h0 : written))
+        fail($sformatf("CONFIG reads %h after a core reset %0.2f ns into its write of %h, %h expected",
+                       previous, offset, written, acked ? 32'h0 : written));
+
+      config_across_reset(1'b0, '0, offset, value, acked);
+      reads_acked += acked;
+      if (value !== previous && (acked || value !== 32'h0))
+        fail($sformatf("CONFIG read with a core reset %0.2f ns into it returned %h, %h%s expected",
+                       offset, value, previous, acked ? "" : " or 0"));
+    end
+    $display("core resets at %0d offsets from 0.10 to %0.2f ns into a CONFIG handshake: %0d writes and %0d reads acknowledged before rst_n fell",
+             offsets, 0.1 + step * (offsets - 1), writes_acked, reads_acked);
+    wait_credits();
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] old_value;
@@ -2166,6 +2308,9 @@ module naseberry_liq_tb;
         fail($sformatf("CONFIG reads %h after a core reset during its write of %h", value, new_value));
       wait_credits();
     end
+
+    // Core reset at any moment of a CONFIG handshake
+    sweep_config_resets(160, 0.25);
 
     // Both resets together
     for (int offset = 0; offset < 36; offset += 3) begin
@@ -2515,7 +2660,7 @@ module naseberry_liq_tb;
       "framing":    limit = 14000;
       "ranges":     limit = 70000;
       "banks":      limit = 40000;
-      "resets":     limit = 40000;
+      "resets":     limit = 70000;
       "random":     limit = 40000;
       "registers":  limit = 120000;
       default:      limit = 20000;
