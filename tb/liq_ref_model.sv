@@ -441,6 +441,7 @@ package liq_ref_model_pkg;
 
     // Configuration
     bit [7:0]          node_id;
+    bit [7:0]          earlier_node_ids[$];
     int                ranges;
 
     // Range table and fences
@@ -533,6 +534,7 @@ package liq_ref_model_pkg;
       versions.push_back(empty);
       commit_open = null;
       node_id     = '0;
+      earlier_node_ids.delete();
       for (int t = 0; t < 2; t++) trackers[t].reset();
       by_key.delete();
       owed_clear_open = 1'b0;
@@ -1069,6 +1071,12 @@ package liq_ref_model_pkg;
       end
       entry    = by_key[key];
       expected = error_response(tracker, entry.txn, node_id, entry.requester, entry.addr);
+
+      // An error response made before a NODE_ID write may carry the old value
+      foreach (earlier_node_ids[k])
+        if (flit === error_response(tracker, entry.txn, earlier_node_ids[k], entry.requester, entry.addr))
+          expected = flit;
+
       if (flit !== expected)
         fail($sformatf("error response fields differ: saw %s, expected %s", describe(flit), describe(expected)));
 

@@ -1737,6 +1737,36 @@ module naseberry_liq_tb;
   // Test: blocked
   // ==========================================================================
 
+  // An error response waits on mesh_tx_rsp_flit with mesh_tx_ready[2] low
+  // while NODE_ID is rewritten. The offered flit must not change.
+  task automatic held_error_and_node_id();
+    int fenced = 5;
+
+    set_node_id(8'h11);
+    hold_parts = 16'(1 << fenced);
+    for (int k = 0; k < 40; k++) to_mesh(local_request(REQ, address_in(fenced), 0));
+    wait_open_entries(REQ_TRACKER, fenced, 40, 2000);
+    run_cycles(20);
+
+    mtx_ready_pct[RSP] = 0;
+    set_fence(fenced, 1'b1);
+    run_cycles(1200);
+    if (!mesh_tx_valid[RSP])
+      fail($sformatf("no error response offered 1,200 cycles after the fence of partition %0d", fenced));
+
+    model.earlier_node_ids = '{8'h11, 8'h20, 8'h21, 8'h22};
+    for (int k = 0; k < 4; k++) begin
+      set_node_id(8'h20 + 8'(k));
+      run_cycles(50);
+    end
+
+    mtx_ready_pct[RSP] = 100;
+    wait_done(fenced, 4000);
+    set_fence(fenced, 1'b0);
+    wait_idle(4000, "error responses held across NODE_ID writes");
+    model.earlier_node_ids.delete();
+  endtask
+
   task automatic test_blocked();
     longint link_before[3], mesh_before[3];
 
@@ -1784,6 +1814,7 @@ module naseberry_liq_tb;
     wait_idle(12000, "blocked traffic");
     check_counters("after blocked traffic");
     set_fence(2, 1'b0);
+    held_error_and_node_id();
     finish_run();
   endtask
 
