@@ -145,6 +145,7 @@ module naseberry_liq_tb;
   int           tx_cap [3]            = '{default: 0};
   bit           tx_hold [3]           = '{default: 0};
   int           tx_credit_pct         = 0;
+  int           tx_credit_every [3]   = '{default: 1};
   longint       tx_given [3]          = '{default: 0};
   longint       tx_used [3]           = '{default: 0};
   int           credit_log_class      = -1;
@@ -791,7 +792,8 @@ module naseberry_liq_tb;
     // Adapter returns transmit credits
     for (int c = 0; c < 3; c++) begin
       link_tx_credit[c] = 1'b0;
-      if (link_up && rst_n && !tx_hold[c] && tx_given[c] - tx_used[c] < tx_cap[c] && chance(tx_credit_pct))
+      if (link_up && rst_n && !tx_hold[c] && tx_given[c] - tx_used[c] < tx_cap[c] && chance(tx_credit_pct) &&
+          cycle % tx_credit_every[c] == 0)
         link_tx_credit[c] = 1'b1;
     end
 
@@ -1117,6 +1119,7 @@ module naseberry_liq_tb;
     rx_gap_pct      = 0;
     rx_rsp_pct      = 50;
     tx_credit_pct   = 100;
+    tx_credit_every = '{1, 1, 1};
     mrx_gap_pct     = 0;
     mrx_stray_pct   = 0;
     mrx_whole       = 1'b0;
@@ -1247,6 +1250,7 @@ module naseberry_liq_tb;
     rx_gap_pct  = 0;
     mrx_gap_pct = 0;
     tx_credit_pct = 100;
+    tx_credit_every = '{1, 1, 1};
     for (int c = 0; c < 3; c++) begin
       mtx_ready_pct[c] = 100;
       mtx_hold_max[c]  = 0;
@@ -2476,6 +2480,57 @@ module naseberry_liq_tb;
     wait_idle(1000, "REQ and SNP turns");
   endtask
 
+  // Outbound RSP messages and the error completions of blocked inbound
+  // headers compete for scarce RSP link credits
+  task automatic check_rsp_credit_share(int cycles);
+    liq_msg outbound[$];
+    longint start;
+    longint headers;
+    int     messages = 0;
+    int     errors;
+    int     flits;
+
+    generate_on = 1'b0;
+    release_held(-1, -1, 1, -1);
+    wait_idle(6000, "traffic before the RSP credit share");
+    default_knobs();
+    spend_credits(RSP);
+
+    tx_hold[RSP]         = 1'b0;
+    tx_cap[RSP]          = 127;
+    tx_credit_every[RSP] = 8;
+    start   = cycle;
+    headers = link_headers[RSP];
+    repeat (cycles) begin
+      if (adapter_depth(REQ) < 16 && chance(30)) to_adapter(remote_request(REQ, address_in(-1), 0));
+      if (mesh_depth(RSP) < 16 && chance(20)) begin
+        liq_msg m = outbound_message(RSP, 2);
+        to_mesh(m);
+        outbound.push_back(m);
+      end
+      @(posedge clk);
+    end
+
+    foreach (outbound[k])
+      if (outbound[k].t_out >= start && outbound[k].t_out < cycle) messages++;
+    errors = int'(link_headers[RSP] - headers) - messages;
+    flits  = errors + 3 * messages;
+    $display("RSP credit share: %0d outbound RSP messages and %0d error completions on link_tx in %0d cycles",
+             messages, errors, cycles);
+
+    // Round-robin at O0 gives the outbound RSP queue a turn between any two
+    // error completions while both wait. Each of its turns carries three
+    // flits, so its share of the RSP flits should be near three quarters.
+    // The bound of a quarter also passes an arbiter that shares the credits
+    // evenly instead of the turns, which would give half.
+    if (4 * 3 * messages < flits)
+      fail($sformatf("outbound RSP messages took %0d of %0d RSP flits on link_tx while error completions waited, at least a quarter expected",
+                     3 * messages, flits));
+
+    tx_credit_every[RSP] = 1;
+    wait_idle(8000, "RSP credit share");
+  endtask
+
   task automatic test_mesh_share();
     int     fenced = 6;
     longint fence_cycle;
@@ -2519,6 +2574,7 @@ module naseberry_liq_tb;
         fail($sformatf("only %0d class %0d headers on mesh_tx during the quarantine", mesh_headers[c] - mesh_before[c], c));
     $display("FIGURE mesh_share_healthy_pct %0.1f", slots == 0 ? 0.0 : 100.0 * healthy / slots);
     set_fence(fenced, 1'b0);
+    check_rsp_credit_share(3000);
     finish_run();
   endtask
 
