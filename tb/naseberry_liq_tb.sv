@@ -1296,6 +1296,57 @@ module naseberry_liq_tb;
   // Test: workload
   // ==========================================================================
 
+  // One SNP header offered on mesh_rx in every cycle, each answered by the
+  // peer with a header-only snoop response, must fill both directions.
+  task automatic snoop_stream(int warm_up, int window);
+    longint inbound  = 0;
+    longint outbound = 0;
+    int     backlog  = 1 << 30;
+    int     initial_backlog;
+
+    generate_on = 1'b0;
+    wait_idle(6000, "workload traffic");
+    default_knobs();
+    tx_cap          = '{100, 100, 100};
+    healthy_parts   = 16'h00FF;
+    local_pct       = '{0, 100};
+    len2_pct        = 0;
+    peer_len2_pct   = 0;
+    peer_delay_min  = 8;
+    peer_delay_max  = 30;
+    outstanding_cap = 256;
+
+    // The adapter holds its first answers back. With random delays it would
+    // otherwise run dry now and then, and the gap would count against the
+    // unit. The number of snoops waiting at the peer varies by at most 22,
+    // so a backlog of more than that never empties at one flit per cycle.
+    rx_gap_pct  = 100;
+    generate_on = 1'b1;
+    run_cycles(60);
+    rx_gap_pct = 0;
+    run_cycles(warm_up - 60);
+
+    initial_backlog = adapter_depth(RSP);
+    repeat (window) begin
+      @(posedge clk);
+      inbound  += mesh_tx_valid[RSP] && mesh_tx_ready[RSP];
+      outbound += link_tx_valid;
+      if (adapter_depth(RSP) < backlog) backlog = adapter_depth(RSP);
+    end
+    generate_on = 1'b0;
+
+    $display("FIGURE snoop_stream_inbound_flits_per_cycle %0.3f", real'(inbound) / window);
+    $display("FIGURE snoop_stream_outbound_flits_per_cycle %0.3f", real'(outbound) / window);
+    $display("snoop stream: %0d snoop responses into the mesh and %0d snoops onto the link in %0d cycles, adapter backlog %0d at the start and at least %0d",
+             inbound, outbound, window, initial_backlog, backlog);
+    if (inbound < window || outbound < window)
+      fail($sformatf("snoop stream carried %0d flits inbound and %0d outbound in %0d cycles, one flit per cycle each way expected",
+                     inbound, outbound, window));
+    if (backlog == 0)
+      fail("the adapter ran out of snoop responses during the snoop stream, so the inbound rate was not measured at saturation");
+    wait_idle(6000, "snoop stream");
+  endtask
+
   task automatic test_workload();
     real inbound_gbps, outbound_gbps;
 
@@ -1335,6 +1386,7 @@ module naseberry_liq_tb;
              measure_in[2], measure_in[1] - measure_in[0] + 1, measure_out[2], measure_out[1] - measure_out[0] + 1);
     $display("workload window: mesh_rx accepted %0d flits, %0d cycles waiting for ready, %0d cycles with nothing to offer",
              measure_offer[2], measure_offer[1], measure_offer[0]);
+    snoop_stream(500, 2000);
     finish_run();
   endtask
 
