@@ -1322,9 +1322,9 @@ module naseberry_liq_tb;
     // so a backlog of more than that never empties at one flit per cycle.
     rx_gap_pct  = 100;
     generate_on = 1'b1;
-    run_cycles(60);
+    run_cycles(100);
     rx_gap_pct = 0;
-    run_cycles(warm_up - 60);
+    run_cycles(warm_up - 100);
 
     initial_backlog = adapter_depth(RSP);
     repeat (window) begin
