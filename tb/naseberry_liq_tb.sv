@@ -883,11 +883,15 @@ module naseberry_liq_tb;
     ack_quiet_end = $realtime;
   end
 
-  always @(posedge reg_ack)
+  realtime   ack_rise_time   = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
     if (core_reset_seen && $realtime > ack_window_end && (!rst_n || $realtime < ack_quiet_end))
       fail($sformatf("reg_ack rose %0.3f ns after rst_n fell, %s", $realtime - core_fall_time,
                      !rst_n ? "past the third reg_clk edge of the core reset"
                             : "before the third clk edge after the core reset"));
+  end
 
   // Sampled at both reg_clk edges, so a change between edges is seen too
   always @(reg_clk) begin
@@ -2253,7 +2257,8 @@ module naseberry_liq_tb;
     reg_busy = 1'b1;
     rdata    = '0;
     @(posedge reg_clk);
-    start = $realtime;
+    start         = $realtime;
+    ack_rise_time = FOREVER;
     fork
       core_reset_after(offset);
     join_none
@@ -2290,13 +2295,14 @@ module naseberry_liq_tb;
       end
     end
     wait (!timed_reset_busy);
-    acked_before_reset = seen < start + offset;
+    acked_before_reset = ack_rise_time < start + offset;
     reg_busy = 1'b0;
   endtask
 
   // Core resets falling at every moment of a CONFIG write, then of a read.
-  // A write whose acknowledge the requester had not seen when rst_n fell is
-  // performed after the reset, so CONFIG then holds the written value.
+  // A write whose reg_ack had not risen when rst_n fell is performed after
+  // the reset, so CONFIG then holds the written value. One acknowledged
+  // before the fall may be performed again while reg_req is still high.
   task automatic sweep_config_resets(int offsets, realtime step);
     bit [31:0] written = 32'h9F;
     bit [31:0] previous;
@@ -2311,9 +2317,9 @@ module naseberry_liq_tb;
       config_across_reset(1'b1, written, offset, value, acked);
       writes_acked += acked;
       reg_read(ADDR_CONFIG, previous);
-      if (previous !== (acked ? 32'h0 : written))
-        fail($sformatf("CONFIG reads %h after a core reset %0.2f ns into its write of %h, %h expected",
-                       previous, offset, written, acked ? 32'h0 : written));
+      if (previous !== written && (!acked || previous !== 32'h0))
+        fail($sformatf("CONFIG reads %h after a core reset %0.2f ns into its write of %h, %h%s expected",
+                       previous, offset, written, written, acked ? " or 0" : ""));
 
       config_across_reset(1'b0, '0, offset, value, acked);
       reads_acked += acked;
