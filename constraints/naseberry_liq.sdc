@@ -156,12 +156,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # ------------------------------------------------------------------------
 
 # rst_n and reg_rst_n are asynchronous at the pins and enter a two-stage
-# synchronizer in their own domain. An input delay of zero gives each path
-# a launch clock, and the bound that follows replaces its setup check.
+# synchronizer in each domain that they reset. An input delay of zero
+# gives each path a launch clock, and the bound that follows replaces its
+# setup check.
 set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
 set_input_delay {*}$reg_clk_arrival 0 [get_ports reg_rst_n]
 
-# rst_n reaches its first stage within one period of clk.
+# rst_n reaches its first stages within one period of clk.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n is asynchronous, so its path has no hold check.

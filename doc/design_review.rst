@@ -99,7 +99,7 @@ of the testbench (``test=NAME``) and of the protocol models.
    * - R15
      - low
      - A core reset between a write and its acknowledge repeats the write.
-     - Every register write is idempotent; the write is performed again after the reset, by specification.
+     - Every register write is idempotent; the write is performed again after the reset, by specification. The front end sees the core reset through its own synchronizer and keeps an open access's request raised until the core has performed it again.
      - ``test=resets``
    * - R16
      - medium

@@ -242,8 +242,8 @@ cycles. There is no capture mode in the SDC: capture cycles are timed as
 =========
 
 Both resets are active low, asynchronous at the pins, and pass a two-stage
-synchronizer in their own domain (Naseberry-LIQ interface specification,
-section 1.2 Resets).
+synchronizer in each domain that they reset (Naseberry-LIQ interface
+specification, section 1.2 Resets).
 
 .. table:: Reset lengths
 

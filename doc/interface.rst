@@ -34,10 +34,11 @@ clock. ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins.
 1.2 Resets
 ----------
 
-Both resets are active low. Each passes a two-stage synchronizer in its own
-domain and is then applied synchronously. The minimum assertion lengths
-below cover the synchronizer, one clock to clear every register, and the
-register port's handshake.
+Both resets are active low. Each passes a two-stage synchronizer in every
+domain that it resets and is then applied synchronously: ``rst_n`` in
+``clk`` and, for the register port's front end, in ``reg_clk``, and
+``reg_rst_n`` in ``reg_clk``. The minimum assertion lengths below cover the
+synchronizers and one clock to clear every register.
 
 .. table:: Reset lengths
 

@@ -365,9 +365,10 @@ repeated access (interface specification, section 1.2).
 5. Resets, clock gating and scan
 ================================
 
-Each reset passes ``liq_reset_sync``, two flops clocked by its own domain,
-and is applied synchronously, because the kit's scan flops have no reset
-pin. SRAM contents are not reset.
+Each reset passes ``liq_reset_sync``, two flops clocked by the domain that
+it resets, and is applied synchronously, because the kit's scan flops have
+no reset pin. ``rst_n`` has a second synchronizer in ``reg_clk`` for the
+register port's front end. SRAM contents are not reset.
 
 Every register of eight bits or more that loads under an enable is clocked
 through ``liq_clock_gate``, which holds the kit's integrated clock gate
