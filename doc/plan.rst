@@ -142,6 +142,7 @@ updates.
    generation           2 bits              4 bits
    owed mask            4 bits              16 bits
    bits per entry       8                   22
+   bank chosen          at O0               at O3
    ===================  ==================  =================
 
 The 64-bit entry holds the original transaction ID [11:0], the requester
@@ -173,12 +174,20 @@ long as the stream lasts, so a posted write there waits until the stream
 ends. This costs bandwidth only: allocation keeps to banks with
 write-buffer room, and no write is lost.
 
+When SNP headers and snoop responses both run at one flit per cycle, the
+snoop tracker's two banks see one lookup and one posted write in every
+cycle, and no access is spare. The bank that is not read must then drain
+a write in every cycle, because a cycle in which it has none adds one
+write to the two buffers for good. The snoop tracker therefore chooses
+the bank late (section 2.3), so that once both buffers hold a write,
+neither runs dry while the stream lasts.
+
 2.3 Allocation
 --------------
 
-O0 reserves a bank for each REQ header it issues, by round-robin among the
-banks in which both the free entries and the write-buffer room exceed the
-reservations still in flight to O3. At O3
+In the request tracker, O0 reserves a bank for each REQ header it issues,
+by round-robin among the banks in which both the free entries and the
+write-buffer room exceed the reservations still in flight to O3. At O3
 the header takes the index that its reserved bank holds, and the entry
 is posted to the bank's write buffer. Lookups and walk reads compare their
 row with the buffer and take the youngest match. The tag comes from the
@@ -211,7 +220,25 @@ every cycle. It does not give out its indices in order of row, which the
 interface specification, section 7.1, leaves open. That an allocation
 always takes a free candidate, and that a bank with a free row is never
 without a candidate for more than two cycles, is proved for every
-reachable state of a tracker of two banks of four rows.
+reachable state of a tracker of two banks of four rows with the bank
+chosen at O0. The choice at O3 is checked by assertions in simulation.
+
+The snoop tracker reserves at O0 without a bank and chooses the bank at
+O3. A reservation is taken when, counting it, the reservations in flight
+(k) fit either both banks together or one bank alone. Both banks fit
+together when each has at least k free entries and the two write buffers'
+writes plus k are at most 8, so the emptier buffer always has a slot. One
+bank fits alone when it has at least k free entries and its writes plus k
+are at most 4. The bank is registered in the cycle before O3, because
+the allocation enable reaches every row of the bank. While both banks fit
+together, the header goes to the bank whose buffer holds fewer writes at
+the start of O3, and a tie goes to the bank that did not take the last
+allocation. Otherwise it goes to the bank that fits alone. Either rule
+keeps the condition for the reservations still in flight. Because the
+choice is registered only one cycle ahead of O3, the free entries in
+these conditions come from a count that follows the bank's free count two
+cycles late and saturates at 7, so every entry counted can already be
+held.
 
 2.4 Lookup
 ----------
@@ -291,7 +318,10 @@ and write buffer.
 The allocation register holds the generation and the unsent flag. Each
 tracker also registers the bank and row of its last allocation when
 ``alloc_valid`` is high, and the bank that allocated in every cycle. With
-the banks' generations they form the tag.
+the banks' generations they form the tag. In place of the request
+tracker's bank order and per-bank reservations, the snoop tracker keeps
+the chosen bank, the last bank allocated and the delayed free counts
+(two stages of 3 bits per bank).
 
 3. Quarantine sequencer
 =======================

@@ -39,7 +39,8 @@ module liq_snoop_tracker (
   liq_tracker #(
     .BANK_BITS (1),
     .ROW_BITS  (7),
-    .GEN_BITS  (4)
+    .GEN_BITS  (4),
+    .LATE_BANK (1'b1)
   ) u_tracker (
     .clk           (clk),
     .rst           (rst),

@@ -7,6 +7,7 @@ module liq_tracker #(
   parameter  int ROW_BITS   = 8,
   parameter  int GEN_BITS   = 2,
   parameter  int GROUP_BITS = 4,
+  parameter  bit LATE_BANK  = 1'b0,
   localparam int BANKS      = 1 << BANK_BITS
 ) (
   input  logic                 clk,
@@ -45,6 +46,10 @@ module liq_tracker #(
   localparam int ROW_LSB     = BANK_BITS;
   localparam int GEN_LSB     = BANK_BITS + ROW_BITS;
   localparam int PART_LSB    = 26;
+
+  if (LATE_BANK && BANK_BITS != 1) begin : g_late_check
+    $error("LATE_BANK needs exactly two banks");
+  end
 
   // ------------------------------------------------------------------------
   // Search functions
@@ -239,6 +244,7 @@ module liq_tracker #(
 
   logic [BANKS-1:0][COUNT_BITS-1:0]     free_count;
   logic [BANKS-1:0][2:0]                wb_count;
+  logic [BANKS-1:0][2:0]                wb_next;
   logic [BANKS-1:0][2:0]                reserved_q;
   logic [BANKS-1:0]                     alloc_here;
   logic [ORDER_DEPTH-1:0][BANK_BITS-1:0] order_q;
@@ -253,10 +259,21 @@ module liq_tracker #(
   logic [BANKS-1:0]                      eligible_taken;
   logic                                  ready_idle;
   logic                                  ready_taken;
+  logic                                  room_idle;
+  logic                                  room_taken;
   logic [BANK_BITS-1:0]                  choice_idle;
   logic [BANK_BITS-1:0]                  choice_taken;
+  logic [2:0]                            shared_room;
+  logic [2:0][BANKS-1:0]                 alone_room;
+  logic                                  shared_next;
+  logic [BANKS-1:0]                      alone_next;
+  logic                                  fit_q;
+  logic [BANK_BITS-1:0]                  last_alloc_q;
+  logic [BANK_BITS-1:0]                  late_bank_next;
+  logic [BANK_BITS-1:0]                  late_bank_q;
+  logic [BANKS-1:0][1:0][2:0]            aged_free_q;
 
-  assign alloc_bank    = order_q[order_head_q];
+  assign alloc_bank    = LATE_BANK ? late_bank_q : order_q[order_head_q];
   assign reserve_ready = ready_q;
 
   always_comb begin
@@ -280,10 +297,78 @@ module liq_tracker #(
     end
   end
 
+  // Late bank choice
+
+  // A reservation is taken for either bank and the bank is chosen at the
+  // allocation. With k reservations in flight, counting the new one, the
+  // banks together can take all of them (shared) when each has k free rows
+  // and their buffers and the reservations add up to at most two buffers,
+  // so the emptier bank always has a slot. Otherwise one bank must take
+  // them all alone. Index extra gives k = order_count_q + extra.
+  //
+  // A freed row reaches the candidate two cycles after it reaches
+  // free_count, and the choice is registered only one cycle ahead, so free
+  // rows are counted here two cycles late. The count saturates at seven,
+  // above the most reservations in flight.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rst) begin
+        aged_free_q[bank] <= '0;
+      end else begin
+        aged_free_q[bank][0] <= (free_count[bank] - COUNT_BITS'(alloc_here[bank]) >= COUNT_BITS'(7))
+                              ? 3'd7 : 3'(free_count[bank] - COUNT_BITS'(alloc_here[bank]));
+        aged_free_q[bank][1] <= aged_free_q[bank][0] - 3'(alloc_here[bank]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int extra = 0; extra < 3; extra++) begin
+      logic [4:0] need;
+      need               = 5'(order_count_q) + 5'(extra);
+      shared_room[extra] = 5'(wb_count[0]) + 5'(wb_count[BANKS-1]) + need <= 5'(2 * WB_DEPTH);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        alone_room[extra][bank] = (5'(aged_free_q[bank][1]) >= need)
+                                & (5'(wb_count[bank]) + need <= 5'(WB_DEPTH));
+        shared_room[extra]      = shared_room[extra] & (5'(aged_free_q[bank][1]) >= need);
+      end
+    end
+  end
+
+  // The bank is registered a cycle ahead, because alloc_here fans out to
+  // every row of the bank. Posting to the bank that starts the cycle with
+  // fewer writes keeps a write in each buffer once both hold one, so the
+  // bank that is not read always drains. Ties alternate, to fill both
+  // banks alike when no lookup comes.
+  always_comb begin
+    logic last;
+    shared_next = reserve ? shared_room[1] : shared_room[0];
+    alone_next  = reserve ? alone_room[1] : alone_room[0];
+    last        = alloc_valid ? alloc_bank[0] : last_alloc_q[0];
+    if (shared_next) late_bank_next = BANK_BITS'((wb_next[BANKS-1] < wb_next[0])
+                                                 | ((wb_next[BANKS-1] == wb_next[0]) & ~last));
+    else             late_bank_next = BANK_BITS'(~alone_next[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_q        <= 1'b0;
+      late_bank_q  <= '0;
+      last_alloc_q <= '0;
+    end else begin
+      fit_q       <= shared_next | (|alone_next);
+      late_bank_q <= late_bank_next;
+      if (alloc_valid) last_alloc_q <= alloc_bank;
+    end
+  end
+
+  assign room_idle  = LATE_BANK ? shared_room[1] | (|alone_room[1]) : |eligible_idle;
+  assign room_taken = LATE_BANK ? shared_room[2] | (|alone_room[2]) : |eligible_taken;
+
   assign ready_idle   = ({1'b0, order_count_q} <= 4'(ORDER_DEPTH - 1) + 4'(alloc_valid))
-                      & (|eligible_idle);
+                      & room_idle;
   assign ready_taken  = ({1'b0, order_count_q} + 4'd1 <= 4'(ORDER_DEPTH - 1) + 4'(alloc_valid))
-                      & (|eligible_taken);
+                      & room_taken;
   assign choice_idle  = next_bank(eligible_idle, last_q);
   assign choice_taken = next_bank(eligible_taken, choice_q);
 
@@ -318,6 +403,7 @@ module liq_tracker #(
     if (!rst) begin
       assert (!reserve || ready_q);
       assert (!alloc_valid || (order_count_q != 3'd0));
+      if (LATE_BANK) assert (!alloc_valid || fit_q);
     end
   end
 
@@ -465,6 +551,7 @@ module liq_tracker #(
     assign wb_pending     = wb_count_q != 3'd0;
     assign wb_write       = ~bank_read[bank] & wb_pending;
     assign wb_count[bank] = wb_count_q;
+    assign wb_next[bank]  = wb_count_q + 3'(alloc_now) - 3'(wb_write);
 
     for (genvar slot = 0; slot < WB_DEPTH; slot++) begin : g_slot
       logic                 slot_enable;
@@ -496,7 +583,7 @@ module liq_tracker #(
       end else begin
         if (alloc_now) wb_tail_q <= wb_tail_q + 2'd1;
         if (wb_write) wb_head_q <= wb_head_q + 2'd1;
-        wb_count_q <= wb_count_q + 3'(alloc_now) - 3'(wb_write);
+        wb_count_q <= wb_next[bank];
       end
     end
 
