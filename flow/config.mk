@@ -59,7 +59,7 @@ export ABC_CLOCK_PERIOD_IN_PS  =  941
 export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL      =  $(FLOW_DIR)/start_area.tcl
 export TARGET_UTILIZATION      =  0.53
-export CORE_WIDTH_UM           =  297.216
+export CORE_WIDTH_UM           =  297.648
 export CORE_HEIGHT_UM          =  185.760
 export CORE_ASPECT             =  1.6
 # The core's corner lies on the site, row and M2 to M5 track grids, so
