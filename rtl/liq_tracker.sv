@@ -271,7 +271,7 @@ module liq_tracker #(
   logic [BANK_BITS-1:0]                  last_alloc_q;
   logic [BANK_BITS-1:0]                  late_bank_next;
   logic [BANK_BITS-1:0]                  late_bank_q;
-  logic [BANKS-1:0][1:0][2:0]            aged_free_q;
+  logic [BANKS-1:0][2:0]                 aged_free;
 
   assign alloc_bank    = LATE_BANK ? late_bank_q : order_q[order_head_q];
   assign reserve_ready = ready_q;
@@ -310,28 +310,36 @@ module liq_tracker #(
   // free_count, and the choice is registered only one cycle ahead, so free
   // rows are counted here two cycles late. The count saturates at seven,
   // above the most reservations in flight.
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_aged
+    logic [COUNT_BITS-1:0] left;
+    logic [2:0]            first_q;
+    logic [2:0]            aged_q;
+
+    assign left            = free_count[bank] - COUNT_BITS'(alloc_here[bank]);
+    assign aged_free[bank] = aged_q;
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        aged_free_q[bank] <= '0;
+        first_q <= '0;
+        aged_q  <= '0;
       end else begin
-        aged_free_q[bank][0] <= (free_count[bank] - COUNT_BITS'(alloc_here[bank]) >= COUNT_BITS'(7))
-                              ? 3'd7 : 3'(free_count[bank] - COUNT_BITS'(alloc_here[bank]));
-        aged_free_q[bank][1] <= aged_free_q[bank][0] - 3'(alloc_here[bank]);
+        first_q <= (left >= COUNT_BITS'(7)) ? 3'd7 : left[2:0];
+        aged_q  <= first_q - 3'(alloc_here[bank]);
       end
     end
   end
 
-  always_comb begin
-    for (int extra = 0; extra < 3; extra++) begin
-      logic [4:0] need;
-      need               = 5'(order_count_q) + 5'(extra);
-      shared_room[extra] = 5'(wb_count[0]) + 5'(wb_count[BANKS-1]) + need <= 5'(2 * WB_DEPTH);
-      for (int bank = 0; bank < BANKS; bank++) begin
-        alone_room[extra][bank] = (5'(aged_free_q[bank][1]) >= need)
-                                & (5'(wb_count[bank]) + need <= 5'(WB_DEPTH));
-        shared_room[extra]      = shared_room[extra] & (5'(aged_free_q[bank][1]) >= need);
-      end
+  for (genvar extra = 0; extra < 3; extra++) begin : g_room
+    logic [4:0] need;
+
+    assign need               = 5'(order_count_q) + 5'(extra);
+    assign shared_room[extra] = (5'(wb_count[0]) + 5'(wb_count[BANKS-1]) + need <= 5'(2 * WB_DEPTH))
+                              & (5'(aged_free[0]) >= need)
+                              & (5'(aged_free[BANKS-1]) >= need);
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_alone
+      assign alone_room[extra][bank] = (5'(aged_free[bank]) >= need)
+                                     & (5'(wb_count[bank]) + need <= 5'(WB_DEPTH));
     end
   end
 
