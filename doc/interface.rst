@@ -379,8 +379,10 @@ Both responses are RSP headers with no data. Their fields are these:
    status              1 (ERROR)                          2 (INVALID)
    ==================  =================================  =================================
 
-An inbound blocked header's response joins the outbound link stream
-between messages. An outbound blocked header keeps its tracker entry,
+The source node of a response toward ``mesh_tx_rsp_flit`` is the
+``NODE_ID`` held when that response becomes the next one to be offered,
+so a later write of ``CONFIG`` does not change a response on the port. An inbound blocked header's response joins the outbound link
+stream between messages. An outbound blocked header keeps its tracker entry,
 marked unsent, and is answered by the quarantine walk (section 8); its
 response is an error response in the sense of section 8.3. Each blocked
 header adds one to its direction's ``BLOCKED`` counter.
