@@ -296,8 +296,10 @@ Every flit accepted on ``mesh_rx`` leaves on ``link_tx`` with its class in
 the order of its class, unless its message is blocked. A message starts on
 the link only when all of its flits have been accepted and the unit holds
 link credits for all of them, so its flits leave in consecutive cycles.
-Messages of different classes leave in an order chosen by round-robin
-arbitration. A flit accepted in cycle ``t`` by an idle unit with credits,
+Messages of different classes, and the error completions of section
+6.3, leave in an order chosen by round-robin arbitration. While an RSP
+message waits for RSP credits in its turn, error completions wait as
+well, so that they cannot take every RSP credit. A flit accepted in cycle ``t`` by an idle unit with credits,
 for a message of one flit, is on ``link_tx_flit`` in cycle ``t + 7``.
 
 An outbound REQ header is given a request-tracker entry, and its
