@@ -59,14 +59,14 @@ export ABC_CLOCK_PERIOD_IN_PS  =  941
 export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL      =  $(FLOW_DIR)/start_area.tcl
 export TARGET_UTILIZATION      =  0.53
-export CORE_WIDTH_UM           =  297.648
+export CORE_WIDTH_UM           =  298.512
 export CORE_HEIGHT_UM          =  185.760
 export CORE_ASPECT             =  1.6
 # The core's corner lies on the site, row and M2 to M5 track grids, so
 # that SRAMs at its edges and the straps sit on the same pitches as the
 # rows: 0.432 um east-west (sites and M3, M5 tracks), 2.16 um
 # north-south (rows and M2, M4 tracks).
-export CORE_MARGIN_X_UM        =  1.728
+export CORE_MARGIN_X_UM        =  1.296
 export CORE_MARGIN_Y_UM        =  2.16
 
 # Synthesis buffers every wide fanout for its own delay estimate (12,780
