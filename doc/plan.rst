@@ -561,20 +561,25 @@ repair buffers the nets that need it from their real lengths, so the
 starting area is measured after they are gone. The clock trees, repair
 and hold buffers then raise the placed and routed utilization above 53%.
 
-The frozen netlist (RTL of commit ``4863b50``, ``RANGES`` = 16) measures
-144,502 standard cells with their scan flops in 24,396 um2 at the
-floorplan, the ten SRAMs in 4,655 um2 and 204 um2 of taps and end cells at
-this core, 29,256 um2 in all. At 53% that needs a core of 55,199 um2. On
-the site (0.054 um) and row (0.270 um) grid at 1.6:1 the core is 297.216 x
-185.760 um (5,504 sites by 688 rows, 55,211 um2, 52.99%). The die margin
-is 1.728 um east and west and 2.16 um north and south, so that the core's
-corner lies on the sites, the rows and the M2 to M5 tracks, and the SRAMs
-at the core's edges stand on it. The die is 300.672 x 190.080 um, 57,152
-um2, under the limit of 57,300 um2. With 2.16 um on all four sides, no
-core on the grid within 1% of 1.6:1 and at most 53% gives a die under the
-limit (the smallest is 57,303 um2). The figures are written into the flow
-as fixed settings, and the floorplan check holds the starting utilization
-and the die area to them.
+The frozen netlist (``RANGES`` = 16, with the register-port, error-head,
+O0 and snoop-bank repairs) measures 144,955 standard cells with their scan
+flops in 24,490 um2 at the floorplan, the ten SRAMs in 4,655 um2 and about
+205 um2 of taps and end cells, about 29,350 um2 in all. At 53% that needs a
+core of about 55,380 um2. On the site (0.054 um) and row (0.270 um) grid
+within 1% of 1.6:1 the core is 298.512 x 185.760 um (1.607:1, 5,528 sites by 688 rows, 55,452
+um2, 52.9%). The die margin is 1.296 um east and west and 2.16 um north
+and south, so that the core's corner lies on the sites, the rows and the
+M2 to M5 tracks, and the SRAMs at the core's edges stand on it. The die is
+301.104 x 190.080 um, 57,234 um2, under the limit of 57,300 um2. With
+1.728 um east and west the widest core under the limit is 297.648 um,
+which would start at 53.08%, and with 2.16 um on all four sides no core on
+the grid within 1% of 1.6:1 and at most 53% gives a die under the limit.
+The figures are written into the flow as fixed settings, and the floorplan
+check holds the starting utilization and the die area to them.
+
+The freeze at commit ``4863b50`` measured 144,502 standard cells in 24,396
+um2 at the floorplan, and its outline was 297.216 x 185.760 um of core with
+a die of 300.672 x 190.080 um (57,152 um2).
 
 The earlier freeze (RTL of commit ``b6e407d``) measured 143,412 standard
 cells in 24,311 um2 at the floorplan, and its outline was 296.784 x
