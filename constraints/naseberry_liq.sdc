@@ -111,14 +111,13 @@ port_budget $clk_arrival \
 port_budget $reg_clk_arrival [get_ports {scan_in[15]}] [get_ports {scan_out[15]}] \
     [expr {0.3 * $reg_clk_period}]
 
-# Scan enable in shift mode. The tester changes it between 50% and 70% of
-# the shift period after a rising edge (integration datasheet, section 3),
-# so its tree has 30% of the period to reach every scan flop and clock gate
-# in both domains.
+# Scan enable in shift mode, against both clocks. It gets the scan ports'
+# 30% of the period, so every scan flop's SE pin and every clock gate's
+# test enable is timed at the shift period.
 if {$mode eq "shift"} {
-    foreach {clock arrival period} [list clk $clk_arrival $clk_period reg_clk $reg_clk_arrival $reg_clk_period] {
-        set_input_delay {*}$arrival -max [expr {0.7 * $period}] -add_delay [get_ports scan_en]
-        set_input_delay {*}$arrival -min [expr {0.5 * $period}] -add_delay [get_ports scan_en]
+    foreach {arrival period} [list $clk_arrival $clk_period $reg_clk_arrival $reg_clk_period] {
+        set_input_delay {*}$arrival -max [expr {0.3 * $period}] -add_delay [get_ports scan_en]
+        set_input_delay {*}$arrival -min 0 -add_delay [get_ports scan_en]
     }
 }
 

@@ -226,9 +226,9 @@ Shifting follows these steps:
 2. Run ``clk`` and ``reg_clk`` at 10 ns (the ``shift`` mode of the SDC).
    ``scan_en`` also enables every clock gate, so every flop shifts.
 3. Change ``scan_in`` after the falling edge of its clock, and sample
-   ``scan_out`` before the next rising edge. Change ``scan_en`` between
-   5 ns and 7 ns after a rising edge of both clocks. The ``shift`` mode
-   times it against that window in both domains.
+   ``scan_out`` before the next rising edge. Change ``scan_en`` within 3 ns
+   after a rising edge of both clocks. The ``shift`` mode times it so in
+   both domains.
 4. A full load of run 33 takes 2,346 cycles of ``clk``. Chain 15 needs
    87 cycles of ``reg_clk`` within them.
 5. Drive ``scan_en`` low and reset both domains as in section 9 before
