@@ -12,45 +12,46 @@ reduced to seven metal layers.
 
 ![Routed layout, run 33](runs/run33_final.png)
 
-**Status: Release 1.0, signed off.** The whole sign-off run with the
-release bars (`signoff run signoff/naseberry_liq.toml -j 8 --release`, the
-sign-off step of `make signoff RELEASE=1`) gives SIGNOFF PASS on run 33 at
-commit `97d75cd`: 30 checks pass and none is open (doc/release.rst). RTL
-freeze is at commit `4863b50` (`RANGES` = 16): the request and snoop
-trackers read their rows' state by 16-row groups, each kept as a net
-(design review R25). The outline is sized at 53% starting utilization from
-that netlist. Run 29 took it through placement, the clock tree, global
-routing without overflow and detailed routing. The ECO stage (run 31)
-mends the scan order of the synchronizers, speeds up the clock of two
-late port registers, repairs slew, setup and hold, and routes the whole
-database again. The hold trim (run 33) then moves 22 capture-clock
-buffers from LVT to SLVT, which changes no wire, and takes hold at FF
-from -0.57 ps to +2.6 ps. `make own-checks` passes except `make
-check-layout`, whose project targets are tighter than the
-specification's (see Open), so `make signoff RELEASE=1` exits with an
-error although sign-off passes.
+**Status: RTL repaired after Release 1.0; the repaired block is being
+laid out and is not signed off.** Release 1.0 (run 33, RTL of commit
+`4863b50`) passed the whole sign-off run with the release bars
+(doc/release.rst). Four faults of that RTL were then mended: a register
+write lost when a core reset cut its acknowledge short, an offered error
+response that changed when `NODE_ID` was written, outbound RSP messages
+starved of scarce RSP credits by error completions, and a snoop stream
+below one flit per cycle. The RTL is frozen again at commit `ac441c1`, and
+the outline is fixed at 53% starting utilization of that netlist (core
+298.512 x 185.760 um, die 57,234 um2). Run 34 lays the repaired RTL out
+with the flow of commit `a7c0800`. It has been placed (52.94% starting
+utilization, -219.9 ps on ideal clocks in `func` at SS), and its tree
+stage had not finished when these figures were written. Its sign-off, the
+hand-off views and the datasheet's generated tables follow it, so the
+layout figures below are still Release 1.0's and describe the RTL of
+`4863b50`.
 
 ## Targets and results
 
-Each row names the run and commit that made its figure. "Run 33" is the
-RTL of commit `4863b50` through the flow of commit `beb3b16` to detailed
-routing (run 29), then the ECO stage of commit `cf94b1d` (run 31), the
-hold trim of commit `a7c80d1` and the finishing steps; "run 33, sign-off"
-is the sign-off step of `make signoff RELEASE=1` (`signoff run
+Each row names the run and commit that made its figure. "RTL at
+ac441c1" is the bench of commit `0c68d6e` on the repaired RTL. The
+rows from "Cells" down are Release 1.0's and describe the RTL of
+`4863b50`: "run 33" is that RTL through the flow of commit `beb3b16` to
+detailed routing (run 29), then the ECO stage of commit `cf94b1d` (run
+31), the hold trim of commit `a7c80d1` and the finishing steps; "run 33,
+sign-off" is the sign-off step of `make signoff RELEASE=1` (`signoff run
 signoff/naseberry_liq.toml -j 8 --release`) on its final database at
-commit `97d75cd`. "RTL at 4863b50" is the bench of commit `7032153` on
-that RTL.
+commit `97d75cd`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Inbound throughput | >= 272 Gb/s | 272.05 Gb/s | RTL at 4863b50, bench `test=workload` |
-| Outbound throughput | >= 272 Gb/s | 272.05 Gb/s | RTL at 4863b50, bench `test=workload` |
-| Link to mesh latency, uncontended | <= 7 cycles | 7 | RTL at 4863b50, bench `test=latency` |
-| Quarantine of 1,024 busy entries, healthy responses with two data flits | <= 2,400 cycles | 2,058 | RTL at 4863b50, bench `test=quarantine` |
-| Healthy share of RSP slots during that quarantine | >= 50% | 50.2% | RTL at 4863b50, bench `test=quarantine` |
-| The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,058 cycles, 50.2% | RTL at 4863b50, bench `test=quarantine` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | RTL at 4863b50 |
-| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 297.216 x 185.760 um, 52.99% starting; die 300.672 x 190.080 um, 57,152 um2 | run 29 (`make check-floorplan`); run 33, sign-off (goals) |
+| Inbound throughput | >= 272 Gb/s | 272.05 Gb/s | RTL at ac441c1, bench `test=workload` |
+| Outbound throughput | >= 272 Gb/s | 272.05 Gb/s | RTL at ac441c1, bench `test=workload` |
+| Snoop stream with header-only answers out of order, 8 to 30 cycles | one flit per cycle each way | 1.000 in and out over 2,000 cycles (0.955 and 0.935 on the RTL of `4863b50`) | RTL at ac441c1, bench `test=workload` |
+| Link to mesh latency, uncontended | <= 7 cycles | 7 | RTL at ac441c1, bench `test=latency` |
+| Quarantine of 1,024 busy entries, healthy responses with two data flits | <= 2,400 cycles | 2,058 | RTL at ac441c1, bench `test=quarantine` |
+| Healthy share of RSP slots during that quarantine | >= 50% | 50.2% | RTL at ac441c1, bench `test=quarantine` |
+| The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,057 cycles, 50.2% | RTL at ac441c1, bench `test=quarantine` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 28 of 30 and 20 of 20 | RTL at ac441c1 |
+| Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 298.512 x 185.760 um (1.607:1), 52.94% starting; die 301.104 x 190.080 um, 57,234 um2 | run 34 (`make check-floorplan`) |
 | Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 33, sign-off |
 | Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +114.2 and +157.5 ps at TT and FF; outputs +101.9 ps at SS; `shift` met | run 33, sign-off |
 | Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 33, sign-off |
@@ -71,13 +72,14 @@ that RTL.
 run signoff/naseberry_liq.toml --only
 lock,design,bench,coverage,mutants`), the four-state reset check
 (`scripts/xcheck.sh`, with its negative case), and the flow through global
-placement with its checks (constraints that match nothing, unconstrained
+placement, in `build/ci_flow` and without timing or routability feedback,
+with its checks (constraints that match nothing, unconstrained
 endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 20.6 minutes on this machine at commit
-`ec52b84` (later commits change this README only).
+clone with an empty HOME took 34.3 minutes on this machine at commit
+`a7c0800`, beside a layout run; later commits change documents only.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -103,6 +105,7 @@ which it installs when missing.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | reduced-stack set-up, floorplan, pins, power grid, placement, clock, route and ECO scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | ECO edits of earlier layouts, outside the build |
 | `abstract/` | LEF and Liberty abstracts for die integration (`make handoff`, then `make abstract`) |
 | `runs/` | run table and records |
 
@@ -116,12 +119,39 @@ which it installs when missing.
   error share, and each snoop row is visited once per circle.
 - Protocol models: both pass; each of six mechanisms, switched off, fails
   as expected (`make model`).
-- RTL of every unit at full size, frozen at `4863b50`. The bench's twelve
+- RTL of every unit at full size, frozen at `ac441c1`. The bench's twelve
   runs pass on it, both quarantine cases in one run with figure names of
   their own, with random RSP back-pressure independent of the flit and a
   check that every offered RSP flit stays until it is taken (except an
   inserted error header after 16 cycles). Coverage is 100% of lines and
-  branches; 29 of 30 and 20 of 20 mutants are caught.
+  branches; 28 of 30 and 20 of 20 mutants are caught.
+- Four repairs after Release 1.0, each with a bench check that fails on
+  the RTL of `4863b50` and passes now (Run 34: the repaired RTL on its own
+  outline). The register port's front end sees the core reset through a
+  synchronizer of its own and keeps an open access raised until the core
+  has performed it again (`test=resets` sweeps a minimum-length reset over
+  160 offsets of a write and of a read; interface specification, section
+  1.2, gives the window in which `reg_ack` may still rise). The sequencer
+  holds `NODE_ID` with its error-response head, and `mesh_tx` reloads its
+  copy only while no error is offered (`test=blocked`). Error completions
+  wait while an RSP message has its turn on the RSP credits at O0
+  (`test=mesh_share`, interface specification, section 5.2). The snoop
+  tracker chooses the bank at O3, so a snoop stream with header-only
+  answers out of order runs at one flit per cycle each way
+  (`test=workload`).
+- The place stage is rebuilt whenever the ORFS settings change
+  (`ORFS_EXTRA` is hashed with synthesis), and `make ci` places in a
+  folder of its own (`build/ci_flow`).
+- `scan_en` is timed in `shift` mode with the scan ports' budget against
+  both clocks, so every SE pin and clock-gate test enable has a setup and
+  hold check (on a trial tree database, hold +131 ps at FF; sign-off waits
+  for run 34); the flow's shift-mode check now includes unconstrained
+  endpoints.
+- Interface specification: the aliasing bound (section 7.3), the RSP rate
+  while the walk runs and the error-completion queue's hold on inbound
+  REQ and SNP (section 5.3), each partition's 2,400-cycle bound from its
+  own fence (section 8.3), and ten gaps closed in sections 1.2, 4.2, 8.2,
+  8.3 and 9.2.
 - The tracker reads its rows' state by 16-row groups, each group's OR kept
   as a net (design review R25, Run 28: the tracker's row-state reads by
   row group). `make formal-equiv` proves the full-size tracker equal,
@@ -157,7 +187,9 @@ which it installs when missing.
   31) it moved each synchronizer's first stage in its chain to just before
   its second stage, gave the balance buffer above two late port registers
   a larger drive, repaired slew, setup and hold, and routed clean in nine
-  passes (50 to 54 minutes on 12 threads).
+  passes (50 to 54 minutes on 12 threads). That resize names a buffer of
+  run 29's tree; it stands in `eco/run31_clock.tcl`, outside the build,
+  and the ECO stage of commit `6cf9d0a` runs it.
 - Hand-off (`make handoff`, doc/integration.rst): GDS, database,
   netlists, SPEF of each corner from its own extraction, `func` and
   `shift` SDCs, abstract LEF with pin access and supply pins, timing
@@ -211,6 +243,13 @@ which it installs when missing.
 
 ## Open
 
+- The repaired RTL is not signed off. Run 34 lays it out and has been
+  placed; the tree stage, routing, the ECO stage, the hold trim and the
+  finishing steps remain.
+  The whole sign-off run, the hand-off views, the abstracts under
+  `abstract/`, `runs/signoff.csv` and the generated tables of
+  doc/integration.rst all follow it, and until then describe run 33 (the
+  RTL of `4863b50`).
 - The ECO stage reads the SDC before any parasitics, so the port budgets'
   reference register is chosen from arrivals without wire delay. On run
   31 that placed it 12 ps late at FF, and every input port's hold path
@@ -262,8 +301,16 @@ which it installs when missing.
   not run from a clean checkout in one go (about ten hours).
   `runs/signoff.csv` keeps run 31's figures, since sign-off refuses
   `--record` with `--release`.
-- Mutants: one survives (`ready_taken` in `liq_tracker`, an order-depth
-  term that the ports do not reach).
+- Mutants: two survive (`ready_taken` in `liq_tracker`, an order-depth
+  term that the ports do not reach, and `reg_port.stale` held at 0, which
+  matters only for a core reset shorter than its minimum or a
+  synchronizer that resolves a cycle late, neither of which the bench
+  drives).
+- The snoop tracker's bank choice at O3 is checked by assertions in
+  simulation; `make formal` proves the allocation with the bank chosen at
+  O0 (the request tracker's) and was not run on the RTL of `ac441c1`.
+- The bench's twelve runs take 45 to 49 s together, over the 40 s that
+  sign-off asks for, so gate simulation and the mutants run slower.
 - The bench's tag-generation check has known gaps: the model learns an
   index's generation from its first tag after reset, so `test=resets`
   checks none; an unsent entry excuses a skip at any index of its own
@@ -272,9 +319,6 @@ which it installs when missing.
   is always allowed; a core reset in mid-run clears the skip and unsent
   counts unchecked; and the rounds over whole trackers run only in
   `test=banks` with seed 1.
-- The flow's shift-mode check leaves out unconstrained endpoints, because
-  OpenSTA passes no clock through a gate held open by `scan_en`; the early
-  sign-off run judges that mode instead.
 - The scan shift simulation runs both clocks in phase, so it would not
   notice a `reg_clk` chain flop clocked by `clk`.
 - The chains have no lockup latches; each chain holds one clock.
