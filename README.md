@@ -15,8 +15,9 @@ reduced to seven metal layers.
 **Status: RTL repaired after Release 1.0; the repaired block is being
 laid out and is not signed off.** Release 1.0 (run 33, RTL of commit
 `4863b50`) passed the whole sign-off run with the release bars
-(doc/release.rst). Four faults of that RTL were then mended: a register
-write lost when a core reset cut its acknowledge short, an offered error
+(Naseberry-LIQ release notes, release 1.0). Four faults of that RTL were
+then mended: a register write lost when a core reset cut its
+acknowledge short, an offered error
 response that changed when `NODE_ID` was written, outbound RSP messages
 starved of scarce RSP credits by error completions, and a snoop stream
 below one flit per cycle. The RTL is frozen again at commit `ac441c1`, and
@@ -245,11 +246,10 @@ which it installs when missing.
 
 - The repaired RTL is not signed off. Run 34 lays it out and has been
   placed; the tree stage, routing, the ECO stage, the hold trim and the
-  finishing steps remain.
-  The whole sign-off run, the hand-off views, the abstracts under
-  `abstract/`, `runs/signoff.csv` and the generated tables of
-  doc/integration.rst all follow it, and until then describe run 33 (the
-  RTL of `4863b50`).
+  finishing steps remain. The whole sign-off run, the hand-off views, the
+  abstracts under `abstract/`, `runs/signoff.csv` and the generated
+  tables of the integration datasheet all follow it, and until then
+  describe run 33 (the RTL of `4863b50`).
 - The ECO stage reads the SDC before any parasitics, so the port budgets'
   reference register is chosen from arrivals without wire delay. On run
   31 that placed it 12 ps late at FF, and every input port's hold path
