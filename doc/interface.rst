@@ -299,8 +299,9 @@ link credits for all of them, so its flits leave in consecutive cycles.
 Messages of different classes, and the error completions of section
 6.3, leave in an order chosen by round-robin arbitration. While an RSP
 message waits for RSP credits in its turn, error completions wait as
-well, so that they cannot take every RSP credit. A flit accepted in cycle ``t`` by an idle unit with credits,
-for a message of one flit, is on ``link_tx_flit`` in cycle ``t + 7``.
+well, so that they cannot take every RSP credit. A flit accepted in
+cycle ``t`` by an idle unit with credits, for a message of one flit, is
+on ``link_tx_flit`` in cycle ``t + 7``.
 
 An outbound REQ header is given a request-tracker entry, and its
 transaction ID is replaced by the entry's tag (section 7.1). An outbound
@@ -383,8 +384,9 @@ Both responses are RSP headers with no data. Their fields are these:
 
 The source node of a response toward ``mesh_tx_rsp_flit`` is the
 ``NODE_ID`` held when that response becomes the next one to be offered,
-so a later write of ``CONFIG`` does not change a response on the port. An inbound blocked header's response joins the outbound link
-stream between messages. An outbound blocked header keeps its tracker entry,
+so a later write of ``CONFIG`` does not change a response on the port.
+An inbound blocked header's response joins the outbound link stream
+between messages. An outbound blocked header keeps its tracker entry,
 marked unsent, and is answered by the quarantine walk (section 8); its
 response is an error response in the sense of section 8.3. Each blocked
 header adds one to its direction's ``BLOCKED`` counter.

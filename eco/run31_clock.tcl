@@ -21,7 +21,7 @@ proc fix_clock {} {
     foreach {name from to} $clock_resizes {
         set inst [[ord::get_db_block] findInst $name]
         if {$inst eq "NULL" || [fix_master $inst] ne $from} {
-            error "eco_fixes.tcl: $name is not a $from in this database"
+            error "run31_clock.tcl: $name is not a $from in this database"
         }
         $inst swapMaster [[ord::get_db] findMaster $to]
         note "clock: $name $from -> $to"
