@@ -148,4 +148,134 @@ proc fix_chains {} {
     }
     note "chains: $moved first stages moved before their second stages"
 }
+# ------------------------------------------------------------------------
+# Port registers' clock arrivals
+# ------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 47.05 ps of the
+# port registers' mean clock arrival, at every corner. The tree stage
+# balances the port leaves before its own repair, and that repair may
+# still swap tree buffers to other threshold voltages, which run 34 did at
+# the root of the ungated tree. Each leaf whose port registers lie more
+# than fix_port_limit_ps from the mean at the slow corner is moved back: an
+# early leaf gets BUFx2 delay buffers ahead of it, about 18 ps each, and
+# each LVT buffer from a late leaf up to its clock gate, at most four
+# levels, takes its SLVT twin.
+source $::env(FLOW_DIR)/clock_common.tcl
+
+set fix_port_limit_ps 35.0
+set fix_port_step_ps  18.0
+set fix_port_levels   4
+
+proc fix_arrival {pin} {
+    set latest {}
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+                set time [expr {1e12 * [$path arrival]}]
+                if {$latest eq {} || $time > $latest} {
+                    set latest $time
+                }
+            }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+# Offsets from the mean at the slow corner, by leaf driver: {low high}
+proc fix_port_leaves {} {
+    set block [ord::get_db_block]
+    sta::find_timing -full_update
+    set arrivals {}
+    dict for {name unused} [::liq::port_registers] {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [fix_master $inst]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set time [fix_arrival [sta::find_pin $name/CLK]]
+        if {$time ne {}} {
+            dict set arrivals $name [list $time [fix_driver [$clock_pin getNet]]]
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "eco_fixes.tcl: no port register sees a clk arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $arrivals] {lindex $entry 0}]] / double([dict size $arrivals])}]
+    set leaves {}
+    dict for {name entry} $arrivals {
+        lassign $entry time driver
+        set offset [expr {$time - $mean}]
+        set key [$driver getName]
+        if {[dict exists $leaves $key]} {
+            lassign [dict get $leaves $key] low high
+            dict set leaves $key [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+        } else {
+            dict set leaves $key [list $offset $offset]
+        }
+    }
+    return [list $mean $leaves]
+}
+
+proc fix_port_summary {leaves mean} {
+    set low 0.0
+    set high 0.0
+    dict for {key range} $leaves {
+        set low [expr {min($low, [lindex $range 0])}]
+        set high [expr {max($high, [lindex $range 1])}]
+    }
+    note [format "port clocks: mean %.1f ps at SS, registers %+.1f to %+.1f ps" $mean $low $high]
+}
+
+proc fix_port_clock {} {
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    lassign [fix_port_leaves] mean leaves
+    fix_port_summary $leaves $mean
+    set delayed 0
+    set swapped 0
+    dict for {key range} $leaves {
+        lassign $range low high
+        set leaf [$block findInst $key]
+        if {$low < -$::fix_port_limit_ps} {
+            if {![regexp {^BUF} [fix_master $leaf]]} {
+                error "eco_fixes.tcl: early port leaf $key is a [fix_master $leaf], not a buffer"
+            }
+            set count [expr {min(int(round(-$low / $::fix_port_step_ps)),
+                                 int(floor(($::fix_port_limit_ps - $high) / $::fix_port_step_ps)))}]
+            if {$count < 1} {
+                note [format "port clocks: %s spans %+.1f to %+.1f ps, left as it is" $key $low $high]
+                continue
+            }
+            ::liq::insert_chain [$leaf findITerm A] $count $delay_master eco_port_delay
+            note [format "port clocks: %s %+.1f ps, %d delay buffers ahead" $key $low $count]
+            incr delayed $count
+        } elseif {$high > $::fix_port_limit_ps} {
+            set inst $leaf
+            set names {}
+            for {set level 0} {$level < $::fix_port_levels && $inst ne "" && [regexp {^BUF} [fix_master $inst]]} {incr level} {
+                if {[regexp {^(BUF\w+)_ASAP7_75t_L$} [fix_master $inst] -> cell]} {
+                    set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+                    if {$twin eq "NULL"} {
+                        error "eco_fixes.tcl: no SLVT twin of [fix_master $inst]"
+                    }
+                    $inst swapMaster $twin
+                    lappend names [$inst getName]
+                    incr swapped
+                }
+                set inst [fix_driver [fix_net $inst A]]
+            }
+            note [format "port clocks: %s %+.1f ps, to SLVT: %s" $key $high [expr {[llength $names] ? [join $names] : "none"}]]
+        }
+    }
+    note "port clocks: $delayed delay buffers, $swapped tree buffers to SLVT"
+}
+
 fix_chains
+fix_port_clock
