@@ -10,7 +10,8 @@ module liq_tracker_props #(
   parameter int LATENCY    = 3,
   parameter bit HOLD_ALLOC = 0,
   parameter int WAIT_LIMIT = 2,
-  parameter bit JOINT      = 0
+  parameter bit JOINT      = 0,
+  parameter bit LATE_BANK  = 0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -46,7 +47,8 @@ module liq_tracker_props #(
     .BANK_BITS  (BANK_BITS),
     .ROW_BITS   (ROW_BITS),
     .GEN_BITS   (GEN_BITS),
-    .GROUP_BITS (GROUP_BITS)
+    .GROUP_BITS (GROUP_BITS),
+    .LATE_BANK  (LATE_BANK)
   ) u_tracker (
     .clk           (clk),
     .rst           (rst),
@@ -119,7 +121,7 @@ module liq_tracker_props #(
     logic [ROW_BITS-1:0]   cand_row;
     logic [ROWS-1:0]       free_vec;
     logic [COUNT_BITS-1:0] free_count;
-    logic [2:0]            reserved;
+    logic [2:0]            counted;
     logic [COUNT_BITS-1:0] free_rows;
     logic [ROW_BITS-1:0]   last_row_q;
     logic                  last_alloc_q;
@@ -130,7 +132,7 @@ module liq_tracker_props #(
     assign cand_row   = u_tracker.g_bank[bank].cand_row_q;
     assign free_vec   = u_tracker.g_bank[bank].free_vec;
     assign free_count = u_tracker.free_count[bank];
-    assign reserved   = u_tracker.reserved_q[bank];
+    assign counted    = LATE_BANK ? u_tracker.aged_free[bank] : u_tracker.reserved_q[bank];
 
     always_comb begin
       free_rows = '0;
@@ -149,22 +151,58 @@ module liq_tracker_props #(
       !alloc_now || (cand_valid && free_vec[cand_row]),
       !alloc_now || !last_alloc_q || cand_row != last_row_q,
       free_count <= free_rows,
-      COUNT_BITS'(reserved) <= free_count,
+      COUNT_BITS'(counted) <= free_count,
       wait_q <= 4'(WAIT_LIMIT)
     };
   end
 
+  // ------------------------------------------------------------------------
+  // Properties of the late bank choice
+  // ------------------------------------------------------------------------
+
+  localparam int WB_DEPTH = 4;
+
+  logic [BANKS+2:0] late_holds;
+
+  if (LATE_BANK) begin : g_late
+    logic [3:0]       in_flight;
+    logic [BANKS-1:0] wb_room;
+
+    always_comb begin
+      in_flight = 4'(due_q);
+      for (int stage = 0; stage < LATENCY; stage++) in_flight = in_flight + 4'(issued_q[stage]);
+    end
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
+      assign wb_room[bank] = !u_tracker.g_bank[bank].alloc_now
+                           || u_tracker.g_bank[bank].wb_write
+                           || u_tracker.wb_count[bank] != 3'(WB_DEPTH);
+    end
+
+    assign late_holds = {
+      4'(u_tracker.order_count_q) == in_flight,
+      u_tracker.shared_room[0] || (|u_tracker.alone_room[0]),
+      !alloc_valid || u_tracker.fit_q,
+      wb_room
+    };
+  end else begin : g_early
+    assign late_holds = '1;
+  end
+
   // (a, b) an allocation finds a valid candidate on a free row, never the
   //        row taken just before, and the counts never promise more rows
-  //        than are free
+  //        than are free (with LATE_BANK, the aged count of the admission)
   // (c)    a free row becomes the candidate within WAIT_LIMIT cycles
+  // (d)    with LATE_BANK, the chosen bank has room in its write buffer, an
+  //        allocation comes only with fit_q, the reservations in flight fit
+  //        both banks together or one alone, and each is counted once
   //
   // PDR proves the properties of both banks as one, whose invariants are
   // easier to find than those of each part.
   always @(posedge clk) begin
     if (!rst) begin
       if (JOINT) begin
-        assert (&holds);
+        assert (&holds && &late_holds);
       end else begin
         for (int bank = 0; bank < BANKS; bank++) begin
           assert (holds[bank][4]);
@@ -172,6 +210,12 @@ module liq_tracker_props #(
           assert (holds[bank][2]);
           assert (holds[bank][1]);
           assert (holds[bank][0]);
+        end
+        if (LATE_BANK) begin
+          for (int bank = 0; bank < BANKS; bank++) assert (late_holds[bank]);
+          assert (late_holds[BANKS]);
+          assert (late_holds[BANKS+1]);
+          assert (late_holds[BANKS+2]);
         end
       end
     end
