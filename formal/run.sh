@@ -38,9 +38,13 @@ PYTHON
 # spare: the first stage no longer masks the spare
 # offer: a group keeps offering the row just taken
 # refill: an empty candidate waits for an allocation to refill
-break_copy spare  "free_vec & ~cand_onehot_q & ~spare_onehot;" "free_vec & ~cand_onehot_q;" || status=1
-break_copy offer  "pick_taken[group] ? lowest_other : lowest;" "lowest;"                     || status=1
-break_copy refill "rst | ~cand_valid_q | (alloc_now" "rst | (alloc_now"                        || status=1
+# heavier: a shared allocation goes to the fuller write buffer
+# shared: a shared fit no longer counts the reservations against bank 1
+break_copy spare   "free_vec & ~cand_onehot_q & ~spare_onehot;" "free_vec & ~cand_onehot_q;" || status=1
+break_copy offer   "pick_taken[group] ? lowest_other : lowest;" "lowest;"                    || status=1
+break_copy refill  "rst | ~cand_valid_q | (alloc_now" "rst | (alloc_now"                     || status=1
+break_copy heavier "(wb_next[BANKS-1] < wb_next[0])" "(wb_next[BANKS-1] > wb_next[0])"       || status=1
+break_copy shared  "& (5'(aged_free[BANKS-1]) >= need);" ";"                                 || status=1
 if [ $status -ne 0 ]; then
   echo "FORMAL FAIL: a broken copy no longer matches rtl/liq_tracker.sv"
   exit 1
@@ -69,16 +73,25 @@ run() {
 
 rtl=$(realpath ../rtl/liq_tracker.sv)
 
-run prove    prove    $rtl PASS
-run hold     hold     $rtl PASS
-run hold_bmc hold_bmc $rtl PASS
-run bmc      bmc      $rtl PASS
-run props    props    $rtl PASS
-run gated    gated    $rtl PASS
+run prove      prove      $rtl PASS
+run hold       hold       $rtl PASS
+run hold_bmc   hold_bmc   $rtl PASS
+run bmc        bmc        $rtl PASS
+run props      props      $rtl PASS
+run gated      gated      $rtl PASS
+run prove_late prove_late $rtl PASS
+run hold_late  hold_late  $rtl PASS
+run bmc_late   bmc_late   $rtl PASS
+run props_late props_late $rtl PASS
 
 for name in spare offer refill; do
   run broken_$name       bmc   $work/broken_$name.sv FAIL
   run broken_${name}_props props $work/broken_$name.sv FAIL
+done
+
+for name in heavier shared; do
+  run broken_$name         bmc_late   $work/broken_$name.sv FAIL
+  run broken_${name}_props props_late $work/broken_$name.sv FAIL
 done
 
 if [ $status -ne 0 ]; then
