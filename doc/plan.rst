@@ -220,8 +220,8 @@ every cycle. It does not give out its indices in order of row, which the
 interface specification, section 7.1, leaves open. That an allocation
 always takes a free candidate, and that a bank with a free row is never
 without a candidate for more than two cycles, is proved for every
-reachable state of a tracker of two banks of four rows with the bank
-chosen at O0. The choice at O3 is checked by assertions in simulation.
+reachable state of a tracker of two banks of four rows, with the bank
+chosen at O0 and with it chosen at O3.
 
 The snoop tracker reserves at O0 without a bank and chooses the bank at
 O3. A reservation is taken when, counting it, the reservations in flight
@@ -239,6 +239,9 @@ choice is registered only one cycle ahead of O3, the free entries in
 these conditions come from a count that follows the bank's free count two
 cycles late and saturates at 7, so every entry counted can already be
 held.
+For the choice at O3 the same proof also covers allocations held back
+past O3, and shows that the chosen bank always has room in its write
+buffer and that the reservations in flight always fit.
 
 2.4 Lookup
 ----------

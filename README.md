@@ -162,7 +162,10 @@ which it installs when missing.
   bank (design specification, section 2.3). `make formal` proves at
   reduced size that every allocation takes a free row, that a candidate
   is there whenever admission lets O3 allocate, and that a free row waits
-  at most two cycles for one; three broken copies fail it.
+  at most two cycles for one; three broken copies fail it. With the bank
+  chosen at O3 (the snoop tracker's) it proves the same, with allocations
+  held back past O3 as well, and that the chosen bank has room in its
+  write buffer; two broken copies of that choice fail it.
 - Outline fixed at 53% starting utilization of the frozen netlist
   (design specification, section 8) as figures in `flow/config.mk`; the
   floorplan check holds the starting utilization and the die area against
@@ -287,10 +290,11 @@ which it installs when missing.
   to M7 changed the tail little (Run 26: the repeatable placement
   through the tree stage).
 - `make formal`: its unbounded proof of allocations held back past O3
-  timed out after 4,000 s on the RTL of `4863b50` as on the earlier
-  freeze, which counts as a failure; the same property holds for 20
-  cycles from reset in the bounded task, and the other five tasks and the
-  six broken copies give their expected results.
+  with the bank chosen at O0 timed out after 4,000 s on the RTL of
+  `ac441c1`, as on `4863b50` and the earlier freeze, which counts as a
+  failure; the same property holds for 20 cycles from reset in the
+  bounded task, and the other nine tasks and the ten broken-copy runs
+  give their expected results (3.0 hours in all).
 - Each output gets one clock-to-output in the timing models, the latest,
   so the models' earliest output is later than the block's by up to 299.0
   ps at SS (run 33, build/handoff/abstract_check.tsv), which a top's hold
@@ -306,9 +310,6 @@ which it installs when missing.
   matters only for a core reset shorter than its minimum or a
   synchronizer that resolves a cycle late, neither of which the bench
   drives).
-- The snoop tracker's bank choice at O3 is checked by assertions in
-  simulation; `make formal` proves the allocation with the bank chosen at
-  O0 (the request tracker's) and was not run on the RTL of `ac441c1`.
 - The bench's twelve runs take 45 to 49 s together, over the 40 s that
   sign-off asks for, so gate simulation and the mutants run slower.
 - The bench's tag-generation check has known gaps: the model learns an
