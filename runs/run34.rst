@@ -6,8 +6,8 @@ Run 34 lays out the RTL frozen at commit ``ac441c1``, which mends four
 faults of the RTL of Release 1.0 (``4863b50``), with the flow of commit
 ``a7c0800``. Every OpenROAD step runs without address randomization,
 placement, the tree stage and global routing on 4 threads and detailed
-routing on 12. When this record was written it had been placed, and its
-tree stage was running. Its picture after global placement:
+routing on 12. When this record was written it had been routed, and its
+ECO stage was routing again. Its picture after global placement:
 
 .. image:: run34_placed.png
 
@@ -139,15 +139,75 @@ The worst paths run from ``sequencer.planned_q`` to the receive buffer's
 read addresses, where the walk takes its slot. They are unchanged by the
 repairs; the trial placement of the repaired RTL without the snoop change
 read -161.7 ps (``req_tracker`` commit state) at this point and -107.2 ps
-after the tree stage's repair. The tree stage, routing, the ECO stage,
-the hold trim, the finishing steps and the sign-off run remain.
+after the tree stage's repair.
+
+The tree stage took 37 minutes. Its scan-hold round put 606 buffers on
+528 scan inputs, the port-hold round 2,153 on 1,885 input-register data
+pins, and the repair 3,907 hold buffers:
+
+.. code-block:: text
+
+   clock balance round 3: 526 branches, target 571.8 ps, branch means 549.8 to 583.8 ps
+   clock port round 3: target 562.3 ps, leaf offsets -10.3 to 54.1 ps, 2 early, 257 late
+   worst slack max -102.9
+   worst slack min 4.6
+
+Global routing found no overflow (36.1% of the resources used, 2.03 m of
+wire) in 58 minutes, 39 of them in pin access. Its repair met setup
+(-14.8 ps before it, +0.6 ps after, on 10 endpoints) and added 471 hold
+buffers.
+
+``make clock-report`` on the tree database, on placement parasitics, gave
+the port registers +48.3 ps against their mean at SS, 4 of them over
+47.05 ps. The same report on the global-route database read -47.2 and
++47.8 ps on placement parasitics, and -55.8 and +49.4 ps on global-route
+parasitics. Two causes were found. The tree stage's repair, which runs
+after the port balance, swapped 24 tree buffers to SLVT: the tree of
+``clk``'s root buffer ``clkbuf_0_clk``, eight more of its buffers, seven
+delay buffers below them and eight balance buffers. That made two ``req_tracker`` leaves of one register
+each, hung on a shallow branch, 36 ps earlier. The late leaves are the
+``mesh_rx`` queues' data registers in the south-east corner, whose leaf
+buffers hang on gated branches that the tree builder placed 68 um
+further north. The ECO stage now moves every leaf whose port registers
+lie more than 35 ps from their mean at SS: an early leaf gets BUFx2 delay
+buffers ahead of it, and a late leaf's buffers up to its clock gate take
+their SLVT twins. On the global-route database, with placement
+parasitics estimated again after the edits, the same fix at 40 ps left
+the port registers within -34.1 and +40.7 ps.
+
+Detailed routing, on 12 threads beside a formal run of 4, was clean after
+its ninth pass, in 106 minutes at a peak of 29.5 GB: 1.676 m of wire and
+2.349 M vias (run 29: 55 minutes, 1.680 m, 2.328 M).
+
+The ECO stage's first session, on its own extraction of that database:
+
+.. code-block:: text
+
+   eco: before: setup -1.7 ps (TNS -0.0 ns), hold -12.5 ps, slew pins 0, capacitance pins 0
+   eco: chains: 4 first stages moved before their second stages
+   eco: port clocks: mean 549.3 ps at SS, registers -48.4 to +51.4 ps
+   eco: port clocks: 27 delay buffers, 24 tree buffers to SLVT
+   eco: hold: 88 input-port registers get 16.0 ps of hold uncertainty
+   eco: repaired: setup 2.7 ps (TNS 0.0 ns), hold 3.3 ps, slew pins 0, capacitance pins 0
+   eco: cells 731 added (fillers out), 1485 nets to reroute
+
+Eight late leaves (``mesh_rx`` queue data registers, +35.1 to +51.4 ps)
+took SLVT twins on 24 buffers, and thirteen early leaves (``link_tx`` and
+``req_tracker``, -35.2 to -48.4 ps) took two or three delay buffers
+each. The whole database was being routed again in detail when this
+record was written.
 
 6. Not done or not checked
 ==========================
 
-- The late bank choice is checked by assertions in simulation only;
-  ``make formal`` proves the allocation with the bank chosen at O0, and
-  was not run on this RTL.
+- ``make formal`` on this RTL: the four new tasks with the bank chosen at
+  O3 pass (``prove_late`` and ``hold_late`` by PDR in 705 and 1,164 s,
+  ``bmc_late`` 19 cycles, ``props_late`` 20), and the two broken copies of
+  that choice fail them. ``hold`` (bank chosen at O0, allocations held
+  back) timed out after 4,000 s again, which counts as a failure. At the
+  reduced size a copy whose aged free count lags one cycle instead of two
+  also passes, and the count's saturation at 7 is never reached with four
+  rows a bank, so neither is shown to be needed there.
 - The bench's twelve runs take 45 to 49 s together, over the 40 s that
   sign-off asks for, which slows gate simulation and the mutants.
 - The run was started four times and stopped three: the first used the

@@ -23,12 +23,14 @@ starved of scarce RSP credits by error completions, and a snoop stream
 below one flit per cycle. The RTL is frozen again at commit `ac441c1`, and
 the outline is fixed at 53% starting utilization of that netlist (core
 298.512 x 185.760 um, die 57,234 um2). Run 34 lays the repaired RTL out
-with the flow of commit `a7c0800`. It has been placed (52.94% starting
-utilization, -219.9 ps on ideal clocks in `func` at SS), and its tree
-stage had not finished when these figures were written. Its sign-off, the
-hand-off views and the datasheet's generated tables follow it, so the
-layout figures below are still Release 1.0's and describe the RTL of
-`4863b50`.
+with the flow of commit `a7c0800` and, from the ECO stage on, the
+port-register clock fix of commit `3a702b6`. It has been placed, its tree
+built, and routed globally with no overflow and in detail with no
+violation. Its ECO stage had repaired the netlist (setup +2.7 ps, hold
++3.3 ps in the stage's own view) and was routing it again when these
+figures were written. Its sign-off, the hand-off views and the
+datasheet's generated tables follow it, so the layout figures below are
+still Release 1.0's and describe the RTL of `4863b50`.
 
 ## Targets and results
 
@@ -248,7 +250,7 @@ which it installs when missing.
 ## Open
 
 - The repaired RTL is not signed off. Run 34 lays it out and has been
-  placed; the tree stage, routing, the ECO stage, the hold trim and the
+  routed; the ECO stage's routing and report, the hold trim and the
   finishing steps remain. The whole sign-off run, the hand-off views, the
   abstracts under `abstract/`, `runs/signoff.csv` and the generated
   tables of the integration datasheet all follow it, and until then
@@ -262,6 +264,14 @@ which it installs when missing.
   as a stand-in, since its corrected version, routed again in full (run
   32), lost 40 ps of setup and 9 ps of hold to the re-route. The hold
   trim times in sign-off's order.
+- The tree stage's repair runs after its port balance and may swap tree
+  buffers to SLVT: on run 34 it swapped 24, the root of `clk`'s tree among
+  them, and left port registers 48.4 ps early and 51.4 ps late against
+  their mean at SS on the routed database's extraction, over sign-off's
+  47.05 ps. The ECO stage moves such leaves back (delay buffers ahead of
+  early leaves, SLVT twins above late ones), which is judged only after
+  its routing; the tree stage itself is unchanged, since changing it would
+  lay run 34 out again from the tree on.
 - The ECO stage's detailed routing routes the whole database again (about
   50 minutes): restarted on a database that it routed in another session,
   the router kept none of the wires that it found (run 29's attempts,
@@ -310,6 +320,10 @@ which it installs when missing.
   matters only for a core reset shorter than its minimum or a
   synchronizer that resolves a cycle late, neither of which the bench
   drives).
+- `make formal` at reduced size does not show that the late bank
+  choice needs its free count to lag two cycles rather than one, nor its
+  saturation at 7 (never reached with four rows a bank; a run at eight
+  rows passed 19 cycles of `bmc_late`, and its unbounded proof timed out).
 - The bench's twelve runs take 45 to 49 s together, over the 40 s that
   sign-off asks for, so gate simulation and the mutants run slower.
 - The bench's tag-generation check has known gaps: the model learns an
