@@ -6,8 +6,8 @@ Run 34 lays out the RTL frozen at commit ``ac441c1``, which mends four
 faults of the RTL of Release 1.0 (``4863b50``), with the flow of commit
 ``a7c0800``. Every OpenROAD step runs without address randomization,
 placement, the tree stage and global routing on 4 threads and detailed
-routing on 12. When this record was written it had been routed, and its
-ECO stage was routing again. Its picture after global placement:
+routing on 12. When this record was written its ECO stage had routed
+again, at -42.1 ps of setup. Its picture after global placement:
 
 .. image:: run34_placed.png
 
@@ -194,8 +194,18 @@ The ECO stage's first session, on its own extraction of that database:
 Eight late leaves (``mesh_rx`` queue data registers, +35.1 to +51.4 ps)
 took SLVT twins on 24 buffers, and thirteen early leaves (``link_tx`` and
 ``req_tracker``, -35.2 to -48.4 ps) took two or three delay buffers
-each. The whole database was being routed again in detail when this
-record was written.
+each. The whole database was then routed again in detail, clean after
+its ninth pass (1.676 m of wire, 2.355 M vias), and its third session
+extracted and timed it:
+
+.. code-block:: text
+
+   eco: after: setup -42.1 ps (TNS -0.1 ns), hold -1.5 ps, slew pins 0, capacitance pins 0
+
+The re-route lost 44.8 ps of setup, as run 32's did (40 ps). Its worst
+path had not been read, nor the port registers' spread measured, when
+this record was written; the hold trim and the finishing steps were
+running.
 
 6. Not done or not checked
 ==========================

@@ -26,9 +26,10 @@ the outline is fixed at 53% starting utilization of that netlist (core
 with the flow of commit `a7c0800` and, from the ECO stage on, the
 port-register clock fix of commit `3a702b6`. It has been placed, its tree
 built, and routed globally with no overflow and in detail with no
-violation. Its ECO stage had repaired the netlist (setup +2.7 ps, hold
-+3.3 ps in the stage's own view) and was routing it again when these
-figures were written. Its sign-off, the hand-off views and the
+violation. Its ECO stage repaired the netlist (setup +2.7 ps, hold +3.3
+ps in the stage's own view) and routed it again, after which its
+extraction read -42.1 ps of setup and -1.5 ps of hold; the hold trim and
+the finishing steps were running when these figures were written. Its sign-off, the hand-off views and the
 datasheet's generated tables follow it, so the layout figures below are
 still Release 1.0's and describe the RTL of `4863b50`.
 
@@ -81,8 +82,9 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 34.3 minutes on this machine at commit
-`a7c0800`, beside a layout run; later commits change documents only.
+clone with an empty HOME took 41.6 minutes on this machine at commit
+`019f49e`, at low priority beside a layout run; later commits change
+documents only.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -249,9 +251,9 @@ which it installs when missing.
 
 ## Open
 
-- The repaired RTL is not signed off. Run 34 lays it out and has been
-  routed; the ECO stage's routing and report, the hold trim and the
-  finishing steps remain. The whole sign-off run, the hand-off views, the
+- The repaired RTL is not signed off. Run 34 lays it out; after its ECO
+  stage's re-route it misses setup by 42.1 ps (the stage's extraction),
+  a path not yet read, and the hold trim and the finishing steps remain. The whole sign-off run, the hand-off views, the
   abstracts under `abstract/`, `runs/signoff.csv` and the generated
   tables of the integration datasheet all follow it, and until then
   describe run 33 (the RTL of `4863b50`).
