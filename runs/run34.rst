@@ -202,10 +202,13 @@ extracted and timed it:
 
    eco: after: setup -42.1 ps (TNS -0.1 ns), hold -1.5 ps, slew pins 0, capacitance pins 0
 
-The re-route lost 44.8 ps of setup, as run 32's did (40 ps). Its worst
-path had not been read, nor the port registers' spread measured, when
-this record was written; the hold trim and the finishing steps were
-running.
+The re-route lost 44.8 ps of setup, as run 32's did (40 ps). The worst
+path (TNS -0.1 ns) runs from the input ``ras_fence[1]`` through a hold
+buffer of the ECO's repair (``hold43691``, HB4xp67, 127 ps at a 108.7 ps
+output slew) to the enable of ``sequencer.g_circle[1].u_count_gate``, a
+clock gate clocked 388.4 ps after the edge against the port registers'
+551.9 ps. The port registers' spread had not been measured when this
+record was written; the hold trim and the finishing steps were running.
 
 6. Not done or not checked
 ==========================
