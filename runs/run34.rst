@@ -210,6 +210,10 @@ clock gate clocked 388.4 ps after the edge against the port registers'
 551.9 ps. The port registers' spread had not been measured when this
 record was written; the hold trim and the finishing steps were running.
 
+The ECO stage's routed database:
+
+.. image:: run34_eco_route.png
+
 6. Not done or not checked
 ==========================
 
