@@ -11,6 +11,14 @@
 # reads them). This session reads the extraction first, as sign-off does,
 # and times SS, TT and FF: on run 31's final database the same order gave
 # -0.60 ps at FF where sign-off read -0.57 ps.
+#
+# A setup pass comes first. The ECO stage's repair judges the hold buffers
+# that it adds on estimated wires, and its re-route can lay them longer:
+# on run 34 three input-port paths missed setup after the re-route, the
+# worst (ras_fence[1], -24.8 ps in this order) through an HB4xp67 placed
+# 45 um from its load. The kit's LVT and SLVT cells differ only in their
+# threshold implant layers, so any cell on such a path can take its SLVT
+# twin without new wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set log [open $::env(REPORTS_DIR)/eco_trim.rpt w]
@@ -114,10 +122,102 @@ proc faster_master {cell} {
     return [lindex [get_lib_cells -quiet */$faster] 0]
 }
 
+# ------------------------------------------------------------------------
+# Setup: SLVT twins on the data path
+# ------------------------------------------------------------------------
+
+# Each endpoint under the setup target, worst first, gets swaps on its
+# worst path, the stage of largest delay first, until it reaches the
+# target or no swap is left. A swap stays only when it raises the
+# endpoint's slack and leaves the worst setup, the worst hold and the count
+# of endpoints under the hold target no worse; it is undone otherwise.
+set setup_target 5.0
+
+proc worst_setup_to {pin} {
+    get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack
+}
+
+# Cells that drive the data path to a pin, the stage of largest delay first
+proc data_cells {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name $point_pin]
+        if {$previous ne "" && [string first / $name] >= 0 &&
+            [get_property $point_pin direction] eq "output"} {
+            lappend stages [list [expr {$arrival - $previous}] [get_cells -of_objects $point_pin]]
+        }
+        set previous $arrival
+    }
+    return [lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}]
+}
+
+lassign [figures "setup before"] setup hold below
+set setup_swaps 0
+set tried {}
+for {set round 0} {$round < 50} {incr round} {
+    set target ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_target] {
+        set pin [get_property $path endpoint]
+        if {[get_full_name $pin] ni $tried} {
+            set target $pin
+            break
+        }
+    }
+    if {$target eq ""} {
+        break
+    }
+    lappend tried [get_full_name $target]
+    set first [worst_setup_to $target]
+    set kept {}
+    while {[set start [worst_setup_to $target]] < $setup_target} {
+        set mended 0
+        foreach cell [data_cells $target] {
+            set faster [faster_master $cell]
+            if {$faster eq "" || [get_full_name $cell] in $kept} {
+                continue
+            }
+            set slower [get_lib_cells -of_objects $cell]
+            replace_cell $cell $faster
+            set now [worst_setup_to $target]
+            set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+            set new_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+            set new_below [count_below]
+            if {$now > $start + 0.05 && $new_setup >= $setup - 1e-3 && $new_hold >= $hold - 1e-3 &&
+                $new_below <= $below} {
+                note [format "%s %s -> %s: %s setup %.2f -> %.2f ps" [get_full_name $cell] \
+                          [get_property $slower name] [get_property $faster name] \
+                          [get_full_name $target] $start $now]
+                lassign [list $new_setup $new_hold $new_below] setup hold below
+                lappend kept [get_full_name $cell]
+                incr setup_swaps
+                set mended 1
+                break
+            }
+            replace_cell $cell $slower
+        }
+        if {!$mended} {
+            break
+        }
+    }
+    if {$start < $setup_target} {
+        note [format "%s stays under the setup target: %.2f -> %.2f ps" [get_full_name $target] $first $start]
+    }
+}
+note "setup swaps: $setup_swaps"
+
+# ------------------------------------------------------------------------
+# Hold: SLVT twins on the capture clock
+# ------------------------------------------------------------------------
+
 # Each endpoint under the target, worst first, gets the first swap on its
 # capture clock that raises its slack and leaves the design's worst hold,
 # its count of endpoints under the target and its worst setup no worse.
-lassign [figures before] setup hold below
+lassign [figures "hold before"] setup hold below
 set swaps 0
 set tried {}
 for {set round 0} {$round < 200} {incr round} {
@@ -163,8 +263,9 @@ for {set round 0} {$round < 200} {incr round} {
         note [format "no swap raises %s (%.2f ps)" [get_full_name $target] $start]
     }
 }
-note "swaps: $swaps"
+note "hold swaps: $swaps"
 figures after
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 2 > $::env(REPORTS_DIR)/eco_trim_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 2 > $::env(REPORTS_DIR)/eco_trim_paths.rpt
 report_checks -path_delay min -corner typical -format full_clock_expanded -digits 2 >> $::env(REPORTS_DIR)/eco_trim_paths.rpt
 close $log
