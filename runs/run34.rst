@@ -207,12 +207,59 @@ path (TNS -0.1 ns) runs from the input ``ras_fence[1]`` through a hold
 buffer of the ECO's repair (``hold43691``, HB4xp67, 127 ps at a 108.7 ps
 output slew) to the enable of ``sequencer.g_circle[1].u_count_gate``, a
 clock gate clocked 388.4 ps after the edge against the port registers'
-551.9 ps. The port registers' spread had not been measured when this
-record was written; the hold trim and the finishing steps were running.
+551.9 ps.
 
 The ECO stage's routed database:
 
 .. image:: run34_eco_route.png
+
+The hold trim stage of commit ``9d052f1`` reads the same extraction in
+sign-off's order (parasitics, SDC, parasitics again), where the worst
+path read -24.9 ps rather than the -42.1 ps of the ECO stage's own order;
+the difference is the port budgets' reference register, which the ECO
+stage chooses before any parasitics are read. Three endpoints missed
+setup, each an input port's path through a hold buffer that the ECO's
+repair had added: ``hold43691`` lies 45 um south of the input buffer that
+it drives, which gives it 6.9 fF of wire. The trim's new setup pass gave
+four cells their SLVT twins, whose layouts differ from the LVT cells'
+only in the threshold implant layers, and its hold pass then gave nine
+``link_tx`` clock buffers theirs (16 minutes in all):
+
+.. code-block:: text
+
+   eco_trim: setup before: setup -24.86 ps, hold -1.45 ps, 13 endpoints under 3.0 ps of hold
+   eco_trim: hold43691 HB4xp67_ASAP7_75t_L -> HB4xp67_ASAP7_75t_SL: sequencer.g_circle[1].u_count_gate.icg/ENA setup -24.86 -> 1.18 ps
+   eco_trim: input802 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL: sequencer.g_circle[1].u_count_gate.icg/ENA setup 1.18 -> 10.05 ps
+   eco_trim: hold43731 HB4xp67_ASAP7_75t_L -> HB4xp67_ASAP7_75t_SL: sequencer.ras_done[2]$_SDFF_PN0_/D setup -11.17 -> 9.77 ps
+   eco_trim: hold43535 HB4xp67_ASAP7_75t_L -> HB4xp67_ASAP7_75t_SL: link_rx.write_flit[74]$_DFF_P_/D setup -7.19 -> 11.30 ps
+   eco_trim: setup swaps: 4
+   eco_trim: hold swaps: 9
+   eco_trim: after: setup 9.77 ps, hold 3.03 ps, 0 endpoints under 3.0 ps of hold
+
+The hold buffers keep their purpose: the hold path from ``ras_fence[1]``
+into ``sequencer.fenced[1]`` read +61.0 ps at FF through ``hold43691``
+before its swap. The finishing steps took 17 minutes.
+
+``make check-layout`` on the final database and its extraction:
+
+.. code-block:: text
+
+   check_layout: 6268 clk port registers at slow, mean 545.5 ps, worst +40.5 ps (mesh_rx.queue[2].slot[1].data[253]$_DFF_P_/CLK)
+   check_layout: 6268 clk port registers at fast, mean 322.2 ps, worst +25.4 ps (mesh_rx.queue[2].slot[1].data[253]$_DFF_P_/CLK)
+   check_layout: worst clock-pin slew at typical 81.6 ps (sram_clock_buffer_1/A) over 49136 pins
+   check_layout: 6_final.odb, SLVT 6.4%, utilization 0.593
+   FAIL 218 of 6268 clk port registers at slow lie over 30 ps from their mean 545.5 ps (worst mesh_rx.queue[2].slot[1].data[253]$_DFF_P_/CLK +40.5 ps)
+   FAIL worst clock-pin slew at typical 81.6 ps, over 60 ps
+
+The ECO stage's port-clock fix thus brought the port registers from
+-48.4 / +51.4 ps to within +40.5 ps of their mean at SS (+30.8 ps at TT,
++25.4 ps at FF, ``make clock-report``), inside sign-off's 47.05 ps and
+over the project's 30 ps, as on run 33. The project's slew target of
+60 ps is missed at 47 clock-tree buffer inputs, the worst the SRAM clock
+buffer's input at 81.6 ps; at the registers' clock pins, which sign-off
+judges, the worst is 53.4 ps. ``make clock-report`` reads the SDC before
+the parasitics and gave -7.5 ps of setup at SS on this database, which
+sign-off's order does not see (below).
 
 6. Not done or not checked
 ==========================
