@@ -6,8 +6,8 @@ Run 34 lays out the RTL frozen at commit ``ac441c1``, which mends four
 faults of the RTL of Release 1.0 (``4863b50``), with the flow of commit
 ``a7c0800``. Every OpenROAD step runs without address randomization,
 placement, the tree stage and global routing on 4 threads and detailed
-routing on 12. When this record was written its ECO stage had routed
-again, at -42.1 ps of setup. Its picture after global placement:
+routing on 12. It reached GDS, and the whole sign-off run failed on two
+items (section 6). Its picture after global placement:
 
 .. image:: run34_placed.png
 
@@ -261,7 +261,36 @@ judges, the worst is 53.4 ps. ``make clock-report`` reads the SDC before
 the parasitics and gave -7.5 ps of setup at SS on this database, which
 sign-off's order does not see (below).
 
-6. Not done or not checked
+The final database (``make picture``):
+
+.. image:: run34_final.png
+
+6. Sign-off
+===========
+
+``signoff run signoff/naseberry_liq.toml -j 8 --record`` at commit
+``41fba5f``, on the final database, in 232 minutes beside an own
+``--only timing`` run:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 3225 s
+           fail unlisted/shift: 3 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to port_reset.meta_n (reg_clk), rst_n (asynchronous) to core_reset.meta_n (clk), rst_n (asynchronous) to reg_port.core_reset_view.meta_n (reg_clk).
+   PASS  slack        36 of 36 items passed, 4326 s
+   FAIL  clocks       15 of 16 items passed, 11227 s
+           fail port_skew/func/SS/clk: 0.047289 ns (at most 0.04705), mesh_rx.queue[2].slot[1].data[253]$_DFF_P_/CLK at 0.5489, mean 0.5016; 3 of 6280 port registers over
+   SIGNOFF FAIL naseberry_liq (not signed off): 27 passed; failed: crossings, clocks; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +9.8 ps at SS and hold +3.0 ps at FF (``runs/signoff.csv``;
+the ``--only timing`` run read +6.7 and +7.8 ps of hold at SS and TT).
+Power is 93.6 mW at TT. Both failures stand in ``signoff/pending``. The
+port registers' spread is measured by sign-off against a mean of
+501.6 ps, where the flow's own mean is 545.5 ps, so the ECO stage's 35 ps
+bound did not keep the latest leaf inside 47.05 ps. The crossing entries
+of the three reset synchronizers name ``func`` only; ``shift`` now times
+``scan_en`` as an input, so sign-off searches them there too.
+
+7. Not done or not checked
 ==========================
 
 - ``make formal`` on this RTL: the four new tasks with the bank chosen at
@@ -274,6 +303,9 @@ sign-off's order does not see (below).
   rows a bank, so neither is shown to be needed there.
 - The bench's twelve runs take 45 to 49 s together, over the 40 s that
   sign-off asks for, which slows gate simulation and the mutants.
+- No sign-off run with the release bars, and the integration
+  datasheet's generated tables and the release notes were not regenerated
+  from this run.
 - The run was started four times and stopped three: the first used the
   loop form that Icarus does not compile, the second's floorplan started
   above 53%, and the third was in the tree stage when the shift-mode SDC

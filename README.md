@@ -10,28 +10,31 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 33](runs/run33_final.png)
+![Routed layout, run 34](runs/run34_final.png)
 
-**Status: RTL repaired after Release 1.0; the repaired block is being
-laid out and is not signed off.** Release 1.0 (run 33, RTL of commit
-`4863b50`) passed the whole sign-off run with the release bars
-(Naseberry-LIQ release notes, release 1.0). Four faults of that RTL were
-then mended: a register write lost when a core reset cut its
-acknowledge short, an offered error
+**Status: RTL repaired after Release 1.0; the repaired block is laid out
+and not signed off: sign-off fails on two items, both listed in
+`signoff/pending`.** Release 1.0 (run 33, RTL of commit `4863b50`) passed
+the whole sign-off run with the release bars (Naseberry-LIQ release
+notes, release 1.0). Four faults of that RTL were then mended: a register
+write lost when a core reset cut its acknowledge short, an offered error
 response that changed when `NODE_ID` was written, outbound RSP messages
 starved of scarce RSP credits by error completions, and a snoop stream
-below one flit per cycle. The RTL is frozen again at commit `ac441c1`, and
-the outline is fixed at 53% starting utilization of that netlist (core
-298.512 x 185.760 um, die 57,234 um2). Run 34 lays the repaired RTL out
-with the flow of commit `a7c0800` and, from the ECO stage on, the
-port-register clock fix of commit `3a702b6`. It has been placed, its tree
-built, and routed globally with no overflow and in detail with no
-violation. Its ECO stage repaired the netlist (setup +2.7 ps, hold +3.3
-ps in the stage's own view) and routed it again, after which its
-extraction read -42.1 ps of setup and -1.5 ps of hold; the hold trim and
-the finishing steps were running when these figures were written. Its sign-off, the hand-off views and the
-datasheet's generated tables follow it, so the layout figures below are
-still Release 1.0's and describe the RTL of `4863b50`.
+below one flit per cycle. The RTL is frozen again at commit `ac441c1`,
+with the outline fixed at 53% starting utilization of that netlist (core
+298.512 x 185.760 um, die 57,234 um2). Run 34 laid the repaired RTL out to
+GDS with the flow of commit `a7c0800`, the port-register clock fix of
+commit `3a702b6` in the ECO stage and the setup pass of commit `9d052f1`
+in the hold trim. The whole sign-off run on it (`signoff run
+signoff/naseberry_liq.toml -j 8 --record`, commit `41fba5f`) gave SIGNOFF
+FAIL: 27 checks pass, among them setup (+9.8 ps at SS) and hold (+3.0 ps
+at FF) in both modes, electrical, IR drop, power, DRC on its sampled
+windows, LVS, routing, gate simulation, equivalence, bench, coverage and
+mutants; `clocks` fails on the port registers' spread at SS (47.29 ps
+against 47.05 ps, 3 of 6,280 registers) and `crossings` on the three
+reset synchronizers in `shift` mode, which have `[[crossing]]` entries for
+`func` only. The layout rows below are run 34's where they name it; the
+datasheet's generated tables and the release notes still describe run 33.
 
 ## Targets and results
 
@@ -56,6 +59,10 @@ commit `97d75cd`.
 | The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,057 cycles, 50.2% | RTL at ac441c1, bench `test=quarantine` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 28 of 30 and 20 of 20 | RTL at ac441c1 |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 298.512 x 185.760 um (1.607:1), 52.94% starting; die 301.104 x 190.080 um, 57,234 um2 | run 34 (`make check-floorplan`) |
+| Core clock at SS, repaired RTL | 941 ps | met: +9.8 ps in `func` at SS (sign-off's slack check passes at every corner in both modes) | run 34, sign-off |
+| Hold, repaired RTL | >= 0 | met: +3.0 ps worst (FF), +6.7 ps at SS, +7.8 ps at TT in `func` | run 34, sign-off (`--only timing` run at `9d052f1`) |
+| Port registers, repaired RTL | 47.05 ps, 30 ps | missed: 47.29 ps at SS in sign-off (3 of 6,280); +40.5 ps at SS, +25.4 ps at FF against the flow's mean (218 of 6,268 over 30 ps, `make check-layout`) | run 34, sign-off; run 34 |
+| Power, repaired RTL | | 93.6 mW at TT | run 34, sign-off |
 | Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 33, sign-off |
 | Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +114.2 and +157.5 ps at TT and FF; outputs +101.9 ps at SS; `shift` met | run 33, sign-off |
 | Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 33, sign-off |
@@ -82,9 +89,10 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 41.6 minutes on this machine at commit
-`019f49e`, at low priority beside a layout run; later commits change
-documents only.
+clone with an empty HOME took 31.3 minutes on this machine at commit
+`9d052f1`, at low priority beside hand-off and timing runs; later
+commits change documents, abstracts, `runs/signoff.csv` and
+`signoff/pending` only.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -251,12 +259,19 @@ which it installs when missing.
 
 ## Open
 
-- The repaired RTL is not signed off. Run 34 lays it out; after its ECO
-  stage's re-route it misses setup by 42.1 ps (the stage's extraction),
-  a path not yet read, and the hold trim and the finishing steps remain. The whole sign-off run, the hand-off views, the
-  abstracts under `abstract/`, `runs/signoff.csv` and the generated
-  tables of the integration datasheet all follow it, and until then
-  describe run 33 (the RTL of `4863b50`).
+- The repaired RTL is not signed off (run 34, sign-off at commit
+  `41fba5f`): `clocks` fails on `clk`'s port registers at SS, 47.29 ps
+  from their mean against 47.05 ps (3 of 6,280, worst
+  `mesh_rx.queue[2].slot[1].data[253]`), and `crossings` on the three
+  reset synchronizers in `shift` mode, whose `[[crossing]]` entries name
+  `func` only; shift mode now times `scan_en` as an input. Both stand in
+  `signoff/pending`. The integration datasheet's generated tables and the
+  release notes still describe run 33; the abstracts under `abstract/`
+  and `runs/signoff.csv` are run 34's.
+- The hold trim's setup pass makes up for the ECO stage's repair, which
+  judges its new hold buffers on estimated wires: after the re-route
+  three input ports' paths missed setup by up to 24.9 ps in sign-off's
+  order (42.1 ps in the stage's own), each through a new HB4xp67.
 - The ECO stage reads the SDC before any parasitics, so the port budgets'
   reference register is chosen from arrivals without wire delay. On run
   31 that placed it 12 ps late at FF, and every input port's hold path
