@@ -89,10 +89,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 31.3 minutes on this machine at commit
-`9d052f1`, at low priority beside hand-off and timing runs; later
-commits change documents, abstracts, `runs/signoff.csv` and
-`signoff/pending` only.
+clone with an empty HOME took 35.3 minutes on this machine at commit
+`08fe571`.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -286,9 +284,11 @@ which it installs when missing.
   them, and left port registers 48.4 ps early and 51.4 ps late against
   their mean at SS on the routed database's extraction, over sign-off's
   47.05 ps. The ECO stage moves such leaves back (delay buffers ahead of
-  early leaves, SLVT twins above late ones), which is judged only after
-  its routing; the tree stage itself is unchanged, since changing it would
-  lay run 34 out again from the tree on.
+  early leaves, SLVT twins above late ones) against the flow's own mean
+  with a 35 ps bound; on run 34's final database sign-off still read
+  47.29 ps at SS against its own mean, 44 ps earlier than the flow's. The
+  tree stage itself is unchanged, since changing it would lay run 34 out
+  again from the tree on.
 - The ECO stage's detailed routing routes the whole database again (about
   50 minutes): restarted on a database that it routed in another session,
   the router kept none of the wires that it found (run 29's attempts,
