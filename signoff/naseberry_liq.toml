@@ -69,6 +69,15 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer in every domain that it resets: rst_n in clk and reg_clk, reg_rst_n in reg_clk"
 
+# Shift mode times scan_en as an input, and the crossing search takes it as
+# 0, so the synchronizers' functional D paths are searched there as well.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["core_reset.meta_n", "reg_port.core_reset_view.meta_n", "port_reset.meta_n"]
+modes  = ["shift"]
+reason = "the same two-stage reset synchronizers as in func: with scan_en taken as 0 in the crossing search, each first stage samples its raw reset pin"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["reg_port.request_level", "reg_port.ack_level"]
