@@ -81,8 +81,9 @@ proc worst_hold_to {pin} {
     get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack
 }
 
-# Buffers and inverters on the clock path of a register pin, leaf first
-proc clock_cells {register_pin} {
+# Buffers and inverters on the clock path of a register pin, leaf first;
+# with through_gates 0, only those below the nearest clock gate
+proc clock_cells {register_pin {through_gates 1}} {
     set pin [clock_input [get_cells -of_objects $register_pin]]
     set cells {}
     while {[llength $pin]} {
@@ -96,7 +97,7 @@ proc clock_cells {register_pin} {
         if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
             lappend cells $cell
             set pin $inputs
-        } elseif {[llength [set gate_clock [clock_input $cell]]]} {
+        } elseif {$through_gates && [llength [set gate_clock [clock_input $cell]]]} {
             set pin $gate_clock
         } else {
             break
@@ -264,6 +265,134 @@ for {set round 0} {$round < 200} {incr round} {
     }
 }
 note "hold swaps: $swaps"
+
+# ------------------------------------------------------------------------
+# Port registers: SLVT twins on a late clock path
+# ------------------------------------------------------------------------
+
+# Sign-off holds each register on a port path within 5% of the clk period
+# (47.05 ps) of the mean clock arrival of all clk registers, at every
+# corner, each arrival taken midway between its early and late latency.
+# The SDC sources sign-off's clock-arrival helper, which computes that
+# mean. The ECO stage's leaf fix judges leaves against the port registers'
+# own mean, which lay 44 ps later than the mean of all registers on run 34,
+# so a few port registers at the late end stayed 0.2 ps over. Here each
+# port register later than port_target at any corner gets SLVT twins on
+# its clock path below its clock gate, leaf first, so that a swap moves a
+# branch and not the mean. A swap stays when it makes the register
+# earlier at that corner and leaves the worst setup (or the floor), the
+# worst hold and the count under the hold target no worse. The target
+# leaves 5 ps for the fill and sign-off's own extraction.
+set port_limit  [expr {0.05 * 941.0}]
+set port_target [expr {$port_limit - 5.0}]
+source $::env(FLOW_DIR)/clock_common.tcl
+
+proc port_offsets {pin means} {
+    set offsets {}
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk]} {
+        error "eco_trim.tcl: [get_full_name $pin] has no clk latency"
+    }
+    dict for {corner time} [dict get $found clk] {
+        dict set offsets $corner [expr {1e12 * ($time - [dict get $means $corner])}]
+    }
+    return $offsets
+}
+
+proc port_worst {offsets} {
+    set worst {}
+    dict for {corner offset} $offsets {
+        if {$worst eq {} || $offset > [lindex $worst 1]} {
+            set worst [list $corner $offset]
+        }
+    }
+    return $worst
+}
+
+proc port_spread {tag} {
+    lassign [::clock_arrival::measure clk] name pins means
+    if {![dict size $means]} {
+        error "eco_trim.tcl: clk has no propagated latency"
+    }
+    # The database escapes the brackets of flattened names; the timer doesn't.
+    set ports {}
+    foreach key [dict keys [::liq::port_registers]] {
+        dict set ports [string map {\\ ""} $key] 1
+    }
+    set late {}
+    set count 0
+    foreach corner [dict keys $means] {
+        set high($corner) -1e9
+        set low($corner) 1e9
+    }
+    dict for {pin corners} $pins {
+        set name [get_full_name $pin]
+        if {![regsub {/CLK$} $name {} inst] || ![dict exists $ports $inst]} {
+            continue
+        }
+        incr count
+        dict for {corner time} $corners {
+            set offset [expr {1e12 * ($time - [dict get $means $corner])}]
+            set high($corner) [expr {max($high($corner), $offset)}]
+            set low($corner) [expr {min($low($corner), $offset)}]
+            if {$offset > $::port_target} {
+                dict set late $name $pin
+            }
+        }
+    }
+    if {!$count} {
+        error "eco_trim.tcl: no port register has a clk latency"
+    }
+    foreach corner [dict keys $means] {
+        note [format "%s: port registers at %s, mean %.1f ps, %+.2f to %+.2f ps (%d registers)" \
+                  $tag $corner [expr {1e12 * [dict get $means $corner]}] $low($corner) $high($corner) $count]
+        if {$low($corner) < -$::port_target} {
+            note [format "%s: port registers at %s reach %+.2f ps, under -%.2f ps" $tag $corner $low($corner) $::port_target]
+        }
+    }
+    return [list $means $late]
+}
+
+lassign [figures "port before"] setup hold below
+lassign [port_spread "port before"] means late
+set port_swaps 0
+dict for {name pin} $late {
+    set offsets [port_offsets $pin $means]
+    lassign [port_worst $offsets] corner start
+    if {$start <= $port_target} {
+        continue
+    }
+    foreach cell [clock_cells $pin 0] {
+        set faster [faster_master $cell]
+        if {$faster eq ""} {
+            continue
+        }
+        set slower [get_lib_cells -of_objects $cell]
+        replace_cell $cell $faster
+        set now [dict get [port_offsets $pin $means] $corner]
+        set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set new_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set new_below [count_below]
+        if {$now < $start - 0.05 && $new_hold >= $hold - 1e-3 && $new_below <= $below &&
+            $new_setup >= min($setup, $setup_floor)} {
+            note [format "%s %s -> %s: %s at %s %+.2f -> %+.2f ps" [get_full_name $cell] [get_property $slower name] \
+                      [get_property $faster name] $name $corner $start $now]
+            lassign [list $new_setup $new_hold $new_below] setup hold below
+            incr port_swaps
+            lassign [port_worst [port_offsets $pin $means]] corner start
+            if {$start <= $port_target} {
+                break
+            }
+            continue
+        }
+        replace_cell $cell $slower
+    }
+    if {$start > $port_target} {
+        note [format "%s stays over the port target at %s: %+.2f ps" $name $corner $start]
+    }
+}
+note "port swaps: $port_swaps"
+port_spread "port after"
 figures after
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 2 > $::env(REPORTS_DIR)/eco_trim_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 2 > $::env(REPORTS_DIR)/eco_trim_paths.rpt

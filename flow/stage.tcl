@@ -52,7 +52,7 @@ set stages {
                flow/eco_report.tcl ECO_STAGE}
               {5_4_* 5_5_*}
               5_5_eco_route.odb
-    trim      {flow/eco_trim.tcl ECO_STAGE}
+    trim      {flow/eco_trim.tcl flow/clock_common.tcl flow/setup.tcl ECO_STAGE}
               {5_7_* 5_route.*}
               5_route.odb
     finish    {}
