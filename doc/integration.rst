@@ -7,18 +7,25 @@ ASAP7, routed on M1 to M7. It runs its core on ``clk`` at 941 ps and its
 register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros.
 
 The hand-off views, and the LEF and timing models under ``abstract/``, come
-from run 33, the final layout, which passes sign-off with the release
-bars. Run 33 is run 29's routed database after the ECO stage, which
-repairs it and routes it again in full, and after the hold trim, which
-moves 22 capture-clock buffers to SLVT without changing a wire. Its
-outline is smaller than run 11's (section 2).
+from run 35, the final layout.
+
+.. signoff-verdict
+
+Run 35 is run 34's layout of the RTL frozen at ``ac441c1``, with the flow
+of commit ``a7c0800`` on its own outline, after run 34's ECO stage, which
+repairs the routed database and routes it again in full. The hold trim of
+commit ``73d1ac7`` then gives 15 cells their SLVT twins without changing a
+wire: four cells on data paths for setup, nine capture-clock buffers for
+hold and two clock buffers of port registers for the clock port spread.
+The finishing steps follow. Run 35's outline is smaller than run 11's
+(section 2).
 
 Every figure in this datasheet names the run it comes from. The tables of
 sections 2 to 6 and 8 and the sign-off limits of section 12 are generated
-from run 33's hand-off views and its whole sign-off run (``make
+from run 35's hand-off views and its whole sign-off run (``make
 handoff-tables``). The supply pins and feed points of section 6.1, the
 chain lengths of section 8, the abstract check of section 11 and the
-limits of the views in section 12 are also run 33's.
+limits of the views in section 12 are also run 35's.
 
 1. Hand-off views
 =================
@@ -80,10 +87,11 @@ moved by 0.5 um and on an SS model with one setup value 20 ps off.
 2. Outline and keep-outs
 ========================
 
-Run 33's die is 300.672 um by 190.080 um, with its origin at the lower
-left corner. Its core of 297.216 um by 185.760 um lies 1.728 um inside the
-west and east edges and 2.16 um inside the south and north edges. The
-generated table below gives run 33's SRAM and blockage corners.
+Run 35's die is 301.104 um by 190.080 um (57,234 um2), with its origin at
+the lower left corner. Its core of 298.512 um by 185.760 um lies 1.296 um
+inside the west and east edges and 2.16 um inside the south and north
+edges. The generated table below gives run 35's SRAM and blockage
+corners.
 
 .. include:: integration/outline.rst
 
@@ -101,16 +109,16 @@ north edge.
 Link pins are on the west edge (receive in the north half, transmit in
 the south half), mesh pins on the east edge (transmit north, receive
 south), and all others on the south edge. Pins on the west and east edges
-are on M4 and M6, pins on the south edge on M5 and M7. Run 33's pins follow
+are on M4 and M6, pins on the south edge on M5 and M7. Run 35's pins follow
 these rules, and their rectangles are those of the LEF and of the table
-below (run 33).
+below (run 35).
 
 .. include:: integration/pins.rst
 
 4. Clocks
 =========
 
-Both clocks enter on the south edge. The insertion delays below (run 33)
+Both clocks enter on the south edge. The insertion delays below (run 35)
 are what the die sees from its own clock edge at the pin, so the die
 balances its registers that talk to the block against the mean. The die's
 own driver delay comes on top.
@@ -134,9 +142,7 @@ bounded by one period of their clock.
 
 .. include:: integration/ports.rst
 
-In run 33 every input and output meets setup and hold at SS, TT and FF.
-The least hold slack is at the inputs, +2.6 ps at FF (``ras_fence[11]``)
-and +3.8 ps at TT (``mesh_tx_ready[2]``).
+.. signoff-ports
 
 6. Power
 ========
@@ -144,23 +150,23 @@ and +3.8 ps at TT (``mesh_tx_ready[2]``).
 6.1 Feed points
 ---------------
 
-The supply pins of run 33's LEF are the M7 straps of VDD and VSS, 0.544 um
+The supply pins of run 35's LEF are the M7 straps of VDD and VSS, 0.544 um
 wide and 7.5 um apart within each net, from y 2.151 to 187.929 um. The
 feed points stand in for the package bumps on a 30 um lattice, whose
 columns start half a pitch east of the core's west edge and whose rows are
 centred on the core. Each lies on the M7 strap of its net nearest to the
 lattice point.
 
-The feed points of run 33's outline are listed below, in um from the die
+The feed points of run 35's outline are listed below, in um from the die
 origin. Sign-off reads the same points from its power settings.
 
-.. table:: Feed points (run 33)
+.. table:: Feed points (run 35)
 
    =====  ======  =========================================  ===============================
    Net    Points  x (um)                                     y (um)
    =====  ======  =========================================  ===============================
-   VDD    70      17.064 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
-   VSS    70      16.392 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
+   VDD    70      16.632 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
+   VSS    70      15.960 + 30 k, k = 0 to 9                  5.040 + 30 j, j = 0 to 6
    =====  ======  =========================================  ===============================
 
 Each net draws the workload power of section 6.3 through its feed points.
@@ -212,11 +218,12 @@ them. The GDS holds no shape on M8, M9, V7 or V8.
 8. Scan
 =======
 
-The block has 16 chains of ASAP7 scan flops (SDFHx1, output QN), 15 on
-``clk`` and one on ``reg_clk``. Chains 0 to 14 hold the ``clk`` flops in
-vertical stripes of the core. Chain 15 holds the ``reg_clk`` flops. The
-tables below are run 33's. Chains 2, 5, 8, 11 and 14 hold 2,346 flops,
-the other ten ``clk`` chains hold 2,345, and chain 15 holds 87.
+The block has 16 chains of ASAP7 scan flops (SDFHx1 to SDFHx4, output
+QN), 15 on ``clk`` and one on ``reg_clk``. Chains 0 to 14 hold the
+``clk`` flops in vertical stripes of the core. Chain 15 holds the
+``reg_clk`` flops. The tables below are run 35's. Chains 0, 5 and 10 hold
+2,345 flops, the other twelve ``clk`` chains hold 2,346, and chain 15
+holds 91.
 
 .. include:: integration/chains.rst
 
@@ -229,12 +236,12 @@ Shifting follows these steps:
    ``scan_out`` before the next rising edge. Change ``scan_en`` within 3 ns
    after a rising edge of both clocks. The ``shift`` mode times it so in
    both domains.
-4. A full load of run 33 takes 2,346 cycles of ``clk``. Chain 15 needs
-   87 cycles of ``reg_clk`` within them.
+4. A full load of run 35 takes 2,346 cycles of ``clk``. Chain 15 needs
+   91 cycles of ``reg_clk`` within them.
 5. Drive ``scan_en`` low and reset both domains as in section 9 before
    functional use, since the shifted state is arbitrary.
 
-The shift simulation of run 33's netlist passed all 16 chains in 4,792
+The shift simulation of run 35's netlist passed all 16 chains in 4,792
 cycles. There is no capture mode in the SDC: capture cycles are timed as
 ``func``.
 
@@ -290,43 +297,40 @@ way to the message's next data flit (Naseberry-LIQ interface
 specification, sections 3.4 and 8.3). ``mesh_tx_ready[2]`` must not depend
 on the flit offered or on ``mesh_tx_rsp_head``.
 
-``mesh_tx_rsp_head`` is in run 33's layout, SDC and abstracts, on M4 at
+``mesh_tx_rsp_head`` is in run 35's layout, SDC and abstracts, on M4 at
 the east edge (y 165.708 um).
 
 11. Abstract check
 ==================
 
-The LEF check passes on run 33's views. The timing models match the block
+The LEF check passes on run 35's views. The timing models match the block
 at every input, where setup and hold slack agree to within 0.1 ps at SS,
-TT and FF. At the outputs the latest arrival agrees to within 2.2 ps. The
-largest difference is at ``reg_ack``, where the model is early by 1.8 ps
-at SS, 1.7 ps at TT and 2.2 ps at FF. Every judged figure lies within the
-check's 5 ps, so ``make handoff-check`` passes. The three
-``mesh_rx_ready`` outputs, whose models were early by up to 14.5 ps in
-run 11, now agree to within 0.6 ps, and the die needs no margin on their
-clock-to-output.
+TT and FF. At the outputs the latest arrival agrees to within 0.8 ps. The
+largest difference is at ``mesh_tx_flit[2]``, where the model is early by
+0.8 ps at SS, TT and FF. Every judged figure lies within the check's 5 ps,
+so ``make handoff-check`` passes.
 
 The check table ``abstract_check.tsv`` gives, by interface, corner and
 check, the worst figure of the block and of the model and the largest
 difference. The summary below is taken from it.
 
-.. table:: Largest difference of the models from the block (run 33, ps)
+.. table:: Largest difference of the models from the block (run 35, ps)
 
    ==========================================  =======  =======  =======
    Check                                       SS       TT       FF
    ==========================================  =======  =======  =======
    input setup and hold slack                  0.0      0.0      0.0
-   latest output                               -1.8     -1.7     -2.2
-   earliest output (not judged)                +299.0   +223.4   +183.3
+   latest output                               -0.8     -0.8     -0.8
+   earliest output (not judged)                +313.2   +240.0   +202.6
    ==========================================  =======  =======  =======
 
 12. Known limits
 ================
 
-The hand-off views of run 33 have the limits below, which follow from the
+The hand-off views of run 35 have the limits below, which follow from the
 views themselves and from the abstract check of section 11.
 
-.. table:: Limits of the views (run 33)
+.. table:: Limits of the views (run 35)
 
    ===========================  ========================================================================
    Limit                        Figure
