@@ -9,7 +9,8 @@ register port on ``reg_clk`` at 4 ns, and it holds ten SRAM macros.
 The hand-off views, and the LEF and timing models under ``abstract/``, come
 from run 35, the final layout.
 
-.. signoff-verdict
+Run 35 passes the whole sign-off run (SIGNOFF PASS, commit ``21c2cf5``).
+No run with the release bars was made on it.
 
 Run 35 is run 34's layout of the RTL frozen at ``ac441c1``, with the flow
 of commit ``a7c0800`` on its own outline, after run 34's ECO stage, which
@@ -142,7 +143,8 @@ bounded by one period of their clock.
 
 .. include:: integration/ports.rst
 
-.. signoff-ports
+In run 35 every input and output meets setup and hold at SS, TT and FF,
+with the sign-off figures of section 12.
 
 6. Power
 ========

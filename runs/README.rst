@@ -19,8 +19,9 @@ overflow that of run 29's global routing and their DRC the detailed
 router's own count (runs 30 and 31 are run 29's routed database through
 the ECO stage, routed again in full; run 32's slack and hold are the ECO
 stage's own after its routing, run 33's sign-off's on run 31's routed
-database through the hold trim; run 34's, the repaired RTL, are
-sign-off's on its final database); run 20's is the detailed router's own count after its
+database through the hold trim; run 34's, the repaired RTL, and
+run 35's, run 34's ECO result through the hold trim with its port pass,
+are sign-off's on their final databases); run 20's is the detailed router's own count after its
 fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
@@ -63,4 +64,5 @@ fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are
    32     16          ECO, stopped    -24.9       -0.1            -4.4 (FF)   0             0      24,396 (floorplan)
    33     16          GDS, sign-off   +24.8       0.0             +2.6 (FF)   0             0      24,396 (floorplan)
    34     16          GDS, sign-off   +9.8        0.0             +3.0 (FF)   0             0      24,490 (floorplan)
+   35     16          GDS, sign-off   +10.2       0.0             +3.0 (FF)   0             0      24,490 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

@@ -92,3 +92,35 @@ pins over 60 ps.
 The final database (``make picture``):
 
 .. image:: run35_final.png
+
+5. Sign-off
+===========
+
+``signoff run signoff/naseberry_liq.toml -j 12 --record`` at commit
+``21c2cf5``, on the final database, in 247 minutes, with nothing else
+running beside it but a CI rehearsal from a clean clone:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 3816 s
+   PASS  slack        36 of 36 items passed, 4827 s
+   PASS  clocks       16 of 16 items passed, 12684 s
+   PASS  routing      7 of 7 items passed, 14802 s
+   SIGNOFF PASS naseberry_liq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +10.2 ps at SS, +101.6 ps at TT and +150.8 ps at FF in
+``func``; hold is +6.7, +7.8 and +3.0 ps at SS, TT and FF in both modes.
+The port registers' spread is 40.4 ps at SS
+(``mesh_rx.queue[2].slot[1].data[78]``, mean 501.6 ps), 29.9 ps at TT
+and 27.6 ps at FF, 0 of 6,280 over 47.05 ps. Clock-pin slew is 53.4 ps
+at TT, IR drop 1.50% and 1.60%, power 93.6 mW at TT. ``runs/signoff.csv`` was recorded by this run.
+
+6. Not done or not checked
+==========================
+
+- No sign-off run with the release bars (``--release``).
+- The tree stage's repair, which moves port registers off their balance,
+  and the ECO stage's port reference are unchanged; the trim's port pass
+  mends their result on this database only.
+- ``make formal``, the bench's time over 40 s, the two surviving mutants
+  and the rest of README's open items are as in run 34.

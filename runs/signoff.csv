@@ -17,8 +17,8 @@ naseberry_liq,exceptions,9
 naseberry_liq,hold_slack_ns,0.003029
 naseberry_liq,max_delays_ns,14.941
 naseberry_liq,period_ns,0.941
-naseberry_liq,power_mw,93.592
-naseberry_liq,setup_slack_ns,0.009766
+naseberry_liq,power_mw,93.5922
+naseberry_liq,setup_slack_ns,0.010157
 naseberry_liq,synth_cells,156845
 naseberry_liq,timed_endpoints,180268
 naseberry_liq,wire_length_um,1.67644e+06

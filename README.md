@@ -10,35 +10,35 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 34](runs/run34_final.png)
+![Routed layout, run 35](runs/run35_final.png)
 
-**Status: RTL repaired after Release 1.0; the repaired block is laid out
-and not signed off: sign-off fails on two items, both listed in
-`signoff/pending`.** Release 1.0 (run 33, RTL of commit `4863b50`) passed
-the whole sign-off run with the release bars (Naseberry-LIQ release
-notes, release 1.0). Four faults of that RTL were then mended: a register
-write lost when a core reset cut its acknowledge short, an offered error
-response that changed when `NODE_ID` was written, outbound RSP messages
-starved of scarce RSP credits by error completions, and a snoop stream
-below one flit per cycle. The RTL is frozen again at commit `ac441c1`,
-with the outline fixed at 53% starting utilization of that netlist (core
-298.512 x 185.760 um, die 57,234 um2). Run 34 laid the repaired RTL out to
-GDS with the flow of commit `a7c0800`, the port-register clock fix of
-commit `3a702b6` in the ECO stage and the setup pass of commit `9d052f1`
-in the hold trim. The whole sign-off run on it (`signoff run
-signoff/naseberry_liq.toml -j 8 --record`, commit `41fba5f`) gave SIGNOFF
-FAIL: 27 checks pass, among them setup (+9.8 ps at SS) and hold (+3.0 ps
-at FF) in both modes, electrical, IR drop, power, DRC on its sampled
-windows, LVS, routing, gate simulation, equivalence, bench, coverage and
-mutants; `clocks` fails on the port registers' spread at SS (47.29 ps
-against 47.05 ps, 3 of 6,280 registers) and `crossings` on the three
-reset synchronizers in `shift` mode, which have `[[crossing]]` entries for
-`func` only. The layout rows below are run 34's where they name it; the
-datasheet's generated tables and the release notes still describe run 33.
+**Status: the repaired block is signed off: SIGNOFF PASS on run 35.**
+Release 1.0 (run 33, RTL of commit `4863b50`) passed the whole sign-off
+run with the release bars. Four faults of that RTL were then mended: a
+register write lost when a core reset cut its acknowledge short, an
+offered error response that changed when `NODE_ID` was written, outbound
+RSP messages starved of scarce RSP credits by error completions, and a
+snoop stream below one flit per cycle. The RTL is frozen again at commit
+`ac441c1`, with the outline fixed at 53% starting utilization of that
+netlist (core 298.512 x 185.760 um, die 57,234 um2). Run 34 laid it out
+with the flow of commit `a7c0800` and the ECO stage of commit `3a702b6`.
+Run 35 takes run 34's database after the ECO stage through the hold trim
+of commit `73d1ac7` and the finishing steps. The whole sign-off run on it
+(`signoff run signoff/naseberry_liq.toml -j 12 --record`, commit
+`21c2cf5`, 247 minutes) gave SIGNOFF PASS with an empty pending list:
+29 checks pass, among them setup (+10.2 ps at SS) and hold (+3.0 ps
+at FF) in both modes, the port registers' clock spread (40.4 ps at SS
+against 47.05 ps), crossings, electrical, IR drop, power, DRC on its
+sampled windows, LVS, routing, gate simulation, equivalence, bench,
+coverage and mutants. No run with the release bars (`--release`) was
+made on run 35. Release 1.1 (Naseberry-LIQ release notes) and the
+integration datasheet describe run 35.
 
 ## Targets and results
 
-Each row names the run and commit that made its figure. "RTL at
+Each row names the run and commit that made its figure. "run 35,
+sign-off" is the whole sign-off run on run 35's final database at commit
+`21c2cf5`. "RTL at
 ac441c1" is the bench of commit `0c68d6e` on the repaired RTL. The
 rows from "Cells" down are Release 1.0's and describe the RTL of
 `4863b50`: "run 33" is that RTL through the flow of commit `beb3b16` to
@@ -59,10 +59,11 @@ commit `97d75cd`.
 | The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,057 cycles, 50.2% | RTL at ac441c1, bench `test=quarantine` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 28 of 30 and 20 of 20 | RTL at ac441c1 |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 298.512 x 185.760 um (1.607:1), 52.94% starting; die 301.104 x 190.080 um, 57,234 um2 | run 34 (`make check-floorplan`) |
-| Core clock at SS, repaired RTL | 941 ps | met: +9.8 ps in `func` at SS (sign-off's slack check passes at every corner in both modes) | run 34, sign-off |
-| Hold, repaired RTL | >= 0 | met: +3.0 ps worst (FF), +6.7 ps at SS, +7.8 ps at TT in `func` | run 34, sign-off (`--only timing` run at `9d052f1`) |
-| Port registers, repaired RTL | 47.05 ps, 30 ps | missed: 47.29 ps at SS in sign-off (3 of 6,280); +40.5 ps at SS, +25.4 ps at FF against the flow's mean (218 of 6,268 over 30 ps, `make check-layout`) | run 34, sign-off; run 34 |
-| Power, repaired RTL | | 93.6 mW at TT | run 34, sign-off |
+| Core clock at SS, repaired RTL | 941 ps | met: +10.2 ps in `func` at SS, +101.6 and +150.8 ps at TT and FF; `shift` met | run 35, sign-off |
+| Hold, repaired RTL | >= 0 | met: +6.7 / +7.8 / +3.0 ps at SS / TT / FF in both modes | run 35, sign-off |
+| Port registers within 47.05 ps of the mean (sign-off), 30 ps (project), repaired RTL | 47.05 ps, 30 ps | met in sign-off: 40.4 ps at SS (`mesh_rx.queue[2].slot[1].data[78]`), 29.9 ps at TT, 27.6 ps at FF, 0 of 6,280 over; the project's 30 ps against the port registers' own mean missed at SS (204 of 6,268, worst -39.0 ps, `make check-layout`) | run 35, sign-off; run 35 |
+| Clock-pin slew at typical, repaired RTL | <= 60 ps | met at the registers: 53.4 ps (`mesh_rx.queue[1].slot[2].data[90]`); 81.6 ps at the SRAM clock buffer's input (`make check-layout`) | run 35, sign-off; run 35 |
+| Static IR drop, power, repaired RTL | <= 3% | 1.50% VDD, 1.60% VSS; 93.6 mW at TT (SRAMs 58.2 mW, as stated in the power settings); slew 290.6 ps of 320 ps, load 15.45 of 23.04 fF | run 35, sign-off |
 | Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 33, sign-off |
 | Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +114.2 and +157.5 ps at TT and FF; outputs +101.9 ps at SS; `shift` met | run 33, sign-off |
 | Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 33, sign-off |
@@ -89,8 +90,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 35.3 minutes on this machine at commit
-`08fe571`.
+clone with an empty HOME took 30.6 minutes on this machine at commit
+`73d1ac7`, and 46.5 minutes at `31ae14e` beside a sign-off run.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -155,8 +156,7 @@ which it installs when missing.
   folder of its own (`build/ci_flow`).
 - `scan_en` is timed in `shift` mode with the scan ports' budget against
   both clocks, so every SE pin and clock-gate test enable has a setup and
-  hold check (on a trial tree database, hold +131 ps at FF; sign-off waits
-  for run 34); the flow's shift-mode check now includes unconstrained
+  hold check (met in sign-off on run 35); the flow's shift-mode check now includes unconstrained
   endpoints.
 - Interface specification: the aliasing bound (section 7.3), the RSP rate
   while the walk runs and the error-completion queue's hold on inbound
@@ -209,9 +209,9 @@ which it installs when missing.
   `shift` SDCs, abstract LEF with pin access and supply pins, timing
   models at SS, TT and FF each written alone, and the reduced-stack kit;
   `make handoff-check` and its negative cases, which also find a pin
-  declared twice. Built and checked on run 33's results; the abstracts
-  under `abstract/` are run 33's, and doc/integration.rst's tables,
-  power figures and sign-off limits are generated from run 33's views and
+  declared twice. Built and checked on run 35's results; the abstracts
+  under `abstract/` are run 35's, and doc/integration.rst's tables,
+  power figures and sign-off limits are generated from run 35's views and
   sign-off run (`make handoff-tables`).
 - Repeatable flow runs: placements from the same inputs parted in the
   placer's timing-driven pass, on 1 thread as on 4, whenever address
@@ -224,8 +224,8 @@ which it installs when missing.
   route`), so a detailed routing that is stopped keeps its global route.
 - The project's own checks, each with a negative case: `make xcheck`,
   `make scan-shift`, `make check-layout`, `make check-gds`, `make
-  check-floorplan`, `make handoff-check`. On run 33 all pass except `make
-  check-layout` (see Open).
+  check-floorplan`, `make handoff-check`. `make check-layout` fails on
+  run 35 (see Open); `make handoff-check` passes on run 35's views.
 - Run 29: the first routed database on the frozen RTL, clean in detailed
   routing (eight passes, 55 minutes on 12 threads), through global routing
   without overflow on the outline at 53%. Sign-off's groups pass on it for
@@ -247,7 +247,16 @@ which it installs when missing.
   sign-off reads it. In that order, sessions on run 31's final database
   read sign-off's -0.57 ps to within 0.03 ps; the trim's own extraction,
   which lacks the finishing steps' metal fill, read +0.09 ps on run 31's
-  ECO result, so the trim aims at 3 ps. It made 22 swaps there.
+  ECO result, so the trim aims at 3 ps. It made 22 swaps there. A setup
+  pass comes first (SLVT twins on the worst path of each endpoint under
+  +5 ps) and a port pass last: each port register later than 42.05 ps
+  from the mean clock arrival of all `clk` registers, at any corner, gets
+  SLVT twins on the clock buffers below its clock gate. The mean is
+  sign-off's own (its clock-arrival helper, which the SDC sources), and
+  it lies about 44 ps earlier than the port registers' own mean. On run
+  34's ECO database the pass read the same -27.11 to +47.29 ps at SS as
+  sign-off, and two leaf swaps left -27.05 to +40.37 ps (Run 35: run 34's
+  routed result and the port pass).
 - A whole sign-off run with the release bars on run 33 (RTL `4863b50`,
   commit `97d75cd`): SIGNOFF PASS, 30 checks pass, among them setup and
   hold in both modes at SS, TT and FF, electrical, clocks, crossings, IR
@@ -257,15 +266,8 @@ which it installs when missing.
 
 ## Open
 
-- The repaired RTL is not signed off (run 34, sign-off at commit
-  `41fba5f`): `clocks` fails on `clk`'s port registers at SS, 47.29 ps
-  from their mean against 47.05 ps (3 of 6,280, worst
-  `mesh_rx.queue[2].slot[1].data[253]`), and `crossings` on the three
-  reset synchronizers in `shift` mode, whose `[[crossing]]` entries name
-  `func` only; shift mode now times `scan_en` as an input. Both stand in
-  `signoff/pending`. The integration datasheet's generated tables and the
-  release notes still describe run 33; the abstracts under `abstract/`
-  and `runs/signoff.csv` are run 34's.
+- No sign-off run with the release bars (`--release`) was made on run 35;
+  its whole run with `--record` passed with an empty pending list.
 - The hold trim's setup pass makes up for the ECO stage's repair, which
   judges its new hold buffers on estimated wires: after the re-route
   three input ports' paths missed setup by up to 24.9 ps in sign-off's
@@ -283,23 +285,23 @@ which it installs when missing.
   buffers to SLVT: on run 34 it swapped 24, the root of `clk`'s tree among
   them, and left port registers 48.4 ps early and 51.4 ps late against
   their mean at SS on the routed database's extraction, over sign-off's
-  47.05 ps. The ECO stage moves such leaves back (delay buffers ahead of
-  early leaves, SLVT twins above late ones) against the flow's own mean
-  with a 35 ps bound; on run 34's final database sign-off still read
-  47.29 ps at SS against its own mean, 44 ps earlier than the flow's. The
-  tree stage itself is unchanged, since changing it would lay run 34 out
-  again from the tree on.
+  47.05 ps. The ECO stage moves such leaves back against the port
+  registers' own mean with a 35 ps bound, and the hold trim's port pass
+  then against sign-off's mean. The tree stage itself and the ECO stage's
+  reference are unchanged, since changing either would lay the block out
+  again from that stage on.
 - The ECO stage's detailed routing routes the whole database again (about
   50 minutes): restarted on a database that it routed in another session,
   the router kept none of the wires that it found (run 29's attempts,
   DRT-1231 or millions of violations in its first pass). Why was not
   traced.
-- `make check-layout`, the project's own layout check, fails on run 33 on
-  the project's targets that are tighter than sign-off's: 214 of 6,269
-  `clk` port registers lie more than 30 ps from their mean at SS (worst
-  +46.1 ps, `mesh_rx.queue[0].ready`; sign-off's 47.05 ps passes), and a
-  clock buffer's input pin reaches 66.1 ps of slew at TT (`clock_port_225`;
-  sign-off's 60 ps at the registers' clock pins passes).
+- `make check-layout`, the project's own layout check, fails on run 35 on
+  the project's targets that are tighter than sign-off's: 204 of 6,268
+  `clk` port registers lie more than 30 ps from the port registers' own
+  mean at SS, latest rising arrival (worst -39.0 ps,
+  `link_tx.link_tx_flit[185]`), and the SRAM clock buffer's input reaches
+  81.6 ps of slew at TT (`sram_clock_buffer_1/A`; sign-off holds the
+  registers' clock pins to 60 ps).
 - Runs 16 to 27, on the earlier freeze (`b6e407d`), never reached a
   global route without overflow: 34,415 in run 16 down to 409 in run 23
   and 558 in run 27, nearly all of it at last in the request tracker's
@@ -323,15 +325,14 @@ which it installs when missing.
   bounded task, and the other nine tasks and the ten broken-copy runs
   give their expected results (3.0 hours in all).
 - Each output gets one clock-to-output in the timing models, the latest,
-  so the models' earliest output is later than the block's by up to 299.0
-  ps at SS (run 33, build/handoff/abstract_check.tsv), which a top's hold
+  so the models' earliest output is later than the block's by up to 313.2
+  ps at SS (run 35, build/handoff/abstract_check.tsv), which a top's hold
   check would trust.
-- Release 1.0's figures come from `make gds` with the stages up to the
-  ECO stage reused by content hash from runs 29 and 31 on this machine,
-  and from the sign-off step run on its own; `make signoff RELEASE=1` was
-  not run from a clean checkout in one go (about ten hours).
-  `runs/signoff.csv` keeps run 31's figures, since sign-off refuses
-  `--record` with `--release`.
+- Run 35's figures come from `make gds` with the stages up to the ECO
+  stage reused by content hash from run 34 on this machine, and from the
+  sign-off step run on its own; `make signoff` was not run from a clean
+  checkout in one go (about ten hours). `runs/signoff.csv` holds run 35's
+  figures (`--record`).
 - Mutants: two survive (`ready_taken` in `liq_tracker`, an order-depth
   term that the ports do not reach, and `reg_port.stale` held at 0, which
   matters only for a core reset shorter than its minimum or a
@@ -356,5 +357,5 @@ which it installs when missing.
 - The chains have no lockup latches; each chain holds one clock.
 - CI places without timing or routability feedback, to fit its time; the
   placement figures above come from the full settings.
-- DRC judges 124 of the die's 620 windows (run 33, sign-off); a
-  whole-die DRC has not run.
+- DRC judges only the windows that sign-off draws (124 of 620, run 35,
+  sign-off); a whole-die DRC has not run.
