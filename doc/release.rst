@@ -12,8 +12,8 @@ through the flow to GDS, and the whole sign-off run at commit
 1. Changes from release 1.0
 ===========================
 
-The RTL changes below are the only ones at the ports. Each has its own
-bench run, which fails on the RTL of release 1.0.
+Each RTL change below has its own bench run, which fails on the RTL of
+release 1.0.
 
 .. list-table:: RTL changes
    :header-rows: 1

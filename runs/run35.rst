@@ -37,7 +37,7 @@ sign-off failed.
   ``c6f45a5``). ``signoff run ... --only crossings`` on run 34's final
   database passed 8 of 8 items in 347 s.
 - The hold trim (``flow/eco_trim.tcl``, commit ``73d1ac7``) has a port
-  pass after its hold pass. It takes the mean of sign-off's helper at SS,
+  pass after its hold pass. It takes the mean of sign-off's clock-arrival helper at SS,
   TT and FF and the flow's port registers (6,268), and each register
   later than 42.05 ps (the limit less 5 ps for the fill and sign-off's
   extraction) at any corner gets SLVT twins on the clock buffers between
@@ -97,8 +97,9 @@ The final database (``make picture``):
 ===========
 
 ``signoff run signoff/naseberry_liq.toml -j 12 --record`` at commit
-``21c2cf5``, on the final database, in 247 minutes, with nothing else
-running beside it but a CI rehearsal from a clean clone:
+``21c2cf5``, on the final database, in 247 minutes. Beside it ran a CI
+rehearsal from a clean clone, the scan shift simulation and read-only
+checks of the hand-off views:
 
 .. code-block:: text
 
