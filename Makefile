@@ -336,10 +336,14 @@ scan-shift:
 scan-shift-negative:
 	scripts/scan_shift.sh --bad
 
+# The copy with the spare's reset lost must show an unknown in a flit.
 xcheck:
 	scripts/xcheck.sh
 	! scripts/xcheck.sh --bad > build/xcheck_bad.log 2>&1
 	grep -q "^XCHECK FAIL [0-9]* outputs with X" build/xcheck_bad.log
+	! scripts/xcheck.sh --lost-reset > build/xcheck_lost_reset.log 2>&1
+	grep -q "^XCHECK FAIL [0-9]* outputs with X" build/xcheck_lost_reset.log
+	grep -q "^XCHECK X at .*: [a-z_]*_flit " build/xcheck_lost_reset.log
 
 own-checks: check-layout check-layout-negative check-gds check-gds-negative \
             scan-shift scan-shift-negative xcheck handoff-check handoff-check-negative
