@@ -11,9 +11,10 @@ proc ::liq::clock_wire_rc {} {
     set_wire_rc -clock -resistance 2.95e-2 -capacitance 1.74e-1
 }
 
-# Registers on port paths, by instance name: D reached from an input port,
-# or Q driving an output port, through logic. Flops, latches, clock gates
-# and macros end a walk.
+# Registers on port paths, by instance name: D or SI reached from an input
+# port, or Q driving an output port, through logic. Flops, latches, clock
+# gates and macros end a walk. A chain's first flop counts, because func
+# mode times scan_in into SI against the scan ports' budget.
 proc ::liq::is_register {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
@@ -31,7 +32,7 @@ proc ::liq::port_path_registers {front forward} {
                 }
                 set inst [$iterm getInst]
                 if {[::liq::is_register $inst]} {
-                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+                    if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
                         dict set found [$inst getName] 1
                     }
                     continue
