@@ -8,7 +8,9 @@
 # resizer falls back to wire-load models for them meanwhile (EST-0027).
 
 # Slew and capacitance first: the setup and hold repair read the slews.
-repair_design -slew_margin 0 -cap_margin 0
+# The limit keeps 5% in hand for the re-route: a clean-checkout rebuild
+# reached sign-off with two pins 2.6% over it after this repair at 0%.
+repair_design -slew_margin 5 -cap_margin 0
 
 # Setup at the slow corner. The clock tree is left as it is. On run 10's
 # routed database this repair took the worst slack from -244.6 to -46.9 ps
