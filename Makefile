@@ -6,7 +6,19 @@ FLOW_HOME  ?= /opt/orfs/flow
 PYTHON     ?= $(or $(PYTHON_EXE),python3)
 OPENROAD   ?= openroad
 NUM_CORES  := 4
-WORK_HOME  := $(CURDIR)/build/flow
+
+# OpenROAD's global placer follows the order of objects in memory, so its
+# result moves with the environment's size and with the lengths of the
+# paths that the tools are given, even without address randomization
+# (run 36: two clean checkouts parted in its first iteration). The tools
+# therefore see the checkout through a link of fixed length, named by a
+# hash of its path, and run with a fixed environment.
+ROOT       := /tmp/naseberry-liq-$(shell printf '%s' '$(CURDIR)' | sha256sum | cut -c1-16)
+$(shell ln -sfn '$(CURDIR)' $(ROOT))
+TOOL_ENV   := env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin \
+              HOME=/tmp LANG=C.UTF-8 TMPDIR=/tmp \
+              PYTHON_EXE=$(firstword $(wildcard /opt/eda/bin/python3) /usr/bin/python3)
+WORK_HOME  := $(ROOT)/build/flow
 RESULTS    := $(WORK_HOME)/results/asap7/naseberry_liq/base
 REPORTS    := $(WORK_HOME)/reports/asap7/naseberry_liq/base
 
@@ -24,7 +36,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* \
                   DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* \
                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-RTL_PATHS := $(abspath $(RTL_FILES))
+RTL_PATHS := $(addprefix $(ROOT)/,$(RTL_FILES))
 export DONT_USE_CELLS
 export WORK_HOME
 
@@ -34,10 +46,10 @@ export WORK_HOME
 # every step) they repeat exactly.
 NO_ASLR := setarch $(shell uname -m) -R
 
-ORFS = $(NO_ASLR) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(NO_ASLR) $(TOOL_ENV) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) \
-       KIT_DIR=$(CURDIR)/build/kit \
+       KIT_DIR=$(ROOT)/build/kit \
        RTL_FILES="$(RTL_PATHS)" \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -92,7 +104,7 @@ route: grt
 # own (flow/eco_route.tcl) and times the result (flow/eco_report.tcl).
 # Its database becomes 5_route.odb, which the finishing steps read.
 ECO_INPUT  := 5_3_fillcell.odb
-ECO_EDITS  := $(CURDIR)/flow/eco_timing.tcl
+ECO_EDITS  := $(ROOT)/flow/eco_timing.tcl
 ECO_CORES  := 6
 export ECO_INPUT ECO_EDITS
 
@@ -114,14 +126,14 @@ trim: eco
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record trim; exit $$status
 
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
 $(RESULTS)/5_7_eco_trim.odb: $(RESULTS)/5_5_eco_route.odb
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim
 
 ifeq ($(ECO_STAGE),0)
 ECO_RESULT := $(RESULTS)/5_3_fillcell.odb
@@ -148,7 +160,7 @@ gds: trim
 
 flow-checks:
 	for mode in flow func shift; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$$mode \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$$mode \
 	        CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/3_3_place_gp.odb || exit 1; \
 	done
 
@@ -156,7 +168,7 @@ flow-checks:
 TIMING_STAGE ?= 3_3_place_gp
 
 report-timing:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
 	    CHECK_ODB=$(RESULTS)/$(TIMING_STAGE).odb
 
 check-floorplan:
@@ -200,7 +212,7 @@ check-power-sources:
 # instead of an hour at this size; the placement figures of runs/ come
 # from the full settings. CI works in a folder of its own, so that its
 # placement never stands in for the release flow's.
-CI_WORK  := $(CURDIR)/build/ci_flow
+CI_WORK  := $(ROOT)/build/ci_flow
 CI_FLOW   = $(MAKE) WORK_HOME=$(CI_WORK)
 
 ci-flow:
@@ -216,8 +228,8 @@ LAYOUT_GDS ?= $(RESULTS)/6_final.gds
 LAYOUT_SPEF ?= $(if $(filter %6_final.odb,$(LAYOUT_ODB)),$(RESULTS)/6_final.spef)
 
 check-layout:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
-	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(CURDIR)/flow/config.mk
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
+	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(ROOT)/flow/config.mk
 
 # Insertion delay, port-register spread, clock-pin slew and slack at SS, TT
 # and FF, as the run records quote them. CLOCK_ODB names the database.
@@ -226,15 +238,15 @@ CLOCK_SPEF ?=
 
 .PHONY: clock-report
 clock-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	    CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF)
 
 # A clock-path transition limit of 5 ps must be caught by the slew check.
 check-layout-negative:
 	mkdir -p $(WORK_HOME)
-	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_negative \
-	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(CURDIR)/flow/config.mk \
-	    CHECK_SDC=$(CURDIR)/tests/cases/clock_slew_limit.sdc \
+	if $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_negative \
+	    CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SETTINGS=$(ROOT)/flow/config.mk \
+	    CHECK_SDC=$(ROOT)/tests/cases/clock_slew_limit.sdc \
 	    > $(WORK_HOME)/check_layout_negative.log 2>&1; then \
 	    echo "check_layout passed a 5 ps clock-path transition limit"; exit 1; \
 	fi
@@ -259,12 +271,12 @@ check-gds-negative:
 # replaces the database's grid by flow/pdn.tcl first, and IR_SOURCES takes
 # the feed points from a [power] table instead of the floorplan's lattice.
 IR_ODB      ?= $(RESULTS)/3_place.odb
-IR_ACTIVITY ?= $(wildcard $(CURDIR)/build/signoff/full/activity/activity.tcl)
+IR_ACTIVITY ?= $(wildcard $(ROOT)/build/signoff/full/activity/activity.tcl)
 IR_REBUILD  ?= 0
 
 .PHONY: ir-drop
 ir-drop:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
 	    IR_ODB=$(IR_ODB) IR_SDC=$(basename $(IR_ODB)).sdc IR_SPEF=$(IR_SPEF) \
 	    IR_ACTIVITY=$(IR_ACTIVITY) IR_REBUILD=$(IR_REBUILD) IR_SOURCES=$(IR_SOURCES) \
 	    IR_OUT=$(WORK_HOME)/ir
@@ -376,8 +388,8 @@ HANDOFF_WORK  := $(HANDOFF)/work
 HANDOFF_CORES := 2
 FINAL_ODB     := $(RESULTS)/6_final.odb
 FINAL_GDS     := $(RESULTS)/6_final.gds
-SDC_PATH      := $(CURDIR)/constraints/naseberry_liq.sdc
-HANDOFF_RUN    = HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(CURDIR)/build/kit \
+SDC_PATH      := $(ROOT)/constraints/naseberry_liq.sdc
+HANDOFF_RUN    = HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(ROOT)/build/kit \
                  SDC_FILE=$(SDC_PATH) $(OPENROAD) -threads $(HANDOFF_CORES) -no_init -no_splash -exit
 
 $(FINAL_ODB) $(FINAL_GDS):
