@@ -12,7 +12,19 @@ reduced to seven metal layers.
 
 ![Routed layout, run 35](runs/run35_final.png)
 
-**Status: the repaired block is signed off: SIGNOFF PASS on run 35.**
+**Status: not signed off.** `make signoff` from a clean checkout of
+commit `dd3c294` laid out a block other than run 35 and failed sign-off
+on items that are now listed in `signoff/pending` with their figures:
+setup -89.5 ps at SS (a receive-buffer SRAM's read data into the enable
+of a snoop-tracker clock gate), two pins at 328.5 and 324.1 ps of slew
+against 320 ps, hold -0.64 ps at FF on four `link_tx` endpoints, one port
+register 67.9 ps from the mean clock arrival at SS and 52.1 ps at TT
+against 47.05 ps, one clock pin at 63.8 ps of slew at TT against 60 ps,
+and one more item of the clocks check whose figure was not reported. The
+flow's global placement depends on the checkout's path and environment
+(Run 36: a clean rebuild, and the environment), so run 35, which was laid
+out in this checkout, is not what another checkout rebuilds.
+
 Release 1.0 (run 33, RTL of commit `4863b50`) passed the whole sign-off
 run with the release bars. Four faults of that RTL were then mended: a
 register write lost when a core reset cut its acknowledge short, an
@@ -23,16 +35,21 @@ snoop stream below one flit per cycle. The RTL is frozen again at commit
 netlist (core 298.512 x 185.760 um, die 57,234 um2). Run 34 laid it out
 with the flow of commit `a7c0800` and the ECO stage of commit `3a702b6`.
 Run 35 takes run 34's database after the ECO stage through the hold trim
-of commit `73d1ac7` and the finishing steps. The whole sign-off run on it
-(`signoff run signoff/naseberry_liq.toml -j 12 --record`, commit
-`21c2cf5`, 247 minutes) gave SIGNOFF PASS with an empty pending list:
-29 checks pass, among them setup (+10.2 ps at SS) and hold (+3.0 ps
-at FF) in both modes, the port registers' clock spread (40.4 ps at SS
+of commit `73d1ac7` and the finishing steps. The whole sign-off run on
+that database (`signoff run signoff/naseberry_liq.toml -j 12 --record`,
+commit `21c2cf5`, 247 minutes) gave SIGNOFF PASS with an empty pending
+list: 29 checks pass, among them setup (+10.2 ps at SS) and hold (+3.0
+ps at FF) in both modes, the port registers' clock spread (40.4 ps at SS
 against 47.05 ps), crossings, electrical, IR drop, power, DRC on its
 sampled windows, LVS, routing, gate simulation, equivalence, bench,
 coverage and mutants. No run with the release bars (`--release`) was
 made on run 35. Release 1.1 (Naseberry-LIQ release notes) and the
 integration datasheet describe run 35.
+
+Run 36 is a clean rebuild in this checkout with two flow changes: the
+flow's port-register query now counts each scan chain's first flop, as
+sign-off does, and the ECO stage's slew repair keeps 5% of the limit in
+hand. Its figures are in its run record; it has had no sign-off run.
 
 ## Targets and results
 
@@ -64,6 +81,9 @@ commit `97d75cd`.
 | Port registers within 47.05 ps of the mean (sign-off), 30 ps (project), repaired RTL | 47.05 ps, 30 ps | met in sign-off: 40.4 ps at SS (`mesh_rx.queue[2].slot[1].data[78]`), 29.9 ps at TT, 27.6 ps at FF, 0 of 6,280 over; the project's 30 ps against the port registers' own mean missed at SS (204 of 6,268, worst -39.0 ps, `make check-layout`) | run 35, sign-off; run 35 |
 | Clock-pin slew at typical, repaired RTL | <= 60 ps | met at the registers: 53.4 ps (`mesh_rx.queue[1].slot[2].data[90]`); 81.6 ps at the SRAM clock buffer's input (`make check-layout`) | run 35, sign-off; run 35 |
 | Static IR drop, power, repaired RTL | <= 3% | 1.50% VDD, 1.60% VSS; 93.6 mW at TT (SRAMs 58.2 mW, as stated in the power settings); slew 290.6 ps of 320 ps, load 15.45 of 23.04 fF | run 35, sign-off |
+| Core clock and hold, repaired RTL, clean checkout | 941 ps, >= 0 | missed: setup -89.5 ps in `func` at SS (1 of 71,540 endpoints, `rx_buffer.slice[0].sram.macro/rdata_out[9]` to `snp_tracker.u_tracker.g_bank[0].u_row_gate.icg/ENA`); hold -0.64 ps at FF in both modes (4 endpoints, `link_tx.o5_flit[164]` to `link_tx.link_tx_flit[164]`) | `make signoff` from a clean checkout at `dd3c294` |
+| Port registers and clock-pin slew, repaired RTL, clean checkout | 47.05 ps, 60 ps | missed: 67.9 ps at SS and 52.1 ps at TT (`link_tx.o5_flit[174]`, 1 of 6,278); 63.8 ps at `rx_buffer.out_flit[40]`, 1 of 35,278 pins; one more clocks item, figure not reported | `make signoff` from a clean checkout at `dd3c294` |
+| Slew, repaired RTL, clean checkout | 320 ps | missed: 328.5 ps at `snp_tracker.u_tracker.g_bank[0].u_row_gate.icg/ENA`, 324.1 ps at `wire43140/Y`, in both modes | `make signoff` from a clean checkout at `dd3c294` |
 | Cells | about 150,000 planned, 300,000 for the size check | 156,535 at synthesis; 144,641 in sign-off's size check; 173,249 placed at the end, 27,546 um2 of cells and 4,655 um2 of SRAMs (58.7% of the core) | run 33, sign-off |
 | Core clock at SS 0.63 V 100 C, OCV | 941 ps | met: +24.8 ps in `func` at SS, +114.2 and +157.5 ps at TT and FF; outputs +101.9 ps at SS; `shift` met | run 33, sign-off |
 | Static IR drop | <= 3% | 1.50% VDD, 1.54% VSS at 90.3 mW | run 33, sign-off |
@@ -82,8 +102,10 @@ commit `97d75cd`.
 
 `make ci` runs, side by side, the sign-off tool on the sources (`signoff
 run signoff/naseberry_liq.toml --only
-lock,design,bench,coverage,mutants`), the four-state reset check
-(`scripts/xcheck.sh`, with its negative case), and the flow through global
+lock,design,bench,coverage,mutants`), the four-state check through reset
+and a short stretch of traffic (`scripts/xcheck.sh`, with two negative
+cases: a stand-in unit, and the RTL with the reset of the trackers'
+spare row lost), and the flow through global
 placement, in `build/ci_flow` and without timing or routability feedback,
 with its checks (constraints that match nothing, unconstrained
 endpoints, macros, supplies, pins by edge, the outline's starting
@@ -222,6 +244,12 @@ which it installs when missing.
   (Run 25: repeatable placement, and padding trials).
 - Global and detailed routing are stages of their own (`make grt`, `make
   route`), so a detailed routing that is stopped keeps its global route.
+- Four-state check (`make xcheck`, Icarus): after reset, register writes
+  open a range and both sides send request and snoop headers, data and
+  responses; the control outputs and every flit offered with its valid
+  high must stay free of X (11 `link_tx`, 6 `mesh_tx` and 8 RSP flits).
+  It fails on the RTL with the trackers' spare row out of reset (X in
+  every header's tag) and on a stand-in unit, and takes 3 s.
 - The project's own checks, each with a negative case: `make xcheck`,
   `make scan-shift`, `make check-layout`, `make check-gds`, `make
   check-floorplan`, `make handoff-check`. `make check-layout` fails on
@@ -328,16 +356,53 @@ which it installs when missing.
   so the models' earliest output is later than the block's by up to 313.2
   ps at SS (run 35, build/handoff/abstract_check.tsv), which a top's hold
   check would trust.
-- Run 35's figures come from `make gds` with the stages up to the ECO
-  stage reused by content hash from run 34 on this machine, and from the
-  sign-off step run on its own; `make signoff` was not run from a clean
-  checkout in one go (about ten hours). `runs/signoff.csv` holds run 35's
-  figures (`--record`).
+- `make signoff` from a clean checkout of `dd3c294` failed sign-off on
+  the items of `signoff/pending`. The flow's global placement follows the
+  order of objects in the tools' memory, which the checkout's path and
+  the environment move even without address randomization: two clean
+  checkouts with other paths and environments parted in the global
+  placer's first iteration from the same synthesized netlist and
+  floorplan, while a checkout at a path of the same length, in the same
+  environment, repeated this checkout's placement byte for byte (Run 36:
+  a clean rebuild, and the environment). The flow now runs the tools
+  from a link of fixed length to the checkout, with a fixed environment,
+  and two checkouts at paths of other lengths, in other environments,
+  then wrote the same placed database; their routing and later stages
+  have not been compared. The flow's own draw differs from run 35's, and
+  has had no sign-off run.
+- The flow closes setup only to 0 ps before the ECO stage routes the
+  whole block again, and that re-route moved paths by up to 45 ps in
+  runs 32 and 34; the hold trim's setup pass mends only a few picoseconds.
+  The clean checkout's worst path, from a receive-buffer SRAM's read data
+  through `wire43140` at 324 ps of slew into a snoop-tracker clock gate's
+  enable, ended at -89.5 ps. The flow's slew repair at the ECO stage now
+  keeps 5% of the limit in hand; the setup margin is unchanged.
+- The clean checkout's port-register miss (`link_tx.o5_flit[174]`, 67.9
+  ps at SS) is a register that no functional port reaches. Sign-off
+  counts each scan chain's first flop, which `scan_in` reaches at SI, and
+  the flow's port-register query counted D pins only, so neither the tree
+  stage's port balance nor the ECO stage's and the hold trim's port fixes
+  moved such flops. The query now counts SI as well (13 more registers on
+  run 36's placement); it has not yet been through sign-off.
 - Mutants: two survive (`ready_taken` in `liq_tracker`, an order-depth
   term that the ports do not reach, and `reg_port.stale` held at 0, which
   matters only for a core reset shorter than its minimum or a
   synchronizer that resolves a cycle late, neither of which the bench
   drives).
+- The bench starts every register at 0, and random starts make the RTL's
+  own assertions fire in the two clock edges before the synchronous reset
+  takes hold, so no bench run shows that `rst_n` clears every register. A
+  lost reset of the trackers' spare row (`spare_refill` with `rst &` for
+  `rst |`) passes every bench run: from zeros it only changes which free
+  row an allocation takes, which the interface specification leaves open
+  (section 7.1). The four-state check with traffic catches it (X in every
+  header's tag), and `make formal` does too (`bmc` and `props` fail); CI
+  runs the first.
+- The four-state check drives one fixed pattern (one range, no fences,
+  back-pressure, register reads, core reset or generation wrap), counts
+  its flits exactly, and ignores the RTL's assertions: the write-buffer
+  comparison of `liq_tracker` fires in Icarus on slots never written
+  (5,891 reports in a passing run).
 - `make formal` at reduced size does not show that the late bank
   choice needs its free count to lag two cycles rather than one, nor its
   saturation at 7 (never reached with four rows a bank; a run at eight
