@@ -296,7 +296,8 @@ proc is_register {inst} {
 }
 
 # Walk from port nets through logic until registers. Forward, a register
-# counts by its D pin; backward, any register that drives the walk counts.
+# counts by its D or SI pin (a chain's first flop takes scan_in, which func
+# mode times); backward, any register that drives the walk counts.
 proc port_path_registers {front forward} {
     set found {}
     set seen {}
@@ -309,7 +310,7 @@ proc port_path_registers {front forward} {
                 }
                 set inst [$iterm getInst]
                 if {[is_register $inst]} {
-                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+                    if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
                         dict set found [string map {\\ {}} [$inst getName]] 1
                     }
                     continue
