@@ -10,7 +10,11 @@ The hand-off views, and the LEF and timing models under ``abstract/``, come
 from run 35, the final layout.
 
 Run 35 passes the whole sign-off run (SIGNOFF PASS, commit ``21c2cf5``).
-No run with the release bars was made on it.
+No run with the release bars was made on it. The block is not signed off,
+because ``make signoff`` from a clean checkout of commit ``dd3c294`` laid
+out another block, which failed sign-off on setup, hold, slew, the port
+registers' clock spread and clock-pin slew. The views described here are
+run 35's, which that rebuild does not reproduce.
 
 Run 35 is run 34's layout of the RTL frozen at ``ac441c1``, with the flow
 of commit ``a7c0800`` on its own outline, after run 34's ECO stage, which

@@ -55,7 +55,7 @@ new outline (301.104 um by 190.080 um).
    hand-off views              ``make handoff`` into ``build/handoff``
    abstracts                   ``abstract/``: LEF, timing models at SS, TT and FF
    integration datasheet       Naseberry-LIQ integration datasheet
-   sign-off configuration      ``signoff/``: locked limits, power settings, empty pending list
+   sign-off configuration      ``signoff/``: locked limits, power settings, pending list
    run records                 ``runs/``, run 35 the release run
    ==========================  ==============================================================
 
@@ -100,9 +100,15 @@ The items below are open in this release.
 - The timing models carry the latest clock-to-output only, up to 313.2 ps
   later than the block's earliest output at SS.
 - DRC ran on the windows that sign-off draws, not on the whole die.
-- Run 35 reused the stages up to the ECO stage from run 34 by content
-  hash, and the sign-off step ran on its own; ``make signoff`` was not run
-  from a clean checkout in one go.
+- The release is not signed off. ``make signoff`` from a clean checkout
+  of commit ``dd3c294`` laid out another block, since the flow's global
+  placement then depended on the checkout's path and environment, and
+  that block failed sign-off: setup -89.5 ps at SS, two pins at 328.5 ps
+  of slew against 320 ps, hold -0.64 ps at FF, one port register 67.9 ps
+  from the mean clock arrival at SS against 47.05 ps, and one clock pin at
+  63.8 ps of slew at TT. These misses stand in the sign-off pending list.
+  Release 1.1's views are run 35's, which that rebuild does not
+  reproduce.
 - Two mutants survive (``ready_taken`` in ``liq_tracker`` and
   ``reg_port.stale`` held at 0), and the bench's tag-generation check has
   known gaps. The bench's twelve runs take over the 40 s that sign-off
