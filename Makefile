@@ -53,6 +53,7 @@ ORFS = $(NO_ASLR) $(TOOL_ENV) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        RTL_FILES="$(RTL_PATHS)" \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+       ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
        $(ORFS_EXTRA)
 
 STAGE = RTL_FILES="$(RTL_PATHS)" ORFS_EXTRA="$(ORFS_EXTRA)" tclsh flow/stage.tcl
