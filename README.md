@@ -46,10 +46,15 @@ coverage and mutants. No run with the release bars (`--release`) was
 made on run 35. Release 1.1 (Naseberry-LIQ release notes) and the
 integration datasheet describe run 35.
 
-Run 36 is a clean rebuild in this checkout with two flow changes: the
-flow's port-register query now counts each scan chain's first flop, as
-sign-off does, and the ECO stage's slew repair keeps 5% of the limit in
-hand. Its figures are in its run record; it has had no sign-off run.
+Run 36 is a clean rebuild of the mended flow, which now runs its tools
+from a link of fixed length with a fixed environment, counts each scan
+chain's first flop among the port registers as sign-off does, and keeps
+5% of the slew limit in hand at the ECO stage. It reached a clean
+detailed route (setup +1.2 ps and hold +5.0 ps on global routing's
+estimate, no overflow) and the ECO stage's first session (setup -0.3 ps
+and hold -12.9 ps on its own extraction before repair); the ECO stage,
+the hold trim, the finishing steps and sign-off had not ended when these
+figures were written, so the mended flow has no sign-off figure.
 
 ## Targets and results
 
