@@ -376,7 +376,7 @@ which it installs when missing.
   have not been compared. The flow's own draw differs from run 35's, and
   has had no sign-off run.
 - The flow closes setup only to 0 ps before the ECO stage routes the
-  whole block again, and that re-route moved paths by up to 45 ps in
+  whole block again, and that re-route cost up to 44.8 ps of setup in
   runs 32 and 34; the hold trim's setup pass mends only a few picoseconds.
   The clean checkout's worst path, from a receive-buffer SRAM's read data
   through `wire43140` at 324 ps of slew into a snoop-tracker clock gate's
@@ -387,8 +387,9 @@ which it installs when missing.
   counts each scan chain's first flop, which `scan_in` reaches at SI, and
   the flow's port-register query counted D pins only, so neither the tree
   stage's port balance nor the ECO stage's and the hold trim's port fixes
-  moved such flops. The query now counts SI as well (13 more registers on
-  run 36's placement); it has not yet been through sign-off.
+  moved such flops. The query, and `make check-layout`'s, now count SI
+  as well (12 and 13 more registers on run 36's two placements); the
+  change has not yet been through sign-off.
 - Mutants: two survive (`ready_taken` in `liq_tracker`, an order-depth
   term that the ports do not reach, and `reg_port.stale` held at 0, which
   matters only for a core reset shorter than its minimum or a
