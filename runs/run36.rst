@@ -132,9 +132,12 @@ on its own extraction:
    port clocks: mean 575.5 ps at SS, registers -47.0 to +36.8 ps
    port clocks: 6 delay buffers, 5 tree buffers to SLVT
    hold: 56 input-port registers get 16.0 ps of hold uncertainty
+   repaired: setup 2.5 ps (TNS 0.0 ns), hold 3.2 ps, slew pins 0, capacitance pins 0
+   cells 518 added (fillers out), 1049 nets to reroute
 
 Run 34's ECO stage had read setup -1.7 ps, hold -12.5 ps and port
-registers -48.4 to +51.4 ps at the same point.
+registers -48.4 to +51.4 ps at the same point, and +2.7 ps and +3.3 ps
+after its repair, with 731 cells added.
 
 4. Open
 =======
