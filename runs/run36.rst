@@ -82,7 +82,8 @@ The setup margin of the ECO stage is unchanged (section 4).
 
 The mended flow ran from a clean checkout (``/tmp/n1``, the commit that
 adds the fixed environment, with the port-register query and the ECO
-stage's slew margin) on this machine's cores alone. Its global placement
+stage's slew margin), beside two CI rehearsals, one during the tree
+stage and global routing and one during the ECO stage. Its global placement
 read -308.9 ps (TNS -20,606 ns) at SS with ideal clocks on placement
 parasitics (``make report-timing``), against run 34's -219.9 ps (TNS
 -14,452 ns) for the same netlist: the draw is worse at this point.
