@@ -107,7 +107,6 @@ route: grt
 ECO_INPUT  := 5_3_fillcell.odb
 ECO_EDITS  := $(ROOT)/flow/eco_timing.tcl
 ECO_CORES  := 6
-export ECO_INPUT ECO_EDITS
 
 # ECO_STAGE=0 finishes from the detailed router's database unchanged, as
 # the stock flow does, where the ECO's own routing cannot run (run 29:
