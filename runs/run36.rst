@@ -80,8 +80,8 @@ The setup margin of the ECO stage is unchanged (section 4).
 3. The mended flow's rebuild
 ============================
 
-The mended flow ran from a clean checkout (``/tmp/n1``, the commit that
-adds the fixed environment, with the port-register query and the ECO
+The mended flow ran from a clean checkout (``/tmp/n1``, commit
+``25dbdc2``, which adds the fixed environment, with the port-register query and the ECO
 stage's slew margin), beside two CI rehearsals, one during the tree
 stage and global routing and one during the ECO stage. Its global placement
 read -308.9 ps (TNS -20,606 ns) at SS with ideal clocks on placement
@@ -122,8 +122,9 @@ The ECO stage then stopped in its first line:
 
 The Makefile had exported the stage's input database and edits file
 through the environment, which the fixed environment no longer passes on.
-They now go on the ORFS command line with the other settings, and the ECO
-stage was started again on the same routed database. Its first session,
+They now go on the ORFS command line with the other settings (commit
+``997bd31``), and the ECO stage was started again on the same routed
+database. Its first session,
 on its own extraction:
 
 .. code-block:: text

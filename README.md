@@ -46,7 +46,8 @@ coverage and mutants. No run with the release bars (`--release`) was
 made on run 35. Release 1.1 (Naseberry-LIQ release notes) and the
 integration datasheet describe run 35.
 
-Run 36 is a clean rebuild of the mended flow, which now runs its tools
+Run 36 is a clean rebuild of the mended flow (commit `25dbdc2`, its ECO
+stage started again at `997bd31`), which now runs its tools
 from a link of fixed length with a fixed environment, counts each scan
 chain's first flop among the port registers as sign-off does, and keeps
 5% of the slew limit in hand at the ECO stage. It reached a clean
