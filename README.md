@@ -118,8 +118,8 @@ endpoints, macros, supplies, pins by edge, the outline's starting
 utilization and die area with three negative cases, scan targets, and the
 feed points against `signoff/naseberry_liq.power.toml`); then `signoff run
 --early` on the placed database. `.ci/run` calls it; a run from a clean
-clone with an empty HOME took 24.0 minutes on this machine at commit
-`997bd31`, beside the ECO stage of a flow run.
+clone with an empty HOME took 21.8 minutes on this machine at commit
+`48840c5`, beside the ECO stage of a flow run.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
