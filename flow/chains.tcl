@@ -6,7 +6,8 @@
 # run up one half of its stripe and down the other, so that it starts and
 # ends near the south edge where the scan pins are. Chain 15 holds the
 # reg_clk flops. ASAP7's scan flops have only QN, so each chain inverts at
-# every stage. A synchronizer's first stage never ends a chain.
+# every stage. A synchronizer's first stage stands just ahead of its
+# second stage, and never ends a chain.
 #
 # The flops behind one clock gate are kept together in a chain, because a
 # shift between two branches of the tree carries their skew into hold.
@@ -148,6 +149,79 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [group_order [loop_order [lrange $by_x $first $last]]]
 }
 lappend chains [group_order [loop_order $reg_flops]]
+
+# The scan flop whose D a first stage's output reaches through buffers and
+# inverters only: its second stage, or none.
+proc second_stage {flop} {
+    set nets [list [pin_net $flop QN]]
+    for {set depth 0} {[llength $nets] && $depth < 8} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {[string match SDF* [master_of $inst]] && $pin eq "D"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return {}
+}
+
+# In shift, a synchronizer's first stage must drive its second stage alone
+# (sign-off's crossings check), so each first stage goes into the chain
+# just ahead of its second stage, in whichever chain that lies. Both are
+# clocked by the same clock, so the move stays within one clock's chains.
+# A first stage whose second stage is no scan flop stays in place, and the
+# loop below still keeps it off a chain's end.
+set moved 0
+foreach flop [concat $core_flops $reg_flops] {
+    if {![is_first_stage $flop]} {
+        continue
+    }
+    set second [second_stage $flop]
+    if {$second eq ""} {
+        puts "chains.tcl: [$flop getName] is a first stage with no scan flop as its second stage"
+        continue
+    }
+    set from -1
+    set to   -1
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set flops [lindex $chains $chain]
+        if {[set at [lsearch -exact $flops $flop]] >= 0} {
+            set from $chain
+            set from_at $at
+        }
+        if {[lsearch -exact $flops $second] >= 0} {
+            set to $chain
+        }
+    }
+    if {$from < 0 || $to < 0} {
+        error "chains.tcl: [$flop getName] or its second stage [$second getName] is in no chain"
+    }
+    set flops [lindex $chains $from]
+    if {[lindex $flops [expr {$from_at + 1}]] eq $second} {
+        continue
+    }
+    lset chains $from [lreplace $flops $from_at $from_at]
+    set flops [lindex $chains $to]
+    set at [lsearch -exact $flops $second]
+    lset chains $to [linsert $flops $at $flop]
+    incr moved
+}
+puts "chains.tcl: $moved first stages moved ahead of their second stages"
 
 set ordered {}
 foreach flops $chains {

@@ -84,11 +84,12 @@ proc ::liq::tree_slew {pin corner} {
     return $slew
 }
 
-# A tree buffer whose net reaches a pin at over 50 ps at the slow corner
+# A tree buffer whose net reaches a pin at over 45 ps at the slow corner
 # (sign-off holds clock pins to 60 ps at typical, and slow reads within a
-# few ps of typical here) takes the next size of the tree's list. Clock
-# gates and BUFx12 drivers are left as they are. On run 09's placement this
-# took the pins over 60 ps from 237 to 223 after the moves above.
+# few ps of typical here) takes the next size of the tree's list. The
+# routed clock nets carry 10 to 13% more capacitance than this estimate,
+# and a few up to 2.5 times as much, hence the 15 ps in hand. Clock gates
+# and BUFx12 drivers are left as they are.
 set_propagated_clock [all_clocks]
 set next_size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 for {set round 0} {$round < 3} {incr round} {
@@ -107,7 +108,7 @@ for {set round 0} {$round < 3} {incr round} {
                 set worst [expr {max($worst, [::liq::tree_slew $pin slow])}]
             }
         }
-        if {$driver ne {} && $worst > 50.0 && [dict exists $next_size [[$driver getMaster] getName]]} {
+        if {$driver ne {} && $worst > 45.0 && [dict exists $next_size [[$driver getMaster] getName]]} {
             lappend swaps [list [$driver getName] [dict get $next_size [[$driver getMaster] getName]]]
         }
     }
@@ -138,8 +139,8 @@ detailed_placement
 # than ICGx1 below 20 fF, and ICGx8DC comes last because its clock pin
 # loads the tree above with three times the capacitance. The larger gates
 # are on the Makefile's DONT_USE_CELLS, which keeps repair from choosing
-# them, so the masters are swapped in the database, and the gates are
-# marked dont_touch until repair is over.
+# them, so the masters are swapped in the database, and repair leaves
+# them alone with the rest of the tree (::liq::hold_tree).
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L
                 ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 proc ::liq::net_worst_slew {net corner} {
@@ -544,9 +545,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-foreach gate $gates {
-    $gate setDoNotTouch 1
-}
+::liq::hold_tree 1
 
 # Setup repair takes the worst 2% of the failing endpoints, for at most
 # 200 iterations (about 20 minutes, the first half of run 07's 40-minute
@@ -559,9 +558,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 2 \
 source $::env(FLOW_DIR)/scan_hold.tcl
 source $::env(FLOW_DIR)/port_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-foreach gate $gates {
-    $gate setDoNotTouch 0
-}
 
 # The tree's cells stay where they are while the hold buffers are
 # legalized. Run 16's hold buffers (8,848) and port leaves filled the east

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# clock_common.tcl    Clock wire estimate and port-register query
+# clock_common.tcl    Clock wire estimate, port-register query, tree hold
 # ------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -67,4 +67,37 @@ proc ::liq::port_registers {} {
         }
     }
     return [dict merge [::liq::port_path_registers $inputs 1] [::liq::port_path_registers $outputs 0]]
+}
+
+# The tree's cells, every driver of a clock net (tree and balance buffers,
+# clock gates, SRAM clock buffers), are held against repair once the tree
+# is balanced: a repair that gives one branch's buffers other thresholds
+# moves its registers against the port registers' spread and every hold
+# check across that branch. The hold is the database's dont_touch, so it
+# lasts from the tree stage through global routing's repair and the ECO
+# stage's repair; a fix that moves the tree on purpose releases it first.
+proc ::liq::tree_cells {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [::liq::net_driver $net]
+        if {$driver ne "NULL"} {
+            dict set cells [$driver getName] $driver
+        }
+    }
+    return [dict values $cells]
+}
+
+proc ::liq::hold_tree {held} {
+    set cells [::liq::tree_cells]
+    if {![llength $cells]} {
+        error "clock_common.tcl: no clock net has a driving cell"
+    }
+    foreach inst $cells {
+        $inst setDoNotTouch $held
+    }
+    puts "clock_common.tcl: [llength $cells] tree cells [expr {$held ? "held" : "released"}]"
+    return [llength $cells]
 }

@@ -125,8 +125,18 @@ export CTS_ARGS                =  -sink_clustering_enable -repair_clock_nets \
                                   -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
                                   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
                                   -buf_list {$(CTS_BUF_LIST)}
-export HOLD_SLACK_MARGIN       =  5
-export SETUP_SLACK_MARGIN      =  0
+
+# Every repair from here on keeps a margin in hand for the wires that come
+# after it: detailed routing and the ECO stage's routing lay some nets
+# longer than the estimate that a repair judged, and sign-off holds every
+# pin to the Liberty slew and capacitance limits and every endpoint to 0
+# ps at SS (setup) and FF (hold). The slew and capacitance margins are in
+# percent of the limits (repair_design -slew_margin, -cap_margin), and the
+# slack margins in ps.
+export SLEW_MARGIN             =  15
+export CAP_MARGIN              =  10
+export HOLD_SLACK_MARGIN       =  10
+export SETUP_SLACK_MARGIN      =  10
 
 # ------------------------------------------------------------------------
 # Routing
