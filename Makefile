@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------
 
 FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON     ?= $(or $(PYTHON_EXE),python3)
 OPENROAD   ?= openroad
 NUM_CORES  := 4
