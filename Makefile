@@ -109,44 +109,43 @@ ECO_INPUT  := 5_3_fillcell.odb
 ECO_EDITS  := $(ROOT)/flow/eco_timing.tcl
 ECO_CORES  := 6
 
-# ECO_STAGE=0 finishes from the detailed router's database unchanged, as
-# the stock flow does, where the ECO's own routing cannot run (run 29:
-# DRT-1231 on a pin of an unchanged flop). The setting is part of the
-# stage's hash, so switching it redoes the stage.
+# ECO_STAGE=0 leaves out the ECO's repair and its routing: the detailed
+# router's database goes as it is to the extraction and the hold trim,
+# whose threshold swaps need no wire. The setting is part of the eco and
+# trim stages' hashes, so switching it redoes them.
 ECO_STAGE  ?= 1
 export ECO_STAGE
 
 eco: route
 	$(STAGE) prepare eco
-	$(MAKE) --no-print-directory $(ECO_RESULT); status=$$?; $(STAGE) record eco; exit $$status
+	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_route.odb; status=$$?; $(STAGE) record eco; exit $$status
 
-# The hold trim swaps capture-clock buffers to SLVT on the routed database
+# The hold trim swaps cells between LVT and SLVT on the routed database
 # (flow/eco_trim.tcl); no wire changes.
 trim: eco
 	$(STAGE) prepare trim
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record trim; exit $$status
 
+ifeq ($(ECO_STAGE),0)
+$(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_3_fillcell.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_5_eco_route.sdc
+	cp $< $@
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+else
 $(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+endif
 
 $(RESULTS)/5_7_eco_trim.odb: $(RESULTS)/5_5_eco_route.odb
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim
 
-ifeq ($(ECO_STAGE),0)
-ECO_RESULT := $(RESULTS)/5_3_fillcell.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
-	cp $< $@
-else
-ECO_RESULT := $(RESULTS)/5_5_eco_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_7_eco_trim.odb
 	cp $(RESULTS)/5_7_eco_trim.sdc $(RESULTS)/5_route.sdc
 	cp $< $@
-endif
 
 gds: trim
 	$(STAGE) prepare finish

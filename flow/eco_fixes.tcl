@@ -235,6 +235,7 @@ proc fix_port_summary {leaves mean} {
 
 proc fix_port_clock {} {
     set block [ord::get_db_block]
+    ::liq::hold_tree 0
     set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     lassign [fix_port_leaves] mean leaves
     fix_port_summary $leaves $mean
@@ -275,6 +276,7 @@ proc fix_port_clock {} {
         }
     }
     note "port clocks: $delayed delay buffers, $swapped tree buffers to SLVT"
+    ::liq::hold_tree 1
 }
 
 fix_chains

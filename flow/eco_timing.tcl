@@ -8,17 +8,18 @@
 # resizer falls back to wire-load models for them meanwhile (EST-0027).
 
 # Slew and capacitance first: the setup and hold repair read the slews.
-# The limit keeps 5% in hand for the re-route: a clean-checkout rebuild
-# reached sign-off with two pins 2.6% over it after this repair at 0%.
-repair_design -slew_margin 5 -cap_margin 0
+# The margins are the flow's (config.mk), since the re-route can lay any
+# net longer again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Setup at the slow corner. The clock tree is left as it is. On run 10's
-# routed database this repair took the worst slack from -244.6 to -46.9 ps
-# in its first 430 moves (11 minutes), then stood there while the total
-# fell. Gate cloning and the last-gasp pass were left out in that trial,
-# and are here, to bound the time; their effect has not been measured.
-# The iteration bound did not stop run 12's repair, which ended by itself.
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_last_gasp \
+# Setup at the slow corner. The clock tree is held (::liq::hold_tree).
+# The stage routes every net again after this repair, and such re-routes
+# cost up to 44.8 ps of setup on paths that the repair had closed, so the
+# repair aims at eco_setup_margin, which covers most of that; the hold
+# trim's setup pass mends the rest by threshold swaps, which need no wire.
+# Gate cloning and the last-gasp pass are left out to bound the time.
+set eco_setup_margin 25.0
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_last_gasp \
     -max_iterations 800 -verbose
 
 # Input-port registers get more hold uncertainty for this repair. On run

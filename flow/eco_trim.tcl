@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------
-# eco_trim.tcl    Hold trim by clock-buffer threshold swaps
+# eco_trim.tcl    Threshold swaps on the routed database
 # ------------------------------------------------------------------------
 
-# Runs on the ECO stage's routed database and its extraction. A buffer or
-# inverter of the capture clock moves from LVT to SLVT, whose cells have
-# the same outline and pin shapes, so no wire changes and the database
-# needs no routing. The ECO stage's own sessions read the SDC before any
+# Runs on the ECO stage's routed database and its extraction, in four
+# passes: setup, clock-pin slew, hold and the port registers' clock
+# arrivals. Each swaps cells between LVT and SLVT, whose cells have the
+# same outline and pin shapes, so no wire changes and the database needs
+# no routing. The ECO stage's own sessions read the SDC before any
 # parasitics, which placed the port budgets' reference 12 ps late at FF on
 # run 31 (input ports' hold paths looked that much better than sign-off
 # reads them). This session reads the extraction first, as sign-off does,
@@ -38,6 +39,10 @@ foreach {corner files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NL
 }
 
 read_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+# The tree has been held against repair since the tree stage; every pass
+# here moves it on purpose.
+source $::env(FLOW_DIR)/clock_common.tcl
+::liq::hold_tree 0
 set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 proc read_parasitics {} {
     foreach corner {slow typical fast} {
@@ -57,9 +62,9 @@ set_false_path -setup -from [get_ports scan_en]
 read_parasitics
 
 # The target covers the metal fill of the finishing steps, which this
-# extraction lacks: run 31's worst hold read +0.09 ps here and -0.57 ps
-# in sign-off.
-set hold_target 3.0
+# extraction lacks (run 31's worst hold read +0.09 ps here and -0.57 ps
+# in sign-off), with as much again in hand.
+set hold_target 5.0
 set setup_floor $::env(SETUP_SLACK_MARGIN)
 
 proc figures {tag} {
@@ -121,6 +126,28 @@ proc faster_master {cell} {
         return ""
     }
     return [lindex [get_lib_cells -quiet */$faster] 0]
+}
+
+proc slower_master {cell} {
+    set name [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */$slower] 0]
+}
+
+# Cells that drive the data side of the worst hold path to a pin
+proc hold_data_cells {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[string first / [get_full_name $point_pin]] >= 0 &&
+            [get_property $point_pin direction] eq "output"} {
+            lappend cells [get_cells -of_objects $point_pin]
+        }
+    }
+    return $cells
 }
 
 # ------------------------------------------------------------------------
@@ -212,6 +239,129 @@ for {set round 0} {$round < 50} {incr round} {
 note "setup swaps: $setup_swaps"
 
 # ------------------------------------------------------------------------
+# Clock pins: SLVT twins on the driver of a slow clock net
+# ------------------------------------------------------------------------
+
+# Sign-off holds every register's clock pin to 60 ps of slew at typical.
+# The routed clock nets can carry more capacitance than the tree stage's
+# estimate, so each clock net whose register, clock-gate or SRAM clock
+# pins reach clock_slew_target at typical gets its driver's SLVT twin,
+# which drives harder on the same outline. A swap stays when it lowers
+# the net's worst slew and leaves the worst setup (or the floor), the
+# worst hold and the count under the hold target no worse.
+set clock_slew_limit  60.0
+set clock_slew_target [expr {$clock_slew_limit - 5.0}]
+
+proc pin_slew {pin scene} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set text [string trim [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3]]
+            if {![string is double -strict $text]} {
+                error "eco_trim.tcl: slew '$text' at [get_full_name $pin] can't be read"
+            }
+            set slew [expr {max($slew, $text)}]
+        }
+    }
+    return $slew
+}
+
+# Clock nets with their driver and their sinks' clock pins
+proc clock_sinks {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [::liq::net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [::liq::is_register $inst] &&
+                [[$iterm getMTerm] getName] in {CLK clk}} {
+                lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $pins]} {
+            lappend nets [list [$driver getName] $pins]
+        }
+    }
+    return $nets
+}
+
+proc net_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [pin_slew $pin typical])}]
+    }
+    return $worst
+}
+
+proc clock_slew_summary {tag nets} {
+    set worst 0.0
+    set over 0
+    set count 0
+    foreach entry $nets {
+        foreach pin [lindex $entry 1] {
+            set slew [pin_slew $pin typical]
+            set worst [expr {max($worst, $slew)}]
+            incr count
+            if {$slew > $::clock_slew_limit} {
+                incr over
+            }
+        }
+    }
+    note [format "%s: clock pins at typical, worst %.1f ps, %d of %d over %.0f ps" \
+              $tag $worst $over $count $::clock_slew_limit]
+}
+
+lassign [figures "clock slew before"] setup hold below
+set sinks [clock_sinks]
+if {![llength $sinks]} {
+    error "eco_trim.tcl: no clock net drives a register"
+}
+clock_slew_summary "clock slew before" $sinks
+set slow_nets {}
+foreach entry $sinks {
+    lassign $entry driver pins
+    set worst [net_slew $pins]
+    if {$worst > $clock_slew_target} {
+        lappend slow_nets [list $worst $driver $pins]
+    }
+}
+set slew_swaps 0
+foreach entry [lsort -real -decreasing -index 0 $slow_nets] {
+    lassign $entry start driver pins
+    set cell [get_cells $driver]
+    set faster [faster_master $cell]
+    if {$faster eq ""} {
+        note [format "%s drives clock pins at %.1f ps and has no faster twin" $driver $start]
+        continue
+    }
+    set slower [get_lib_cells -of_objects $cell]
+    replace_cell $cell $faster
+    set now [net_slew $pins]
+    set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set new_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set new_below [count_below]
+    if {$now < $start - 0.05 && $new_hold >= $hold - 1e-3 && $new_below <= $below &&
+        $new_setup >= min($setup, $setup_floor)} {
+        note [format "%s %s -> %s: clock pins %.1f -> %.1f ps" $driver [get_property $slower name] \
+                  [get_property $faster name] $start $now]
+        lassign [list $new_setup $new_hold $new_below] setup hold below
+        incr slew_swaps
+    } else {
+        replace_cell $cell $slower
+        note [format "%s stays: its twin gives %.1f ps against %.1f ps, or costs setup or hold" $driver $now $start]
+    }
+}
+note "clock slew swaps: $slew_swaps"
+clock_slew_summary "clock slew after" $sinks
+
+# ------------------------------------------------------------------------
 # Hold: SLVT twins on the capture clock
 # ------------------------------------------------------------------------
 
@@ -260,6 +410,32 @@ for {set round 0} {$round < 200} {incr round} {
         }
         replace_cell $cell $slower
     }
+    # Where no capture-clock swap serves, an SLVT cell on the hold path's
+    # own data side takes its LVT twin, which is slower on the same outline.
+    if {!$mended} {
+        foreach cell [hold_data_cells $target] {
+            set slower [slower_master $cell]
+            if {$slower eq ""} {
+                continue
+            }
+            set faster [get_lib_cells -of_objects $cell]
+            replace_cell $cell $slower
+            set now [worst_hold_to $target]
+            set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+            set new_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+            set new_below [count_below]
+            if {$now > $start && $new_hold >= $hold - 1e-3 && $new_below <= $below &&
+                $new_setup >= min($setup, $setup_floor)} {
+                note [format "%s %s -> %s: %s %.2f -> %.2f ps" [get_full_name $cell] [get_property $faster name] \
+                          [get_property $slower name] [get_full_name $target] $start $now]
+                lassign [list $new_setup $new_hold $new_below] setup hold below
+                incr swaps
+                set mended 1
+                break
+            }
+            replace_cell $cell $faster
+        }
+    }
     if {!$mended} {
         note [format "no swap raises %s (%.2f ps)" [get_full_name $target] $start]
     }
@@ -285,7 +461,6 @@ note "hold swaps: $swaps"
 # leaves 5 ps for the fill and sign-off's own extraction.
 set port_limit  [expr {0.05 * 941.0}]
 set port_target [expr {$port_limit - 5.0}]
-source $::env(FLOW_DIR)/clock_common.tcl
 
 proc port_offsets {pin means} {
     set offsets {}
