@@ -273,8 +273,13 @@ proc clock_sinks {} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set driver [::liq::net_driver $net]
-        if {$driver eq "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$driver eq {} || $driver eq "NULL"} {
             continue
         }
         set pins {}
@@ -286,7 +291,7 @@ proc clock_sinks {} {
             }
         }
         if {[llength $pins]} {
-            lappend nets [list [$driver getName] $pins]
+            lappend nets [list $driver $pins]
         }
     }
     return $nets
@@ -334,8 +339,9 @@ foreach entry $sinks {
 }
 set slew_swaps 0
 foreach entry [lsort -real -decreasing -index 0 $slow_nets] {
-    lassign $entry start driver pins
-    set cell [get_cells $driver]
+    lassign $entry start driver_pin pins
+    set cell [get_cells -of_objects $driver_pin]
+    set driver [get_full_name $cell]
     set faster [faster_master $cell]
     if {$faster eq ""} {
         note [format "%s drives clock pins at %.1f ps and has no faster twin" $driver $start]
