@@ -277,6 +277,7 @@ proc fix_port_clock {} {
     }
     note "port clocks: $delayed delay buffers, $swapped tree buffers to SLVT"
     ::liq::hold_tree 1
+    ::liq::release_gates
 }
 
 fix_chains

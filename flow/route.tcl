@@ -52,3 +52,28 @@ if {[info commands ::liq::global_route_stock] eq ""} {
         return [uplevel 1 [list ::liq::global_route_stock {*}$args]]
     }
 }
+
+# The tree stage holds every driver of a clock net against repair
+# (::liq::hold_tree in flow/clock_common.tcl). Clock gates are released
+# here: their enables are data nets, which repair buffers, and a held load
+# stops repair_design (RSZ-3006 at a clock gate's ENA). The tree's buffers
+# stay held. The ECO stage sources this file too.
+namespace eval ::liq {}
+proc ::liq::release_gates {} {
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]] &&
+                [$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                incr released
+            }
+        }
+    }
+    puts "route.tcl: $released clock gates released"
+}
+::liq::release_gates
