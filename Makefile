@@ -54,7 +54,6 @@ ORFS = $(NO_ASLR) $(TOOL_ENV) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        RTL_FILES="$(RTL_PATHS)" \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-       ECO_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_EDITS) \
        $(ORFS_EXTRA)
 
 STAGE = RTL_FILES="$(RTL_PATHS)" ORFS_EXTRA="$(ORFS_EXTRA)" tclsh flow/stage.tcl
@@ -101,44 +100,28 @@ route: grt
 	$(STAGE) prepare drt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(RESULTS)/5_3_fillcell.odb; status=$$?; $(STAGE) record drt; exit $$status
 
-# The ECO stage repairs the routed database on its own extraction
-# (flow/eco.tcl), routes every net again in detail in a session of its
-# own (flow/eco_route.tcl) and times the result (flow/eco_report.tcl).
-# Its database becomes 5_route.odb, which the finishing steps read.
-ECO_INPUT  := 5_3_fillcell.odb
-ECO_EDITS  := $(ROOT)/flow/eco_timing.tcl
+# The eco stage extracts the detailed router's database and times it
+# (flow/eco_report.tcl); the hold trim then swaps cells between LVT and
+# SLVT on it (flow/eco_trim.tcl), which needs no wire. The routing stages'
+# repairs keep margins enough that no repair with new cells, and so no
+# re-route, follows detailed routing. The ECO repair and full re-route
+# that earlier layouts needed (eco/eco.tcl, eco_fixes.tcl, eco_timing.tcl,
+# eco_route.tcl) are kept outside the build; the Makefile of commit
+# 0da1b85 runs them (its eco stage).
 ECO_CORES  := 6
-
-# ECO_STAGE=0 leaves out the ECO's repair and its routing: the detailed
-# router's database goes as it is to the extraction and the hold trim,
-# whose threshold swaps need no wire. The setting is part of the eco and
-# trim stages' hashes, so switching it redoes them.
-ECO_STAGE  ?= 1
-export ECO_STAGE
 
 eco: route
 	$(STAGE) prepare eco
 	$(MAKE) --no-print-directory $(RESULTS)/5_5_eco_route.odb; status=$$?; $(STAGE) record eco; exit $$status
 
-# The hold trim swaps cells between LVT and SLVT on the routed database
-# (flow/eco_trim.tcl); no wire changes.
 trim: eco
 	$(STAGE) prepare trim
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb; status=$$?; $(STAGE) record trim; exit $$status
 
-ifeq ($(ECO_STAGE),0)
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_3_fillcell.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_5_eco_route.sdc
 	cp $< $@
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
-else
-$(RESULTS)/5_4_eco_grt.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
-endif
 
 $(RESULTS)/5_7_eco_trim.odb: $(RESULTS)/5_5_eco_route.odb
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_7_eco_trim

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# eco_report.tcl    Extracted timing after the ECO's routing
+# eco_report.tcl    Extraction and timing of the routed database
 # ------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/eco_common.tcl

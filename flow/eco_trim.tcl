@@ -2,24 +2,16 @@
 # eco_trim.tcl    Threshold swaps on the routed database
 # ------------------------------------------------------------------------
 
-# Runs on the ECO stage's routed database and its extraction, in four
+# Runs on the detailed router's database (5_5_eco_route.odb, copied from
+# 5_3_fillcell.odb) and its extraction (flow/eco_report.tcl), in four
 # passes: setup, clock-pin slew, hold and the port registers' clock
 # arrivals. Each swaps cells between LVT and SLVT, whose cells have the
 # same outline and pin shapes, so no wire changes and the database needs
-# no routing. The ECO stage's own sessions read the SDC before any
-# parasitics, which placed the port budgets' reference 12 ps late at FF on
-# run 31 (input ports' hold paths looked that much better than sign-off
-# reads them). This session reads the extraction first, as sign-off does,
-# and times SS, TT and FF: on run 31's final database the same order gave
-# -0.60 ps at FF where sign-off read -0.57 ps.
-#
-# A setup pass comes first. The ECO stage's repair judges the hold buffers
-# that it adds on estimated wires, and its re-route can lay them longer:
-# on run 34 three input-port paths missed setup after the re-route, the
-# worst (ras_fence[1], -24.8 ps in this order) through an HB4xp67 placed
-# 45 um from its load. The kit's LVT and SLVT cells differ only in their
-# threshold implant layers, so any cell on such a path can take its SLVT
-# twin without new wires.
+# no routing. The session reads the extraction before the SDC, as
+# sign-off does (the port budgets' reference pin is then chosen from
+# arrivals with wire delay), and times SS, TT and FF: on run 31's final
+# database this order gave -0.60 ps of hold at FF where sign-off read
+# -0.57 ps.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set log [open $::env(REPORTS_DIR)/eco_trim.rpt w]
@@ -374,10 +366,12 @@ clock_slew_summary "clock slew after" $sinks
 # Each endpoint under the target, worst first, gets the first swap on its
 # capture clock that raises its slack and leaves the design's worst hold,
 # its count of endpoints under the target and its worst setup no worse.
+# An endpoint that a swap raised but left under the target comes round
+# again; one that no swap raises is not tried again.
 lassign [figures "hold before"] setup hold below
 set swaps 0
 set tried {}
-for {set round 0} {$round < 200} {incr round} {
+for {set round 0} {$round < 400} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                    -slack_max $hold_target]
     set target ""
@@ -444,6 +438,8 @@ for {set round 0} {$round < 200} {incr round} {
     }
     if {!$mended} {
         note [format "no swap raises %s (%.2f ps)" [get_full_name $target] $start]
+    } else {
+        set tried [lrange $tried 0 end-1]
     }
 }
 note "hold swaps: $swaps"

@@ -48,11 +48,10 @@ set stages {
     drt       {flow/config.mk:Detailed}
               {5_2_* 5_3_*}
               5_3_fillcell.odb
-    eco       {flow/eco.tcl flow/eco_common.tcl flow/eco_fixes.tcl flow/eco_timing.tcl flow/eco_route.tcl
-               flow/eco_report.tcl ECO_STAGE}
+    eco       {flow/eco_common.tcl flow/eco_report.tcl}
               {5_4_* 5_5_*}
               5_5_eco_route.odb
-    trim      {flow/eco_trim.tcl flow/clock_common.tcl flow/setup.tcl ECO_STAGE}
+    trim      {flow/eco_trim.tcl flow/clock_common.tcl flow/setup.tcl}
               {5_7_* 5_route.*}
               5_route.odb
     finish    {}

@@ -2,6 +2,10 @@
 # eco_route.tcl    Detailed routing of the ECO's changed nets
 # ------------------------------------------------------------------------
 
+# Kept outside the build: the routing stages now keep margins enough that
+# no repair with new cells follows detailed routing. The Makefile of
+# commit 0da1b85 runs this file in its eco stage, from flow/.
+
 # Second session of the ECO stage. Every signal and clock net is routed
 # again in detail from its global route: the unchanged nets from the
 # global routes of the grt stage, which the database keeps, the changed

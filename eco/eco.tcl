@@ -2,6 +2,10 @@
 # eco.tcl    ECO repair on the extracted routed database
 # ------------------------------------------------------------------------
 
+# Kept outside the build: the routing stages now keep margins enough that
+# no repair with new cells follows detailed routing. The Makefile of
+# commit 0da1b85 runs this file in its eco stage, from flow/.
+
 # First of the ECO stage's three sessions (make eco). It reads the
 # detailed router's database (ECO_INPUT), times it on its own extraction,
 # applies the netlist fixes (flow/eco_fixes.tcl) and the edits file

@@ -2,6 +2,10 @@
 # eco_fixes.tcl    Netlist fixes of the ECO round, ahead of its repair
 # ------------------------------------------------------------------------
 
+# Kept outside the build: the routing stages now keep margins enough that
+# no repair with new cells follows detailed routing. The Makefile of
+# commit 0da1b85 runs this file in its eco stage, from flow/.
+
 # Sourced by flow/eco.tcl on the routed database, before the timing
 # repair, so that the repair times the fixed netlist. Each fix states the
 # sign-off item that asks for it. A fix that finds nothing to do says so;

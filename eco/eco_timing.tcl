@@ -2,6 +2,10 @@
 # eco_timing.tcl    Timing edits of the ECO round on the routed database
 # ------------------------------------------------------------------------
 
+# Kept outside the build: the routing stages now keep margins enough that
+# no repair with new cells follows detailed routing. The Makefile of
+# commit 0da1b85 runs this file in its eco stage, from flow/.
+
 # Sourced by flow/eco.tcl with the extracted parasitics read at the slow
 # and the fast corner. Nets that the repair creates or changes have no
 # extracted parasitics until the round extracts again at its end; the
