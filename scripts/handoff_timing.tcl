@@ -114,10 +114,13 @@ proc object_text {value} {
     return "\[$command {$names}\]"
 }
 
+# The timer records a sourced file by its normalized path, with the
+# checkout's fixed-length link resolved, so both sides are normalized.
 proc call_site {} {
+    set sdc [file normalize $::env(SDC_FILE)]
     for {set level [info frame]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
-        if {[dict get $frame type] eq "source" && [dict get $frame file] eq $::env(SDC_FILE)} {
+        if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq $sdc} {
             return [dict get $frame line]
         }
     }
