@@ -68,7 +68,7 @@ checks (constraints that match nothing, unconstrained endpoints, macros,
 supplies, pins by edge, the outline's starting utilization and die area
 with three negative cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
-placed database. `.ci/run` calls it; a run from a clean clone with an empty HOME took 20.1 minutes on this machine at commit `1e82c52`.
+placed database. `.ci/run` calls it; a run from a clean clone with an empty HOME took 17.7 minutes on this machine at commit `3c701f8`.
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -235,6 +235,10 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
   checkout (at `a7b3c93`, `0da1b85` and `1e82c52`), keeping the stages
   whose inputs were unchanged by content; it has not run in one go, and
   its later stages were not repeated in a second checkout.
+- `make handoff-views` on run 37 stopped at the `func` SDC (19
+  exceptions found no line in the project's SDC, since the timer records
+  the SDC by its path with the checkout's link resolved); commit
+  `90bde23` compares normalized paths, and has not yet run.
 - The abstracts under `abstract/`, the integration datasheet's tables
   and the release notes describe run 35, not run 37.
 - The trim leaves one endpoint under its 5 ps hold target
