@@ -74,8 +74,8 @@ proc ::liq::port_registers {} {
 # is balanced: a repair that gives one branch's buffers other thresholds
 # moves its registers against the port registers' spread and every hold
 # check across that branch. The hold is the database's dont_touch, so it
-# lasts from the tree stage through global routing's repair and the ECO
-# stage's repair; a fix that moves the tree on purpose releases it first.
+# lasts from the tree stage through global routing's repair; the trim,
+# which moves the tree on purpose (its clock-slew pass), releases it first.
 proc ::liq::tree_cells {} {
     set cells {}
     foreach net [[ord::get_db_block] getNets] {

@@ -57,7 +57,7 @@ if {[info commands ::liq::global_route_stock] eq ""} {
 # (::liq::hold_tree in flow/clock_common.tcl). Clock gates are released
 # here: their enables are data nets, which repair buffers, and a held load
 # stops repair_design (RSZ-3006 at a clock gate's ENA). The tree's buffers
-# stay held. The ECO stage sources this file too.
+# stay held.
 namespace eval ::liq {}
 proc ::liq::release_gates {} {
     set released 0
