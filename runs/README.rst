@@ -21,7 +21,7 @@ the ECO stage, routed again in full; run 32's slack and hold are the ECO
 stage's own after its routing, run 33's sign-off's on run 31's routed
 database through the hold trim; run 34's, the repaired RTL, and
 run 35's, run 34's ECO result through the hold trim with its port pass,
-are sign-off's on their final databases; run 36's, a clean rebuild of the mended flow, are its global routing's own after repair; run 37's, a clean checkout with repair margins and no re-route, are the trim's own in sign-off's order on the routed database); run 20's is the detailed router's own count after its
+are sign-off's on their final databases; run 36's, a clean rebuild of the mended flow, are its global routing's own after repair; run 37's, a clean checkout with repair margins and no re-route, and run 38's, the same flow in one invocation of a clean checkout, are the trim's own in sign-off's order on the routed database); run 20's is the detailed router's own count after its
 fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are written by
 ``flow/picture.tcl`` (``make picture``) and reduced to 480 pixels wide.
 
@@ -67,4 +67,5 @@ fourteenth pass, where it was stopped ("detailed, cut"). The layout pictures are
    35     16          GDS, sign-off   +10.2       0.0             +3.0 (FF)   0             0      24,490 (floorplan)
    36     16          detailed route  +1.2        0.0             +5.0        0             0      24,490 (floorplan)
    37     16          trim            +11.8       0.0             +4.9 (FF)   0             0      24,490 (floorplan)
+   38     16          trim            +7.0        0.0             +5.1 (FF)   0             0      24,490 (floorplan)
    =====  ==========  ==============  ==========  ==============  ==========  ============  =====  ====================

@@ -134,4 +134,6 @@ The routed database after the trim (``make picture``):
   name the ECO stage's repair among those that the tree's hold serves;
   editing them changes the stages' inputs and would lay the block out
   again from the tree stage.
-
+- Run 37's databases were lost with the machine before its finishing
+  steps, hand-off views and sign-off ran; run 38 lays the same flow out
+  again.

@@ -10,29 +10,31 @@ six SRAM macros), and fences any of 16 hardware partitions while the other
 15 keep flowing. The block is `naseberry_liq`, one flat level on ASAP7
 reduced to seven metal layers.
 
-![Routed layout, run 37](runs/run37_route.png)
+![Routed layout, run 38](runs/run38_route.png)
 
-**Status: not signed off.** The block has no sign-off run on its present
-layout. Run 37 laid it out from a clean checkout at another path and in
-another environment with the flow of commit `1e82c52`, whose repairs keep
-margins for the wires that come after them and which no longer repairs
-and routes again after detailed routing. Its flow figures are below; its
-finishing steps, hand-off views and sign-off run had not ended when these
-figures were written. The seven items of `signoff/pending` are the misses
-of `make signoff` from a clean checkout of commit `dd3c294`, on an
-earlier layout, and stay listed until a sign-off run on run 37 shows them
-passing. The abstracts under `abstract/`, the integration datasheet and
-the release notes still describe run 35, an earlier layout that only its
-own checkout rebuilt.
+**Status: not signed off.** The block has no sign-off run on the present
+flow. Run 38 laid it out from a clean checkout of commit `e0ec090` in one
+invocation of `make gds`, up to the trim on the routed database; its
+finishing steps had not ended, and its hand-off views, the project's own
+checks and its sign-off run had not started, when these figures were
+written. By the flow's own figures it misses one target: the latest port
+register at SS is 53.40 ps after the mean clock arrival, against 47.05
+ps. The seven items of `signoff/pending` are the misses of `make signoff`
+from a clean checkout of commit `dd3c294`, on an earlier layout, and stay
+listed until a sign-off run shows them passing. The last layout that
+passed sign-off is run 35, at commit `21c2cf5` in the working checkout; a
+clean checkout of `dd3c294` did not rebuild it. The abstracts under
+`abstract/`, the integration datasheet and the release notes describe run
+35.
 
 ## Targets and results
 
 Each row names the run and commit that made its figure. "RTL at ac441c1"
 is the bench of commit `0c68d6e` on the RTL frozen at `ac441c1`.
-"Run 37" is the flow of commit `1e82c52` from a clean checkout
-(runs/run37.rst); its timing figures are the flow's own, in sign-off's
-order (extraction read before the SDC) at SS, TT and FF, on the routed
-database after the trim and before the finishing steps' fill.
+"Run 38" is the flow of commit `e0ec090` from a clean checkout in one
+invocation (runs/run38.rst); its timing figures are the flow's own, in
+sign-off's order (extraction read before the SDC) at SS, TT and FF, on
+the routed database after the trim and before the finishing steps' fill.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,13 +47,13 @@ database after the trim and before the finishing steps' fill.
 | The same with header-only healthy responses | <= 2,400 cycles, >= 50% | 2,057 cycles, 50.2% | RTL at ac441c1, bench `test=quarantine` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 28 of 30 and 20 of 20 | RTL at ac441c1 |
 | Outline | 53% starting, 1.6:1, die <= 57,300 um2 | core 298.512 x 185.760 um (1.607:1), 52.94% starting; die 301.104 x 190.080 um, 57,234 um2 | `make check-floorplan` (CI) |
-| Core clock at SS 0.63 V 100 C, OCV | 941 ps | +11.77 ps (flow's own extraction, sign-off's order, before fill); no sign-off figure yet | run 37 |
-| Hold at SS, TT and FF | >= 0 | +4.88 ps at FF (flow's own, 1 endpoint under its 5 ps target); no sign-off figure yet | run 37 |
-| Slew, capacitance | Liberty | no pin over its limit on the flow's extraction (repair at 85% of the slew and 90% of the capacitance limit); no sign-off figure yet | run 37 |
-| Port registers within 47.05 ps of the mean clock arrival | 47.05 ps | -22.04 to +37.52 ps at SS, up to +29.20 at TT and +25.97 at FF, of the mean of all `clk` registers (6,283 registers, flow's own); no sign-off figure yet | run 37 |
-| Clock-pin slew at typical | <= 60 ps | 54.0 ps worst of 35,506 register, clock-gate and SRAM clock pins (flow's own); no sign-off figure yet | run 37 |
-| Routing | clean | global routing 0 overflow (35.85%); detailed routing 0 violations, 1.667 m, 2.362 M vias | run 37 |
-| Sign-off | SIGNOFF PASS | not run on run 37; `make signoff` from a clean checkout of `dd3c294` failed on the items of `signoff/pending` | run 37; `dd3c294` |
+| Core clock at SS 0.63 V 100 C, OCV | 941 ps | +6.96 ps (flow's own extraction, sign-off's order, before fill); no sign-off figure yet | run 38 |
+| Hold at SS, TT and FF | >= 0 | +5.05 ps at FF (flow's own, 0 endpoints under its 5 ps target); no sign-off figure yet | run 38 |
+| Slew, capacitance | Liberty | no pin over its limit on the flow's extraction (repair at 85% of the slew and 90% of the capacitance limit); no sign-off figure yet | run 38 |
+| Port registers within 47.05 ps of the mean clock arrival | 47.05 ps | **missed**: -13.05 to +53.40 ps at SS (`mesh_rx.queue[2].slot[1].data[170]`), -11.50 to +37.55 at TT, -12.97 to +28.79 at FF, of the mean of all `clk` registers (6,282 registers, flow's own); no sign-off figure yet | run 38 |
+| Clock-pin slew at typical | <= 60 ps | 51.3 ps worst of 35,506 register, clock-gate and SRAM clock pins (flow's own); no sign-off figure yet | run 38 |
+| Routing | clean | global routing 0 overflow (35.98%); detailed routing 0 violations, 1.674 m, 2.368 M vias | run 38 |
+| Sign-off | SIGNOFF PASS | not run on run 38; `make signoff` from a clean checkout of `dd3c294` failed on the items of `signoff/pending`; run 35 passed at `21c2cf5` in the working checkout | run 38; `dd3c294`; run 35 |
 
 ## Test command
 
@@ -68,7 +70,7 @@ checks (constraints that match nothing, unconstrained endpoints, macros,
 supplies, pins by edge, the outline's starting utilization and die area
 with three negative cases, scan targets, and the feed points against
 `signoff/naseberry_liq.power.toml`); then `signoff run --early` on the
-placed database. `.ci/run` calls it; a run from a clean clone with an empty HOME took 17.7 minutes on this machine at commit `3c701f8`.
+placed database. `.ci/run` calls it; a run from a clean clone with an empty HOME took 33.7 minutes on this machine at commit `e0ec090`, beside a layout run (17.7 minutes alone at `3c701f8` on an earlier machine).
 
 The whole flow and sign-off is `make signoff` (`make signoff RELEASE=1`
 adds the release bars). The hand-off views for die integration are built
@@ -200,14 +202,14 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
 - Scan order at synchronizers: placement stitches each synchronizer's
   first stage into the chain just ahead of its second stage, so that in
   shift its output reaches its second stage alone (sign-off's crossings
-  check; 2 first stages moved in run 37).
+  check; 2 first stages moved in run 38).
 - Trim (`make trim`, `flow/eco_trim.tcl`): threshold swaps on the routed
   database that need no wire, timed in sign-off's order at SS, TT and
   FF: setup, clock-pin slew, hold (capture-clock SLVT twins, then LVT
   twins on the data side) and the port registers' clock arrivals against
-  sign-off's mean. On run 37 it took hold from -1.97 to +4.88 ps at FF
-  with 59 swaps and the latest port register from +42.96 to +37.52 ps at
-  SS with one.
+  sign-off's mean. On run 38 it took hold from -2.64 to +5.05 ps at FF
+  with 48 swaps and the latest port register from +54.80 to +53.40 ps at
+  SS with six.
 - Stages restart from the first one whose inputs' content changed;
   global and detailed routing are stages of their own, so a stopped
   detailed routing keeps its global route. `make ci` places in a folder
@@ -227,26 +229,27 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
 
 ## Open
 
-- No sign-off run on run 37's layout, and so no SIGNOFF PASS: the
-  finishing steps, hand-off views, the project's own checks and the
-  sign-off run of `make signoff` had not ended. The clocks item that the
-  `dd3c294` report did not print is unnamed until then.
-- Run 37's `make signoff` ran in three invocations in one clean
-  checkout (at `a7b3c93`, `0da1b85` and `1e82c52`), keeping the stages
-  whose inputs were unchanged by content; it has not run in one go, and
-  its later stages were not repeated in a second checkout.
-- `make handoff-views` on run 37 stopped at the `func` SDC (19
-  exceptions found no line in the project's SDC, since the timer records
-  the SDC by its path with the checkout's link resolved); commit
-  `90bde23` compares normalized paths, and has not yet run.
+- No sign-off run on the present flow's layout, and so no SIGNOFF PASS:
+  run 38's finishing steps, hand-off views, the project's own checks and
+  sign-off run had not ended. The clocks item that the `dd3c294` report
+  did not print is unnamed until then.
+- Port registers at SS: the latest is 53.40 ps after the mean on run 38
+  (flow's figure), against 47.05 ps. The tree stage's port balance brings
+  early leaves to its target with delay chains and leaves late ones as
+  they are (up to +46.1 ps of its target on run 38's placement
+  parasitics); the trim's threshold swaps moved the latest by 1.4 ps.
+  No mend has been laid out.
+- `make signoff` from an empty `build/` does not end within one working
+  session on this machine: run 38's stages to the trim took 5.1 hours,
+  and run 35's sign-off run took 247 minutes.
+- `make handoff-views` with the fix of commit `90bde23` (the SDC's call
+  sites compared by normalized path) has not run.
 - The abstracts under `abstract/`, the integration datasheet's tables
-  and the release notes describe run 35, not run 37.
-- The trim leaves one endpoint under its 5 ps hold target
-  (`link_tx.o2_flit[192]`, SI, +4.88 ps at FF) for the finishing steps'
-  fill, which cost 0.7 ps on run 31.
-- The comments of `flow/route.tcl` and `flow/clock_common.tcl` still
-  name the ECO stage's repair among those that the tree's hold serves;
-  editing them changes those stages' inputs.
+  and the release notes describe run 35.
+- One CI rehearsal of `e0ec090` from a clean clone, beside a layout run,
+  failed inside sign-off's own bench build (a precompiled header found
+  invalid) and mutants check (a proof file missing); the next rehearsal of
+  the same commit passed.
 - `make formal`: its unbounded proof of allocations held back past O3
   with the bank chosen at O0 times out after 4,000 s, which counts as a
   failure; the same property holds for 20 cycles from reset in the
