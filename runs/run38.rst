@@ -94,13 +94,14 @@ The routed database after the trim (``make picture``):
 3. Not done or not checked
 ==========================
 
-- When this record was written, the finishing steps (fill, final
-  database, GDS) were running; the hand-off views, the project's own checks
-  and the sign-off run of ``make signoff`` had not started. The seven items
+- ``make gds`` ended with the finishing steps (fill, final database, GDS;
+  28 min, 5.6 hours after it started); the hand-off views, the project's
+  own checks and the sign-off run of ``make signoff`` have not run. The seven items
   of ``signoff/pending`` stay listed, and the clocks item that the
   ``dd3c294`` report did not print has not been named.
 - The figures above are the flow's own extraction and timing, without
-  the finishing steps' metal fill; sign-off's have not been read.
+  the finishing steps' metal fill; the final database's timing and
+  sign-off's figures have not been read.
 - On this machine the stages to the trim took 5.1 hours, and run 35's
   sign-off run took 247 minutes on an earlier one: ``make signoff`` from
   an empty ``build/`` does not end within one working session here.

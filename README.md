@@ -14,10 +14,8 @@ reduced to seven metal layers.
 
 **Status: not signed off.** The block has no sign-off run on the present
 flow. Run 38 laid it out from a clean checkout of commit `e0ec090` in one
-invocation of `make gds`, up to the trim on the routed database; its
-finishing steps had not ended, and its hand-off views, the project's own
-checks and its sign-off run had not started, when these figures were
-written. By the flow's own figures it misses one target: the latest port
+invocation of `make gds`, to the GDS in 5.6 hours; its hand-off views,
+the project's own checks and its sign-off run have not run. By the flow's own figures it misses one target: the latest port
 register at SS is 53.40 ps after the mean clock arrival, against 47.05
 ps. The seven items of `signoff/pending` are the misses of `make signoff`
 from a clean checkout of commit `dd3c294`, on an earlier layout, and stay
@@ -230,8 +228,8 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
 ## Open
 
 - No sign-off run on the present flow's layout, and so no SIGNOFF PASS:
-  run 38's finishing steps, hand-off views, the project's own checks and
-  sign-off run had not ended. The clocks item that the `dd3c294` report
+  run 38's hand-off views, the project's own checks and sign-off run
+  have not run. The clocks item that the `dd3c294` report
   did not print is unnamed until then.
 - Port registers at SS: the latest is 53.40 ps after the mean on run 38
   (flow's figure), against 47.05 ps. The tree stage's port balance brings
@@ -240,8 +238,8 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
   parasitics); the trim's threshold swaps moved the latest by 1.4 ps.
   No mend has been laid out.
 - `make signoff` from an empty `build/` does not end within one working
-  session on this machine: run 38's stages to the trim took 5.1 hours,
-  and run 35's sign-off run took 247 minutes.
+  session on this machine: run 38's `make gds` took 5.6 hours, and run
+  35's sign-off run took 247 minutes.
 - `make handoff-views` with the fix of commit `90bde23` (the SDC's call
   sites compared by normalized path) has not run.
 - The abstracts under `abstract/`, the integration datasheet's tables
