@@ -104,7 +104,7 @@ The routed database after the trim (``make picture``):
   sign-off's figures have not been read.
 - On this machine the stages to the trim took 5.1 hours, and run 35's
   sign-off run took 247 minutes on an earlier one: ``make signoff`` from
-  an empty ``build/`` does not end within one working session here.
+  an empty ``build/`` takes longer than eight hours here.
 - The port registers' spread at SS (+53.40 ps by the flow's figure) is
   a miss that the tree stage's port balance leaves to later steps: it
   brings early leaves to its target and leaves late ones as they are.

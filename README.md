@@ -237,8 +237,8 @@ capacitance limit, 10 ps of setup and 10 ps of hold (`flow/config.mk`).
   they are (up to +46.1 ps of its target on run 38's placement
   parasitics); the trim's threshold swaps moved the latest by 1.4 ps.
   No mend has been laid out.
-- `make signoff` from an empty `build/` does not end within one working
-  session on this machine: run 38's `make gds` took 5.6 hours, and run
+- `make signoff` from an empty `build/` takes longer than eight hours
+  on this machine: run 38's `make gds` took 5.6 hours, and run
   35's sign-off run took 247 minutes.
 - `make handoff-views` with the fix of commit `90bde23` (the SDC's call
   sites compared by normalized path) has not run.
