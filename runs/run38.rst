@@ -1,6 +1,6 @@
-==================================================
+===============================================================
 Run 38: the mended flow in one invocation from a clean checkout
-==================================================
+===============================================================
 
 Run 37 laid the block out with the mends of ``a7b3c93`` to ``1e82c52``
 in three invocations of one clean checkout, and its hand-off views
@@ -24,9 +24,10 @@ checkout was edited by hand.
 
 The placed database is not run 37's: global placement ended at -624.0 ps
 of setup at SS on ideal clocks (run 37: -638.3 ps) and placement repair
-inserted 244 buffers (run 37: 247), on the same inputs by content at the
-same path and in the same environment, on this machine. No second
-checkout was compared.
+inserted 244 buffers (run 37: 247). The place stage's inputs and those of
+the stages before it are unchanged in content since ``a7b3c93``, at which
+run 37 placed, and the checkout's path and ``env -i`` command are run
+37's; the machine is not. No second checkout was compared.
 
 2. Figures
 ==========

@@ -15,9 +15,9 @@ reduced to seven metal layers.
 **Status: not signed off.** The block has no sign-off run on the present
 flow. Run 38 laid it out from a clean checkout of commit `e0ec090` in one
 invocation of `make gds`, to the GDS in 5.6 hours; its hand-off views,
-the project's own checks and its sign-off run have not run. By the flow's own figures it misses one target: the latest port
-register at SS is 53.40 ps after the mean clock arrival, against 47.05
-ps. The seven items of `signoff/pending` are the misses of `make signoff`
+the project's own checks and its sign-off run have not run. By the flow's
+own figures it misses one target: the latest port register at SS is
+53.40 ps after the mean clock arrival, against 47.05 ps. The seven items of `signoff/pending` are the misses of `make signoff`
 from a clean checkout of commit `dd3c294`, on an earlier layout, and stay
 listed until a sign-off run shows them passing. The last layout that
 passed sign-off is run 35, at commit `21c2cf5` in the working checkout; a
